@@ -1,0 +1,454 @@
+Design specification
+====================
+
+Suitable-SMR registers one de-skewed lidar sweep against a hashed surfel map.
+It is the flat ASAP7 hard macro ``smr``, closed at 1.0 GHz at SS, 0.63 V and
+100 C, with seven SRAM macros. Points from the front-end are de-skewed into a
+point buffer. The CPU then runs iterations over that buffer. Each iteration
+transforms every point by the current pose, finds the nearest surfel among
+the eight voxels around it, and adds the point-to-plane normal equations
+into 27 exact sums, which the CPU reads for its error-state update. What is
+seen at the ports and registers is defined in Interface.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Function
+   * - ``smr``
+     - top level, reset sequencing, port registers
+   * - ``smr_axi``
+     - AXI4-Lite slave, the only logic on ``axi_clk``
+   * - ``smr_regs``
+     - control, status, interrupt, next pose, result readout
+   * - ``smr_pose_table``
+     - 64x256 macro, staging register for CPU writes, de-skew reads
+   * - ``smr_deskew``
+     - marker decoding, pose interpolation, rotation and translation of each
+       point into the sweep-end body frame, fill-buffer packing
+   * - ``smr_point_buffer``
+     - 256x256 macro, four 64-bit points a word (two instances)
+   * - ``smr_issue``
+     - iteration sequencer, point-buffer reads, credits
+   * - ``smr_transform``
+     - applies a pose (R, t) to a point with shared multipliers
+   * - ``smr_voxel``
+     - 2x2x2 block, eight voxel keys, bank choice and row hashes
+   * - ``smr_map_bank``
+     - 256x256 macro with its probe slice: probe queue, row choice, two tag
+       compares, spill reissue, L1 distance, hit queue, map manager port
+       (four instances)
+   * - ``smr_probe``
+     - joins the four hit queues by point tag in point order, nearest of four,
+       result queue
+   * - ``smr_inflight``
+     - transformed point and tag from transform to accumulator
+   * - ``smr_jacobian``
+     - residual, cross product, 12-bit Jacobian
+   * - ``smr_accum``
+     - 21 Hessian and 6 gradient products, 27 sums of 48 bits, matched count
+   * - ``smr_map_mgr``
+     - insert and delete commands, map clear after reset
+   * - ``smr_sram_256x256``, ``smr_sram_64x256``, ``smr_clock_gate``,
+       ``smr_sync``, ``smr_reset_sync``
+     - wrappers for every macro, clock gate and synchronizer
+
+The RTL parameter ``ISSUE_INTERVAL`` is the number of cycles between two
+points at peak rate, 2 or 3. It sets how many multipliers each arithmetic
+stage shares.
+
+Arithmetic
+----------
+
+Rounding and narrowing
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rnd(v, k)`` divides the integer v by 2^k and rounds to nearest with ties
+away from zero::
+
+    rnd(v, k) = (v + 2^(k-1) - (1 if v < 0 else 0)) >> k      (arithmetic shift)
+
+``sat(v, n)`` limits v to the signed n-bit range. Whenever it changes a
+value, the sticky bit ``ERROR.SATURATED`` is set. All other arithmetic is
+exact.
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Format
+     - Unit
+   * - coordinate, translation, centroid
+     - signed 20 bits
+     - 1/1024 m
+   * - rotation term, normal component
+     - signed 16 bits, Q1.15
+     - 2^-15
+   * - voxel index
+     - signed 11 bits
+     - 0.5 m (512 coordinate units)
+   * - rotation Jacobian J0 to J2
+     - signed 12 bits
+     - 1/16 m
+   * - translation Jacobian J3 to J5
+     - signed 12 bits, Q1.11
+     - 2^-11
+   * - residual r
+     - signed 12 bits
+     - 1/1024 m
+   * - sums
+     - signed 48 bits
+     - products of the above
+
+Pose interpolation
+~~~~~~~~~~~~~~~~~~
+
+A sub-step index s selects entry e = s >> 4 and fraction f = s & 15. For each
+of the 12 terms T of a pose (nine rotation terms and three translations),
+with T(64) taken as T(63)::
+
+    T_s = T(e) + rnd((T(e+1) - T(e)) * f, 4)
+
+T_s lies between T(e) and T(e+1), so it needs no narrowing.
+
+Applying a pose
+~~~~~~~~~~~~~~~
+
+De-skew and transform both apply a pose (R, t) to a point p::
+
+    q_i = sat(rnd(R_i0 * p_0 + R_i1 * p_1 + R_i2 * p_2 + t_i * 2^15, 15), 20)
+
+De-skew uses the interpolated pose of the point's sub-step and writes q to
+the fill buffer. Transform uses the current pose, copied from ``NEXT_*`` by
+``START``.
+
+Voxel block
+~~~~~~~~~~~
+
+For each axis of a transformed point q, the voxel index is v = q >> 9
+(arithmetic) and the offset is o = q & 511. The block takes v and its
+neighbour n = v + 1 if o >= 256, else n = v - 1. A neighbour outside -1024 to
+1023 is not probed and counts as empty. The eight voxel keys are the
+combinations of the x, y and z choices.
+
+The bank of a key (kx, ky, kz) is ``kx[0] + 2 * ky[0]``. Each bank therefore
+receives exactly two keys of a point, both with the same x and y. Probe A is
+the one with kz = v_z, probe B the one with kz = n_z.
+
+The home row h of a key is an XOR fold of its bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Row bit
+     - XOR of
+   * - 7
+     - kx[8], ky[1], kz[3], kx[10]
+   * - 6
+     - kx[7], ky[2], kz[2], kx[9]
+   * - 5
+     - kx[6], ky[3], kz[1], ky[10]
+   * - 4
+     - kx[5], ky[4], kz[0], ky[9], kz[10]
+   * - 3
+     - kx[4], ky[5], kz[0], kz[7], kz[9]
+   * - 2
+     - kx[3], ky[6], kz[1], kz[6], kz[8]
+   * - 1
+     - kx[2], ky[7], kz[2], kz[5]
+   * - 0
+     - kx[1], ky[8], kz[3], kz[4]
+
+The low x bits and the reversed low y bits fill different row bits, and the
+low z bits enter both halves in opposite orders. A bank's 16 x 16 voxels of
+flat ground, or 16 x 16 voxels of a wall in either vertical plane, aligned to
+16 voxels, then fall on 256 different rows.
+
+Surfel storage
+~~~~~~~~~~~~~~
+
+A map word holds two 128-bit slots: slot 0 in bits 127:0 and slot 1 in bits
+255:128.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Slot bits
+     - Field
+     - Meaning
+   * - 0
+     - ``valid``
+     - slot holds a surfel
+   * - 10:1
+     - ``kx[10:1]``
+     - key, x without the bank bit
+   * - 20:11
+     - ``ky[10:1]``
+     - key, y without the bank bit
+   * - 31:21
+     - ``kz[10:0]``
+     - key, z
+   * - 40:32
+     - ``ox``
+     - centroid offset within the voxel, 0 to 511
+   * - 49:41
+     - ``oy``
+     -
+   * - 58:50
+     - ``oz``
+     -
+   * - 79:64
+     - ``nx``
+     - normal, Q1.15
+   * - 95:80
+     - ``ny``
+     -
+   * - 111:96
+     - ``nz``
+     -
+   * - 127:126
+     - ``spill``
+     - slot 0 only: number of surfels whose home is this row and that live
+       in the next row, 0 to 2
+   * - others
+     -
+     - written as 0
+
+The centroid of a stored surfel is ``k * 512 + o`` on each axis. The next row
+of row 255 is row 0.
+
+A lookup reads the home row and matches the key against both valid slots.
+Only if it misses there and the home row's spill count is non-zero does it
+read the next row and match again. A key is stored at most once, so a lookup
+finds at most one surfel.
+
+Nearest surfel
+~~~~~~~~~~~~~~
+
+The distance of a found surfel with centroid c is the L1 distance
+``|q_x - c_x| + |q_y - c_y| + |q_z - c_z|``. Each bank keeps the nearer of its
+probes A and B (A on a tie), and the nearest of the four banks is kept (the
+lower bank on a tie). A point with no surfel in any of its eight voxels is
+unmatched and adds nothing.
+
+Jacobian and sums
+~~~~~~~~~~~~~~~~~
+
+For a matched point q with surfel centroid c and normal n::
+
+    d   = q - c                                    (21 bits a component)
+    r   = sat(rnd(n_x*d_x + n_y*d_y + n_z*d_z, 15), 12)
+    J0  = sat(rnd(q_y*n_z - q_z*n_y, 21), 12)
+    J1  = sat(rnd(q_z*n_x - q_x*n_z, 21), 12)
+    J2  = sat(rnd(q_x*n_y - q_y*n_x, 21), 12)
+    J3  = sat(rnd(n_x, 4), 12)
+    J4  = sat(rnd(n_y, 4), 12)
+    J5  = sat(rnd(n_z, 4), 12)
+
+Over the matched points of an iteration the block sums, each exactly in 48
+bits::
+
+    H_ij = sum(J_i * J_j)     for 0 <= i <= j <= 5 (21 terms)
+    G_i  = sum(J_i * r)       for 0 <= i <= 5
+
+Each product is at most 2^22 in magnitude and an iteration has at most 1,024
+points, so no sum can overflow and the sums do not depend on point order.
+``MATCHED`` counts the matched points.
+
+Map commands
+~~~~~~~~~~~~
+
+The key of a command is its centroid's voxel (``c >> 9`` on each axis), its
+bank and home row follow as above, and its offsets are ``c & 511``. The
+normal is stored as given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Command
+     - Action
+   * - insert, key found
+     - replace offsets and normal in place
+   * - insert, new key
+     - first free slot of the home row (slot 0 first); else first free slot
+       of the next row, and the home row's spill count rises by one; else
+       dropped
+   * - delete, key in home row
+     - slot cleared
+   * - delete, key in next row
+     - slot cleared, home row's spill count falls by one
+   * - delete, key not found
+     - nothing changes, ``DELETE_MISSED``
+
+The next row is read when the home row's spill count is non-zero, and also
+for an insert of a new key whose home row is full. Every word is written back
+whole, so a row's own spill count and its other slot are kept.
+
+Data flow and pipeline
+----------------------
+
+Ingest
+~~~~~~
+
+De-skew takes one point word every two cycles at most. A marker reads pose
+table entries e and e+1 and forms the interpolated pose before the next point
+is taken. Each point then passes the shared multipliers in
+``ISSUE_INTERVAL`` cycles. Four de-skewed points (60 bits each, in bits
+59:0 of their 64-bit slot) are packed into one 256-bit word, slot j of word w
+holding point 4w + j. A word is written when it is full and when the sweep
+ends.
+
+Iteration
+~~~~~~~~~
+
+Issue reads the iteration buffer one word per four points and sends a point
+every ``ISSUE_INTERVAL`` cycles, with a tag, when every bank's probe queue
+and the in-flight buffer have room. No stage between issue and accumulator
+ever stalls, and no stall signal fans out to the pipeline. Each bank works
+through its own probe queue. The two probes of a point are read on
+consecutive cycles, and a spill reissues to the next row on the next cycle.
+That loop, from the macro's read data through the two tag compares and the
+row choice back to the same macro's address, stays inside the bank slice.
+No signal passes between banks within a cycle. Each bank pushes one result
+for every point into its hit queue, and the probe unit joins the four queues
+in point order. A result queue ahead of the Jacobian releases at most one
+point every ``ISSUE_INTERVAL`` cycles.
+
+The latency from point-buffer read to accumulator update is at most 20 cycles
+without contention. The in-flight buffer has ceil(20 / ``ISSUE_INTERVAL``)
+entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage
+     - Interval 2
+     - Interval 3
+   * - point-buffer read and point select
+     - 2
+     - 2
+   * - transform (shared multipliers, sum, rounding)
+     - 3
+     - 3
+   * - voxel keys and row hashes
+     - 1
+     - 1
+   * - transfer to the bank slices
+     - 1
+     - 1
+   * - bank read A, compare and L1, then read B, compare and L1
+     - 3
+     - 3
+   * - transfer of each bank's nearer hit, join by point tag
+     - 1
+     - 1
+   * - nearest of four
+     - 1
+     - 1
+   * - Jacobian (residual, cross product, quantization)
+     - 3
+     - 3
+   * - Hessian and gradient products
+     - 2
+     - 3
+   * - accumulate
+     - 1
+     - 1
+   * - total
+     - 18
+     - 19
+
+At an interval of 2 the arithmetic uses 29 multipliers: 5 of 20 x 16 bits in
+de-skew, 5 in transform, 5 in the Jacobian, and 14 of 12-bit operands in the
+accumulator. At 3, de-skew uses 3 and the accumulator 9.
+
+A 1,024-point iteration on a half-full map ends within 3,400 cycles at an
+interval of 2 (4,000 at 3). Each bank spends two read cycles on every point
+plus one for each spill reissue, so the bound leaves room for about 1,350
+reissues in the busiest bank.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_pose_table``
+     - fakeram7_64x256
+     - 64 poses relative to the sweep-end body frame
+   * - ``u_point_buffer0``, ``u_point_buffer1``
+     - fakeram7_256x256
+     - 1,024 de-skewed points each, four to a word
+   * - ``u_map_bank0`` to ``u_map_bank3``
+     - fakeram7_256x256
+     - 256 rows of two surfels
+
+The macros have no write mask and read one cycle after the address, so every
+partial update is a read-modify-write. Macro contents are not reset. After a
+core reset the map manager writes zeros to every row of the four banks (256
+cycles), and the map stream and ``START`` are held off until it ends. The
+point buffers and the pose table need no clear, because their fill counts and
+``TABLE_VALID`` are reset.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - everything but the AXI slave
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 2.0 ns
+     - ``smr_axi``
+
+``axi_clk`` is ``clk`` divided by two outside the block, with its rising edges
+on rising edges of ``clk``. Transfers between the domains are timed as
+ordinary synchronous paths and need no synchronizer.
+
+Flops use synchronous reset, because the kit's scan flops have no
+asynchronous reset. Each reset port passes a two-flop ``smr_reset_sync`` in
+its own domain. The core's synchronized reset request first lowers the AXI
+ready outputs at an ``axi_clk`` edge, and only then, one ``clk`` edge later,
+asserts the core's internal reset. Release runs in the opposite order. Every
+AXI ready output then comes straight from an ``axi_clk`` register, and no
+``clk`` register drives an AXI output, whose 900 ps external delay would
+leave too little of the cycle. Each domain's reset is ORed into every clock
+gate enable of that domain, so every flop is clocked while its reset is
+asserted. ``pt_ready`` and ``map_ready`` are gated by the synchronized
+request, which is a register output.
+
+Power
+-----
+
+Each unit has a coarse clock gate near the root of its branch, enabled by a
+registered busy signal that rises one cycle before its first valid. Finer
+gates follow the stage valids, which are registered in the stage before, so
+no gate enable is decoded from a late valid. The operand registers of every
+multiplier are loaded only through their clock gates, so a multiplier's
+inputs hold still when it has no work. No AND gate is placed in an operand
+path.
