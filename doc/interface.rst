@@ -144,14 +144,16 @@ Each 64-bit word on ``pt_data`` is a point or a marker.
 
 Points arrive in time order. A sweep starts with sub-step 0, and each marker
 sets the sub-step of the points after it. A marker whose index is lower than
-the current one is still applied, and sets ``MARKER_ORDER``. The sub-step
+the current one is still applied, and sets ``MARKER_ORDER``. An equal index
+and the sweep-end marker never set it. The sub-step
 index selects pose table entry ``substep[9:4]`` and fraction
 ``substep[3:0]``, as the plan gives.
 
 The de-skewed points of a sweep are written to the fill buffer in arrival
 order. A buffer holds 1,024 points. Points beyond the 1,024th are accepted,
 discarded and counted in ``DISCARDED_POINTS``, and set ``POINT_OVERFLOW``.
-They never stall the stream.
+They are not de-skewed, so they never set ``SATURATED``, and they never stall
+the stream.
 
 The sweep-end marker is taken after every earlier point of its sweep has been
 de-skewed. It then clears ``TABLE_VALID`` (interrupt ``TABLE_RELEASED``) and

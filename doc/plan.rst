@@ -99,8 +99,8 @@ Formats
      - signed 12 bits
      - 1/16 m
    * - translation Jacobian J3 to J5
-     - signed 12 bits, Q1.11
-     - 2^-11
+     - signed 12 bits, -1024 to 1024
+     - 2^-10
    * - residual r
      - signed 12 bits
      - 1/1024 m
@@ -239,7 +239,7 @@ The distance of a found surfel with centroid c is the L1 distance
 ``|q_x - c_x| + |q_y - c_y| + |q_z - c_z|``. Each bank keeps the nearer of its
 probes A and B (A on a tie), and the nearest of the four banks is kept (the
 lower bank on a tie). A point with no surfel in any of its eight voxels is
-unmatched and adds nothing.
+unmatched. It adds nothing to the sums and sets no status bit.
 
 Jacobian and sums
 ~~~~~~~~~~~~~~~~~
@@ -251,11 +251,13 @@ For a matched point q with surfel centroid c and normal n::
     J0  = sat(rnd(q_y*n_z - q_z*n_y, 21), 12)
     J1  = sat(rnd(q_z*n_x - q_x*n_z, 21), 12)
     J2  = sat(rnd(q_x*n_y - q_y*n_x, 21), 12)
-    J3  = sat(rnd(n_x, 4), 12)
-    J4  = sat(rnd(n_y, 4), 12)
-    J5  = sat(rnd(n_z, 4), 12)
+    J3  = rnd(n_x, 5)
+    J4  = rnd(n_y, 5)
+    J5  = rnd(n_z, 5)
 
-Over the matched points of an iteration the block sums, each exactly in 48
+J3 to J5 keep one bit of headroom, so a full-scale normal component (such as
+the ground normal 0x7FFF) needs no narrowing. Over the matched points of an
+iteration the block sums, each exactly in 48
 bits::
 
     H_ij = sum(J_i * J_j)     for 0 <= i <= j <= 5 (21 terms)
@@ -292,7 +294,10 @@ normal is stored as given.
      - nothing changes, ``DELETE_MISSED``
 
 The next row is read when the home row's spill count is non-zero, and also
-for an insert of a new key whose home row is full. Every word is written back
+for an insert of a new key whose home row is full. With uniformly spread keys,
+filling an empty map to half drops about 3% of the inserts on average, while
+an insert of a new key into a map that is already half full drops about 11%
+of the time (reference model, 50 random maps). Every word is written back
 whole, so a row's own spill count and its other slot are kept.
 
 Data flow and pipeline
