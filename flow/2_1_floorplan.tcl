@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_views
+read_verilog $build/synth.v
+link_design smr
+read_constraints
+
+initialize_floorplan -die_area $die -core_area $die -site $site
+source $platform/openRoad/make_tracks.tcl
+
+# notch
+# the front-end sits in the notch, so it loses its rows and is closed to cells and to wires on every layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $notch { expr {round($value * $dbu)} }] notch_x0 notch_y0 notch_x1 notch_y1
+
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $notch_y0 || [$box xMax] <= $notch_x0} continue
+    set name [$row getName]
+    set row_site [$row getSite]
+    set orient [$row getOrient]
+    set origin_x [$box xMin]
+    set origin_y [$box yMin]
+    set site_width [$row getSpacing]
+    odb::dbRow_destroy $row
+    set sites [expr {($notch_x0 - $origin_x) / $site_width}]
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $row_site $origin_x $origin_y $orient HORIZONTAL $sites $site_width
+    }
+}
+
+odb::dbBlockage_create $block $notch_x0 $notch_y0 $notch_x1 $notch_y1
+set tech [ord::get_db_tech]
+foreach layer_name $notch_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] $notch_x0 $notch_y0 $notch_x1 $notch_y1
+}
+
+report_design_area
+save_stage 2_1_floorplan

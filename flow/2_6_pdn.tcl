@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 2_5_scan_swap
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# the M8 and M9 straps are the block's supply pins, which the top joins from above
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+foreach layer {M5 M6 M7 M8 M9} {
+    set strap [set grid_[string tolower $layer]]
+    add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+        -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the default via arrays break the cut spacing of V6 and of the top metals, so their pitch is given
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macro grid
+# the memories have their supply pins on M4, which the core grid reaches from its M5 straps
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_halo
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# block pins
+# pdngen also pins the ends of the rails and lower straps where they meet the die edge, so each supply pin
+# is rebuilt from its M8 and M9 shapes alone, which are the only layers the top may join
+set block [ord::get_db_block]
+foreach net_name {VDD VSS} {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+        foreach old [$bterm getBPins] {
+            set pin [odb::dbBPin_create $bterm]
+            foreach box [$old getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$layer getName] ni $supply_pin_layers} continue
+                odb::dbBox_create $pin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+            $pin setPlacementStatus FIRM
+            odb::dbBPin_destroy $old
+        }
+    }
+}
+
+check_power_grid -net VDD -floorplanning -error_file $reports/pdn_vdd.rpt
+check_power_grid -net VSS -floorplanning -error_file $reports/pdn_vss.rpt
+
+save_stage 2_6_pdn

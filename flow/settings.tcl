@@ -1,0 +1,87 @@
+# kit
+set platform /opt/orfs/flow/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)]} { set platform $::env(PLATFORM_DIR) }
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram7_256x256.lef $platform/lef/fakeram7_64x256.lef]
+set slow_libs {}
+foreach vt {RVT LVT} {
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend slow_libs [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz] 0]
+    }
+}
+lappend slow_libs $platform/lib/NLDM/fakeram7_256x256.lib $platform/lib/NLDM/fakeram7_64x256.lib
+set site asap7sc7p5t
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# floorplan
+set die {0 0 270 225}
+set notch {162 123.75 270 225}
+set notch_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# macros
+# the pins of every macro are on its west edge on M4, so a pair faces its pins across a channel with the
+# west macro mirrored (MY); x lies on the 0.432 um grid of sites and M5 tracks, y on the 2.16 um grid that
+# puts the macro pins on M4 tracks and the macro on a row boundary
+set macro_grid {0.432 2.16}
+set macro_halo 2.0
+set channel 30.0
+# instance, master, orientation, anchor corner {x y} that the macro is pushed against
+set macro_places {
+    u_map_bank0     fakeram7_256x256 MY southeast
+    u_map_bank1     fakeram7_256x256 R0 southeast
+    u_map_bank2     fakeram7_256x256 MY northwest
+    u_map_bank3     fakeram7_256x256 R0 northwest
+    u_point_buffer0 fakeram7_256x256 MY west_below_banks
+    u_point_buffer1 fakeram7_256x256 R0 west_below_banks
+    u_pose_table    fakeram7_64x256  R0 north_against_notch
+}
+set macro_stack_gap 2.4
+
+# pins
+set notch_ports {pt_*}
+set south_ports {map_* s_axi_* irq clk axi_clk rst_n axi_rst_n scan_*}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set south_pins_span {20 165}
+set notch_pin_pitch 0.576
+set notch_pin_offset 2.0
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan
+set scan_flop_from DFFHQNx1_ASAP7_75t_
+set scan_flop_to SDFHx1_ASAP7_75t_
+set scan_chains 8
+set scan_band 10.8
+set lockup_latch DLLx1_ASAP7_75t_R
+# first stage of each synchronizer, and the change of name that gives its second stage
+set synchronizer_flops {*u_sync.meta*}
+set synchronizer_next {.meta .q}
+
+# power grid
+set supply_pin_layers {M8 M9}
+set grid_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set grid_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set grid_m7 {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
+set grid_m8 {width 1.6 spacing 1.6 pitch 25.0 offset 4.0}
+set grid_m9 {width 1.6 spacing 1.6 pitch 25.0 offset 4.0}
+
+# constraints
+# the reset ports are asynchronous and bounded by set_max_delay, so they carry no input delay
+set asynchronous_inputs {rst_n axi_rst_n}
+# the first synchronizer stages are bounded by the reset ports' set_max_delay, which the layout timer's
+# check_setup still lists as unconstrained
+set asynchronous_endpoints {*_sync.meta*/D}
+
+# placement
+# utilization counts cells, taps and macros over the L core; the routed design is planned at 53%
+set utilization_max 53.0
+set place_density 0.62
+set threads 8
+if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
