@@ -373,12 +373,16 @@ module smr #(
   logic [4*48-1:0]  hit_normal;
   logic [4*23-1:0]  hit_dist;
   logic [3:0]       hit_pop;
-  logic [3:0]       mm_active;
-  logic [3:0]       mm_ce;
-  logic [3:0]       mm_we;
-  logic [7:0]       mm_addr;
-  logic [255:0]     mm_wdata;
-  logic [4*256-1:0] mm_rdata;
+  logic [3:0]       cmd_valid;
+  logic             cmd_delete;
+  logic [7:0]       cmd_row;
+  logic [30:0]      cmd_key;
+  logic [26:0]      cmd_offset;
+  logic [47:0]      cmd_normal;
+  logic [3:0]       cmd_done;
+  logic [3:0]       cmd_dropped;
+  logic [3:0]       cmd_missed;
+  logic [3:0]       clear_done;
 
   smr_map_bank #(
     .ISSUE_INTERVAL(ISSUE_INTERVAL)
@@ -403,12 +407,16 @@ module smr #(
     .hit_normal  (hit_normal[0*48 +: 48]),
     .hit_dist    (hit_dist[0*23 +: 23]),
     .hit_pop     (hit_pop[0]),
-    .mm_active   (mm_active[0]),
-    .mm_ce       (mm_ce[0]),
-    .mm_we       (mm_we[0]),
-    .mm_addr     (mm_addr),
-    .mm_wdata    (mm_wdata),
-    .mm_rdata    (mm_rdata[0*256 +: 256])
+    .cmd_valid   (cmd_valid[0]),
+    .cmd_delete  (cmd_delete),
+    .cmd_row     (cmd_row),
+    .cmd_key     (cmd_key),
+    .cmd_offset  (cmd_offset),
+    .cmd_normal  (cmd_normal),
+    .cmd_done    (cmd_done[0]),
+    .cmd_dropped (cmd_dropped[0]),
+    .cmd_missed  (cmd_missed[0]),
+    .clear_done  (clear_done[0])
   );
 
   smr_map_bank #(
@@ -434,12 +442,16 @@ module smr #(
     .hit_normal  (hit_normal[1*48 +: 48]),
     .hit_dist    (hit_dist[1*23 +: 23]),
     .hit_pop     (hit_pop[1]),
-    .mm_active   (mm_active[1]),
-    .mm_ce       (mm_ce[1]),
-    .mm_we       (mm_we[1]),
-    .mm_addr     (mm_addr),
-    .mm_wdata    (mm_wdata),
-    .mm_rdata    (mm_rdata[1*256 +: 256])
+    .cmd_valid   (cmd_valid[1]),
+    .cmd_delete  (cmd_delete),
+    .cmd_row     (cmd_row),
+    .cmd_key     (cmd_key),
+    .cmd_offset  (cmd_offset),
+    .cmd_normal  (cmd_normal),
+    .cmd_done    (cmd_done[1]),
+    .cmd_dropped (cmd_dropped[1]),
+    .cmd_missed  (cmd_missed[1]),
+    .clear_done  (clear_done[1])
   );
 
   smr_map_bank #(
@@ -465,12 +477,16 @@ module smr #(
     .hit_normal  (hit_normal[2*48 +: 48]),
     .hit_dist    (hit_dist[2*23 +: 23]),
     .hit_pop     (hit_pop[2]),
-    .mm_active   (mm_active[2]),
-    .mm_ce       (mm_ce[2]),
-    .mm_we       (mm_we[2]),
-    .mm_addr     (mm_addr),
-    .mm_wdata    (mm_wdata),
-    .mm_rdata    (mm_rdata[2*256 +: 256])
+    .cmd_valid   (cmd_valid[2]),
+    .cmd_delete  (cmd_delete),
+    .cmd_row     (cmd_row),
+    .cmd_key     (cmd_key),
+    .cmd_offset  (cmd_offset),
+    .cmd_normal  (cmd_normal),
+    .cmd_done    (cmd_done[2]),
+    .cmd_dropped (cmd_dropped[2]),
+    .cmd_missed  (cmd_missed[2]),
+    .clear_done  (clear_done[2])
   );
 
   smr_map_bank #(
@@ -496,12 +512,16 @@ module smr #(
     .hit_normal  (hit_normal[3*48 +: 48]),
     .hit_dist    (hit_dist[3*23 +: 23]),
     .hit_pop     (hit_pop[3]),
-    .mm_active   (mm_active[3]),
-    .mm_ce       (mm_ce[3]),
-    .mm_we       (mm_we[3]),
-    .mm_addr     (mm_addr),
-    .mm_wdata    (mm_wdata),
-    .mm_rdata    (mm_rdata[3*256 +: 256])
+    .cmd_valid   (cmd_valid[3]),
+    .cmd_delete  (cmd_delete),
+    .cmd_row     (cmd_row),
+    .cmd_key     (cmd_key),
+    .cmd_offset  (cmd_offset),
+    .cmd_normal  (cmd_normal),
+    .cmd_done    (cmd_done[3]),
+    .cmd_dropped (cmd_dropped[3]),
+    .cmd_missed  (cmd_missed[3]),
+    .clear_done  (clear_done[3])
   );
 
   smr_map_mgr u_map_mgr (
@@ -513,12 +533,16 @@ module smr #(
     .map_data      (map_data),
     .map_ready     (map_ready),
     .hold          (start_pending | iter_busy),
-    .mm_active     (mm_active),
-    .mm_ce         (mm_ce),
-    .mm_we         (mm_we),
-    .mm_addr       (mm_addr),
-    .mm_wdata      (mm_wdata),
-    .mm_rdata      (mm_rdata),
+    .cmd_valid     (cmd_valid),
+    .cmd_delete    (cmd_delete),
+    .cmd_row       (cmd_row),
+    .cmd_key       (cmd_key),
+    .cmd_offset    (cmd_offset),
+    .cmd_normal    (cmd_normal),
+    .cmd_done      (cmd_done),
+    .cmd_dropped   (cmd_dropped),
+    .cmd_missed    (cmd_missed),
+    .clear_done    (clear_done),
     .map_clearing  (map_clearing),
     .map_busy      (map_busy),
     .map_clear_done(map_clear_done),

@@ -21,21 +21,39 @@ module smr_map_bank #(
     output logic [47:0]  hit_normal,
     output logic [22:0]  hit_dist,
     input  logic         hit_pop,
-    input  logic         mm_active,
-    input  logic         mm_ce,
-    input  logic         mm_we,
-    input  logic [7:0]   mm_addr,
-    input  logic [255:0] mm_wdata,
-    output logic [255:0] mm_rdata
+    input  logic         cmd_valid,
+    input  logic         cmd_delete,
+    input  logic [7:0]   cmd_row,
+    input  logic [30:0]  cmd_key,
+    input  logic [26:0]  cmd_offset,
+    input  logic [47:0]  cmd_normal,
+    output logic         cmd_done,
+    output logic         cmd_dropped,
+    output logic         cmd_missed,
+    output logic         clear_done
 );
 
-    // one entry for every point between issue and the jacobian
-    localparam int DEPTH = (20 + ISSUE_INTERVAL - 1) / ISSUE_INTERVAL;
-    localparam int COUNT_BITS = $clog2(DEPTH + 1);
     // room keeps space for the points that issue can send before it sees a new count
     localparam int TRANSIT = (4 + ISSUE_INTERVAL) / ISSUE_INTERVAL;
+    // a point holds its entry for five cycles up to hit_pop, so full rate needs TRANSIT + 3
+    // entries at an interval of 2 and TRANSIT + 2 at 3, where one more lets a bank catch up
+    // after a spill without stalling issue
+    localparam int DEPTH = ISSUE_INTERVAL == 2 ? 6 : 5;
+    localparam int COUNT_BITS = $clog2(DEPTH + 1);
     localparam int PROBE_BITS = 69;
     localparam int RESULT_BITS = 99;
+
+    localparam logic [1:0] IDLE = 2'd0;
+    localparam logic [1:0] READ = 2'd1;
+    localparam logic [1:0] DATA = 2'd2;
+
+    localparam logic [1:0] HOME = 2'd0;
+    localparam logic [1:0] NEXT = 2'd1;
+    localparam logic [1:0] HOME_AGAIN = 2'd2;
+
+    localparam logic [1:0] PEND_INSERT = 2'd0;
+    localparam logic [1:0] PEND_RAISE = 2'd1;
+    localparam logic [1:0] PEND_LOWER = 2'd2;
 
     logic clk_unit;
     logic clk_read;
@@ -71,6 +89,15 @@ module smr_map_bank #(
     logic [7:0] pend_row;
     logic [7:0] pend_row_next;
 
+    logic clk_command;
+    logic [1:0] state;
+    logic [1:0] phase;
+    logic [1:0] pend;
+    logic home_free;
+    logic clearing;
+    logic [7:0] clear_row;
+    logic engine_active;
+
     logic go_b;
     logic start;
     logic reissue;
@@ -86,6 +113,15 @@ module smr_map_bank #(
         .test_enable(scan_en),
         .gated_clk  (clk_unit)
     );
+
+    smr_clock_gate u_gate_command (
+        .clk        (clk),
+        .enable     (rst | clearing | cmd_valid | (state != IDLE) | cmd_done),
+        .test_enable(scan_en),
+        .gated_clk  (clk_command)
+    );
+
+    assign engine_active = clearing | (state != IDLE);
 
     smr_clock_gate u_gate_read (
         .clk        (clk_unit),
@@ -208,16 +244,147 @@ module smr_map_bank #(
     assign probe_ce = reissue | go_b | (start & head_a_ok);
     assign probe_addr = reissue ? read_row_next : (go_b ? pend_row : head_a_row);
 
+    // map command on the word read last cycle, written back in the same cycle
+    logic [1:0] cmd_match;
+    logic found;
+    logic found_slot;
+    logic free;
+    logic free_slot;
+    logic spill_zero;
+    logic at_home;
+    logic at_next;
+    logic at_again;
+    logic go_next;
+    logic back_home;
+    logic write_home;
+    logic write_next;
+    logic write;
+    logic missed;
+    logic dropped;
+    logic finish;
+    logic change;
+    logic target;
+
+    // a compare of its own keeps the command key off the probe loop
+    for (genvar slot = 0; slot < 2; slot++) begin : g_cmd_match
+        assign cmd_match[slot] = rdata[128*slot] & (rdata[128*slot + 1 +: 31] == cmd_key);
+    end
+
+    assign found = |cmd_match;
+    assign found_slot = ~cmd_match[0];
+    assign free = ~rdata[0] | ~rdata[128];
+    assign free_slot = rdata[0];
+    assign spill_zero = spill == 2'd0;
+
+    assign at_home = (state == DATA) & (phase == HOME);
+    assign at_next = (state == DATA) & (phase == NEXT);
+    assign at_again = (state == DATA) & (phase == HOME_AGAIN);
+
+    assign write_home = at_home & (found | (spill_zero & ~cmd_delete & free));
+    assign go_next = at_home & ~found & ~(spill_zero & (cmd_delete | free));
+    assign write_next = at_next & (found | (~cmd_delete & ~home_free & free));
+    assign back_home = at_next & ~found & ~cmd_delete & home_free;
+    assign missed = (at_home | at_next) & ~found & cmd_delete & (at_next | spill_zero);
+    assign dropped = at_next & ~found & ~cmd_delete & ~home_free & ~free;
+    assign write = write_home | write_next | at_again;
+    assign finish = write_home | (write_next & found & ~cmd_delete) | at_again | missed | dropped;
+
+    // new slot contents, spill count moved only on the second visit to the home row
+    logic [127:0] surfel;
+    logic [1:0] slot_keep;
+    logic [1:0] slot_fill;
+    logic raise;
+    logic lower;
+    logic [127:0] slot_out [2];
+    logic [1:0] spill_out;
+
+    assign surfel = {16'd0, cmd_normal, 5'd0, cmd_offset, cmd_key, 1'b1};
+    assign change = write_home | write_next | (at_again & (pend == PEND_INSERT));
+    assign target = (found & ~at_again) ? found_slot : free_slot;
+    assign raise = at_again & (pend == PEND_RAISE);
+    assign lower = at_again & (pend == PEND_LOWER);
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+        assign slot_keep[slot] = ~clearing & ~(change & (target == 1'(slot)));
+        assign slot_fill[slot] = ~clearing & change & (target == 1'(slot)) & ~cmd_delete;
+        assign slot_out[slot] = (rdata[128*slot +: 128] & {128{slot_keep[slot]}}) | (surfel & {128{slot_fill[slot]}});
+    end
+
+    assign spill_out = (spill & {2{~clearing & ~raise & ~lower}})
+                     | ((spill + 2'd1) & {2{raise}})
+                     | ((spill - 2'd1) & {2{lower}});
+
+    // macro port, owned by the command engine while it is active
+    logic engine_ce;
+    logic [7:0] engine_addr;
+    logic [7:0] row_next;
+
+    assign row_next = cmd_row + 8'd1;
+    assign engine_ce = clearing | (state == READ) | write | go_next | back_home;
+    assign engine_addr = clearing ? clear_row : ((go_next | write_next) ? row_next : cmd_row);
+
     smr_sram_256x256 u_ram (
         .clk  (clk),
-        .ce   (mm_active ? mm_ce : probe_ce),
-        .we   (mm_active & mm_we),
-        .addr (mm_active ? mm_addr : probe_addr),
-        .wdata(mm_wdata),
+        .ce   (engine_active ? engine_ce & ~rst : probe_ce),
+        .we   ((clearing | write) & ~rst),
+        .addr (engine_active ? engine_addr : probe_addr),
+        .wdata({slot_out[1], spill_out, slot_out[0][125:0]}),
         .rdata(rdata)
     );
 
-    assign mm_rdata = rdata;
+    always_ff @(posedge clk_command) begin
+        if (rst) begin
+            state <= IDLE;
+            phase <= HOME;
+            pend <= PEND_INSERT;
+            home_free <= 1'b0;
+            clearing <= 1'b1;
+            clear_row <= 8'd0;
+            cmd_done <= 1'b0;
+            cmd_dropped <= 1'b0;
+            cmd_missed <= 1'b0;
+        end else begin
+            cmd_done <= finish;
+            cmd_dropped <= dropped;
+            cmd_missed <= missed;
+
+            if (clearing) begin
+                clear_row <= clear_row + 8'd1;
+                if (clear_row == 8'd255) begin
+                    clearing <= 1'b0;
+                end
+            end
+
+            case (state)
+                IDLE: begin
+                    if (cmd_valid) begin
+                        state <= READ;
+                        phase <= HOME;
+                    end
+                end
+                READ: begin
+                    state <= DATA;
+                end
+                default: begin
+                    if (finish) begin
+                        state <= IDLE;
+                    end else if (write_next) begin
+                        state <= READ;
+                        phase <= HOME_AGAIN;
+                        pend <= found ? PEND_LOWER : PEND_RAISE;
+                    end else if (go_next) begin
+                        phase <= NEXT;
+                        home_free <= free;
+                    end else begin
+                        phase <= HOME_AGAIN;
+                        pend <= PEND_INSERT;
+                    end
+                end
+            endcase
+        end
+    end
+
+    assign clear_done = clearing & (clear_row == 8'd255);
 
     // surfel of the matched slot
     logic [26:0] here_offsets;
@@ -405,7 +572,13 @@ module smr_map_bank #(
         if (!rst) begin
             assert (!(probe_valid && held == COUNT_BITS'(DEPTH) && !hit_pop));
             assert (!(hit_pop && !hit_valid));
-            assert (!(mm_active && (probe_valid || held != '0)));
+            assert (!(engine_active && (probe_valid || held != '0)));
+            assert (!(cmd_valid && engine_active));
+            assert (state != 2'd3);
+            assert (!(state == DATA && !(finish || write_next || go_next || back_home)));
+            assert (!(at_again && pend == PEND_INSERT && !free));
+            assert (!(at_again && pend == PEND_LOWER && spill_zero));
+            assert (!(at_again && pend == PEND_RAISE && spill == 2'd2));
             assert (!(start && waiting == '0));
             if (probe_valid) begin
                 assert (b_key[21:0] == a_key[21:0]);
