@@ -406,8 +406,15 @@ Memories
 
 The macros have no write mask and read one cycle after the address, so every
 partial update is a read-modify-write. Macro contents are not reset. After a
-core reset the map manager writes zeros to every row of the four banks (256
-cycles), and the map stream and ``START`` are held off until it ends. The
+core reset each bank slice writes zeros to its 256 rows, all four in
+parallel, and the map stream and ``START`` are held off until every bank has
+finished.
+
+The map manager decodes each command into its bank, home row, key, offsets
+and normal, and hands it to that bank's slice, which reads, merges and
+writes back its own rows. Only this narrow command and the slice's done
+pulse travel between the centre and a bank pair, so no 256-bit bus leaves a
+macro's channel. The
 point buffers and the pose table need no clear, because their fill counts and
 ``TABLE_VALID`` are reset.
 
