@@ -54,10 +54,22 @@
       "tb/smr_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ingest",
+      "+test=idle",
+      "+test=map_ops",
+      "+test=spill_bank",
+      "+test=edges",
+      "+test=ground",
+      "+test=errors",
+      "+test=sweeps",
+      "+test=reset_core",
+      "+test=reset_axi"
     ]
   },
   "spec": "doc/plan.rst",

@@ -259,7 +259,8 @@ cycle. ``awready`` and ``wready`` rise together for one cycle, and so do
 Registers
 ---------
 
-Fields not listed read as 0 and ignore writes. W1C bits are cleared by writing
+Every register resets to 0 except ``ID``. Fields not listed read as 0 and
+ignore writes. W1C bits are cleared by writing
 1. Values written to the ``NEXT_*`` registers read back in the field's low
 bits, with 0 above.
 
