@@ -15,4 +15,16 @@ SIM = $(SIM_TOOL) sim
 
 # equivalence
 EQUIV_TOOL ?= eqcheck
-EQUIV = $(EQUIV_TOOL) --config
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 1800
+EQUIV = env EQUIV_TOOL=$(EQUIV_TOOL) SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_STAGES=$(BUILD_DIR)/stages \
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) RTL_FILES="$(RTL_FILES)" \
+	ISSUE_INTERVAL=$(ISSUE_INTERVAL) PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) bash tools/equiv.sh
+
+# simulation runs of the own checks, filled in by each script with {top}, {args} and {files}
+# netlists run from X with the kit's cell models, without their timing
+SIM_THREADS ?= 4
+SIM_RTL_RUN = $(SIM_TOOL) sim --threads $(SIM_THREADS) --top {top} {args} {files}
+SIM_GATE_RUN = $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --top {top} {args} {files}
+# activity of the window {from_ps} to {to_ps} inside {scope}, as SAIF; the run ends with the window
+SIM_ACTIVITY = --activity {file} --activity-scope {scope} --activity-from {from_ps} -timeout {to_ps}
