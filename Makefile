@@ -4,7 +4,7 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 BUILD_DIR ?= build/smr
 RTL_DIR ?= rtl
 RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
-ISSUE_INTERVAL ?= 2
+ISSUE_INTERVAL ?= 3
 THREADS ?= 8
 SDC_FUNC ?= constraints/func.sdc
 SDC_SHIFT ?= constraints/shift.sdc
@@ -20,8 +20,16 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC)
 
 FLOORPLAN_STAGES := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_scan_swap 2_6_pdn
 PLACE_STAGES := 3_1_global_place 3_2_scan_stitch 3_3_detail_place
+BACKEND_STAGES := 4_1_cts 5_1_global_route 5_2_detail_route 5_3_fill 6_1_final
+BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl
+VIEW_CORNERS := slow typical fast
+GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+SIGNOFF_DIR ?= build/signoff/smr
+OWN_CHECKS ?= $(sort $(wildcard flow/checks/own_*.py))
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad check-logs check-logs-bad early ci-flow clean FORCE
+export SIGNOFF_DIR
+
+.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad check-logs check-logs-bad early ci-flow equiv check-equiv-bad ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -30,6 +38,13 @@ synth: $(B)/synth.v
 floorplan: $(B)/2_6_pdn.odb
 place: $(B)/3_3_detail_place.odb
 picture: $(B)/smr_placed.png
+.PHONY: cts route final gds views eco clocks signoff
+cts: $(B)/4_1_cts.odb
+route: $(B)/5_3_fill.odb
+final: $(B)/6_1_final.odb
+gds: $(B)/final.gds
+views: $(B)/views/smr.lef
+eco: $(B)/eco.gds
 
 # synthesis
 $(B)/synth.key: FORCE
@@ -54,6 +69,52 @@ PREVIOUS := $(B)/synth.v $(patsubst %,$(B)/%.odb,$(filter-out $(lastword $(ALL_S
 $(foreach index,$(shell seq 1 $(words $(ALL_STAGES))),\
 	$(eval $(call stage,$(word $(index),$(ALL_STAGES)),$(word $(index),$(PREVIOUS)))))
 
+# clock tree, routing and final stages, which also read the fast corner
+define backend_stage
+$(B)/$(1).key: $(2) FORCE
+	@$$(STAMP) $$@ $(2) flow/$(1).tcl $$(BACKEND_COMMON)
+
+$(B)/$(1).odb: $(B)/$(1).key
+	$$(PNR) flow/$(1).tcl > $$(LOGS)/$(1).log 2>&1 || { tail -40 $$(LOGS)/$(1).log; exit 1; }
+	@test -s $(B)/$(1).def
+endef
+
+BACKEND_PREVIOUS := $(B)/$(lastword $(ALL_STAGES)).odb \
+	$(patsubst %,$(B)/%.odb,$(filter-out $(lastword $(BACKEND_STAGES)),$(BACKEND_STAGES)))
+$(foreach index,$(shell seq 1 $(words $(BACKEND_STAGES))),\
+	$(eval $(call backend_stage,$(word $(index),$(BACKEND_STAGES)),$(word $(index),$(BACKEND_PREVIOUS)))))
+
+# gds
+$(B)/gds.key: $(B)/6_1_final.odb FORCE
+	@$(STAMP) $@ $(B)/final.def flow/6_2_gds.py
+
+$(B)/final.gds: $(B)/gds.key
+	$(GDS_PYTHON) flow/6_2_gds.py --def $(B)/final.def --out $@ > $(LOGS)/6_2_gds.log 2>&1 || { tail -20 $(LOGS)/6_2_gds.log; exit 1; }
+
+# hand-off views, one session a corner
+$(B)/views.key: $(B)/6_1_final.odb FORCE
+	@$(STAMP) $@ $(B)/6_1_final.odb $(B)/final.spef flow/6_3_views.tcl $(BACKEND_COMMON)
+
+$(B)/views/smr.lef: $(B)/views.key
+	@for corner in $(VIEW_CORNERS); do \
+		echo "$(PNR) flow/6_3_views.tcl ($$corner)"; \
+		VIEW_CORNER=$$corner $(PNR) flow/6_3_views.tcl > $(LOGS)/6_3_views_$$corner.log 2>&1 || \
+			{ tail -20 $(LOGS)/6_3_views_$$corner.log; exit 1; }; \
+	done
+	@for view in smr_ss.lib smr_tt.lib smr_ff.lib smr.v smr.spef smr.sdc; do test -s $(B)/views/$$view || exit 1; done
+
+# eco round on the routed database, with sign-off's parasitics where a run has left them
+$(B)/7_eco.key: $(B)/6_1_final.odb FORCE
+	@$(STAMP) $@ $(B)/6_1_final.odb flow/7_eco.tcl $(BACKEND_COMMON) \
+		$(wildcard $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef)
+
+$(B)/7_eco.odb: $(B)/7_eco.key
+	$(PNR) flow/7_eco.tcl > $(LOGS)/7_eco.log 2>&1 || { tail -40 $(LOGS)/7_eco.log; exit 1; }
+	@test -s $(B)/eco.def
+
+$(B)/eco.gds: $(B)/7_eco.odb flow/6_2_gds.py
+	$(GDS_PYTHON) flow/6_2_gds.py --def $(B)/eco.def --out $@ > $(LOGS)/7_eco_gds.log 2>&1 || { tail -20 $(LOGS)/7_eco_gds.log; exit 1; }
+
 # picture
 $(B)/smr_placed.png: $(B)/3_3_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/3_3_detail_place.def PICTURE_PNG=$@ \
@@ -76,6 +137,14 @@ check-logs-bad:
 		echo "the log check passed bad logs"; exit 1; \
 	else echo "the log check rejects tests/cases/flow_logs_bad, as it should"; fi
 
+clocks: $(B)/6_1_final.odb
+	$(PYTHON) flow/checks/clock_tree.py --report $(B)/reports/6_1_clock_arrivals.rpt
+
+# sign-off, from whatever the build holds; a clean checkout rebuilds every stage first
+signoff: $(B)/final.gds $(B)/views/smr.lef
+	signoff run signoff/smr.toml --out $(SIGNOFF_DIR)
+	@for check in $(OWN_CHECKS); do echo "$(PYTHON) $$check"; $(PYTHON) $$check || exit 1; done
+
 early: $(B)/3_3_detail_place.odb
 	signoff run signoff/smr.toml --early $(B)/3_3_detail_place.def --out build/signoff/smr.early
 
@@ -84,5 +153,69 @@ ci-flow: $(B)/3_3_detail_place.odb
 	$(PYTHON) flow/checks/flow_logs.py --build $(B)
 	$(MAKE) --no-print-directory check-floorplan-bad check-logs-bad
 
+# equivalence of the placed netlist with the rtl
+equiv: $(B)/3_3_detail_place.odb
+	$(EQUIV) $(B)/3_3_detail_place.v $(B)/equiv
+
+check-equiv-bad: $(B)/3_3_detail_place.odb
+	@mkdir -p $(B)/equiv-bad
+	$(PYTHON) tests/break_netlist.py --port s_axi_bvalid $(B)/3_3_detail_place.v $(B)/equiv-bad/broken.v
+	@status=0; $(EQUIV) $(B)/equiv-bad/broken.v $(B)/equiv-bad/check || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "the equivalence check rejects the broken netlist, as it should"; \
+	else echo "the equivalence check gave exit $$status on the broken netlist, where 1 is due"; exit 1; fi
+
+ci:
+	MAKE="$(MAKE)" $(PYTHON) flow/ci.py
+
 clean:
 	rm -rf $(B)
+
+# own checks, on the final database or, until it exists, the placed one
+OWN_DIR ?= $(B)/own
+BAD := tests/cases
+# windows in place of the bench's FIGURE marks, as --window NAME=PLUSARGS:FROM_NS:TO_NS
+OWN_POWER_ARGS ?=
+export SIM_RTL_RUN SIM_GATE_RUN SIM_ACTIVITY
+
+.PHONY: own-checks own-power own-gating own-slvt own-scan own-xprop
+.PHONY: check-own-power-bad check-own-gating-bad check-own-slvt-bad check-own-scan-bad check-own-xprop-bad
+
+own-checks: own-gating own-slvt own-scan own-xprop own-power
+
+own-power:
+	$(PYTHON) flow/checks/own_power.py --out $(OWN_DIR)/power $(OWN_POWER_ARGS)
+
+own-gating:
+	$(PYTHON) flow/checks/own_gating.py
+
+own-slvt:
+	$(PYTHON) flow/checks/own_slvt.py
+
+own-scan:
+	$(PYTHON) flow/checks/own_scan.py --out $(OWN_DIR)/scan
+
+own-xprop:
+	$(PYTHON) flow/checks/own_xprop.py --out $(OWN_DIR)/xprop
+
+# each bad case must fail its check with exit 1, since 2 means that the check could not run
+define expect_rejection
+@status=0; $(1) || status=$$?; \
+if [ $$status -eq 1 ]; then echo "$(2) is rejected, as it should be"; \
+else echo "$(2) gave exit $$status, where 1 is due"; exit 1; fi
+endef
+
+check-own-power-bad:
+	$(call expect_rejection,$(PYTHON) flow/checks/own_power.py --reports $(BAD)/own_power_bad --out $(OWN_DIR)/power_bad,$(BAD)/own_power_bad)
+
+check-own-gating-bad:
+	$(call expect_rejection,$(PYTHON) flow/checks/own_gating.py --netlist $(BAD)/own_gating_bad/smr.v,$(BAD)/own_gating_bad)
+
+check-own-slvt-bad:
+	$(call expect_rejection,$(PYTHON) flow/checks/own_slvt.py --netlist $(BAD)/own_slvt_bad/smr.v,$(BAD)/own_slvt_bad)
+
+check-own-scan-bad:
+	$(PYTHON) tests/break_scan_chain.py --out $(OWN_DIR)/scan_bad/smr_broken.v
+	$(call expect_rejection,$(PYTHON) flow/checks/own_scan.py --netlist $(OWN_DIR)/scan_bad/smr_broken.v --out $(OWN_DIR)/scan_bad,the broken chain)
+
+check-own-xprop-bad:
+	$(call expect_rejection,$(PYTHON) flow/checks/own_xprop.py --rtl $(BAD)/own_xprop_bad/smr.sv --out $(OWN_DIR)/xprop_bad,$(BAD)/own_xprop_bad)

@@ -1,0 +1,193 @@
+source [file join [file dirname [info script]] backend.tcl]
+
+load_corners 3_3_detail_place 0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+    foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { return $pin } }
+    return ""
+}
+
+proc tree_nets {root} {
+    set found {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set cell [$load getInst]
+            set master_name [[$cell getMaster] getName]
+            if {![string match BUF* $master_name] && ![string match INV* $master_name]} continue
+            foreach term [$cell getITerms] {
+                if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend pending [$term getNet] }
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver ne ""} { lappend found [list $net $driver] }
+    }
+    return $found
+}
+
+# ports
+# every switching port gets a buffer of its own; scan_en is held by case analysis in the functional
+# constraints, which keeps both the port buffering and the resizer off it unless they are told
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell $port_buffer -net scan_en -buffer_name scan_en_port -net_name scan_en_port
+estimate_parasitics -placement
+repair_design -case_ports -slew_margin $slew_margin
+
+# coarse gates
+# each unit's first gate is moved to the middle of what it clocks, so that its branch grows from there
+# and the trunk takes one wire to the unit, not one from a gate left beside the clock port
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![llength [lmap pattern $coarse_gates { if {![string match $pattern $name]} continue; set pattern }]]} continue
+    set loads [lmap pin [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$pin isOutputSignal]} continue
+        lrange [$pin getAvgXY] 1 2
+    }]
+    if {![llength $loads]} continue
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $loads { lindex $point 0 }]] / double([llength $loads]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $loads { lindex $point 1 }]] / double([llength $loads]))}]
+    $inst setLocation $x $y
+    incr moved
+}
+puts "coarse clock gates moved: $moved"
+detailed_placement
+
+# memory clock pins
+# the tree builder puts the memories on a tree of their own, clocked well ahead of the flops, so their
+# clock pins are taken off here and hung on the register tree once it is built
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend macro_clocks [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+}
+
+# trees
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+set ::clock_tree_built 1
+
+# memories on the register tree
+# each memory gets a buffer of its own beside its clock pin, fed from the net of the ungated core tree
+# that brings its clock nearest to macro_clock_lead ahead of the mean flop, which gives the read paths,
+# the longest of the design, some of the time that the write side has to spare
+estimate_parasitics -placement
+proc middle_arrival {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+}
+set target [expr {[mean_clock_arrival clk slow] - $macro_clock_lead}]
+
+# the first choice goes by a rough delay of the buffer and its wire; the second corrects each memory by
+# what the first one missed. Nets driven from within macro_feed_radius come first, because a long branch
+# to the memory loads the trunk and delays every flop below it.
+proc feed_net {inst net_name bias} {
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] ok pin_x pin_y
+    set candidates {}
+    foreach candidate [tree_nets [[ord::get_db_block] findNet $net_name]] {
+        lassign $candidate net driver
+        if {[string match macro_clock_* [$net getName]]} continue
+        lassign [$driver getAvgXY] ok x y
+        lappend candidates [list $net $driver [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]]
+    }
+    if {![llength $candidates]} { error "no net of the core tree for [$inst getName]" }
+    set candidates [lsort -real -index 2 $candidates]
+    set best ""
+    set best_cost inf
+    foreach candidate $candidates {
+        lassign $candidate net driver distance
+        # the search widens by radius only while nothing near lands within a buffer delay of the target
+        if {$distance > $::macro_feed_radius && $best_cost < $::macro_buffer_delay} break
+        set arrival [middle_arrival [get_pins [get_name [$driver getInst]]/[[$driver getMTerm] getName]]]
+        set cost [expr {abs($arrival + $::macro_buffer_delay + $::macro_wire_delay * $distance + $bias - $::target)}]
+        if {$cost < $best_cost} { set best $net; set best_cost $cost }
+    }
+    return $best
+}
+
+set index 0
+foreach entry $macro_clocks {
+    lassign $entry inst net_name
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] ok pin_x pin_y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_buffer_$index]
+    set net [odb::dbNet_create $block macro_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [feed_net $inst $net_name 0]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+set index 0
+foreach entry $macro_clocks {
+    lassign $entry inst net_name
+    set name [$inst getName]
+    set input [[$block findInst macro_clock_buffer_$index] findITerm A]
+    set driver [driver_of [$input getNet]]
+    lassign [$driver getAvgXY] ok x y
+    lassign [[$inst findITerm clk] getAvgXY] ok pin_x pin_y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set feed [get_pins -of_objects [get_nets [[$input getNet] getName]] -filter "direction == output"]
+    set estimate [expr {[middle_arrival $feed] + $macro_buffer_delay + $macro_wire_delay * $distance}]
+    set bias [expr {[middle_arrival [get_pins $name/clk]] - $estimate}]
+    $input disconnect
+    $input connect [feed_net $inst $net_name $bias]
+    incr index
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $macro_clocks {
+    set name [[lindex $entry 0] getName]
+    puts [format "memory %s clocked at %.1f ps, target %.1f" $name [middle_arrival [get_pins $name/clk]] $target]
+}
+
+# axi tree against the core tree
+# the two clocks share edges and their crossings are timed as synchronous, so the smaller axi tree is
+# delayed at its root by buffers until its mean arrival is within half a buffer of the core tree
+set core_mean [mean_clock_arrival clk slow]
+set axi_mean [mean_clock_arrival axi_clk slow]
+set step 10.0
+set balance 0
+while {$core_mean - $axi_mean > $step / 2} {
+    set root_net [[$block findBTerm axi_clk] getNet]
+    insert_buffer -buffer_cell $clock_balance_buffer -net [$root_net getName] \
+        -buffer_name axi_clk_balance_$balance -net_name axi_clk_balance_$balance
+    estimate_parasitics -placement
+    set before $axi_mean
+    set axi_mean [mean_clock_arrival axi_clk slow]
+    set step [expr {$axi_mean - $before}]
+    if {$step <= 0} { error "a balance buffer on axi_clk added no delay" }
+    if {[incr balance] > 40} { error "axi_clk is still [expr {$core_mean - $axi_mean}] early after 40 buffers" }
+}
+puts [format "mean arrival at slow: clk %.1f axi_clk %.1f, with %d balance buffers" $core_mean $axi_mean $balance]
+detailed_placement
+
+# timing repair
+# the port budgets follow the tree, so the constraints are read again first
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+report_clock_latency
+report_timing_stage 4_1_cts_tree
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_cell_usage
+report_clock_latency
+report_timing_stage 4_1_cts
+report_stage 4_1_cts
+save_stage 4_1_cts

@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] backend.tcl]
+
+load_corners 4_1_cts
+
+# routes
+set_global_routing_layer_adjustment $signal_layers $grt_adjustment
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_timing_stage 5_1_global_route_first
+
+# repair on the routes
+# the incremental update reported no touched net after this repair, although it adds buffers,
+# so the whole design is routed again, which takes seconds
+repair_design -case_ports -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $reports/5_1_congestion_repaired.rpt -verbose
+
+estimate_parasitics -global_routing
+report_design_area
+report_cell_usage
+report_clock_latency
+report_timing_stage 5_1_global_route
+report_stage 5_1_global_route
+save_stage 5_1_global_route

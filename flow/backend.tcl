@@ -1,0 +1,80 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# fast and typical corners
+foreach {corner tag} {fast FF typical TT} {
+    set ${corner}_libs {}
+    foreach vt {RVT LVT} {
+        lappend ${corner}_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend ${corner}_libs $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${version}.lib.gz
+        }
+    }
+    lappend ${corner}_libs $platform/lib/NLDM/fakeram7_256x256.lib $platform/lib/NLDM/fakeram7_64x256.lib
+}
+
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 20
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set coarse_gates {*u_gate_unit.u_icg *u_unit_gate.u_icg}
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_clock_lead 80
+set macro_feed_radius 30
+# estimate of the macro buffer and of its input wire per micron, at the slow corner
+set macro_buffer_delay 22
+set macro_wire_delay 0.25
+
+# repair
+set port_buffer BUFx4_ASAP7_75t_R
+# percent of each slew limit kept in hand for what routing adds
+set slew_margin 10
+set setup_margin 10
+# the fakeram inputs want 50 ps of hold from a typical-only view at every corner, so hold is repaired
+# with some slack in hand to cover the gap between estimated and extracted wires
+set hold_margin 15
+# an eco round mends what is left on extracted wires and pads no further
+set eco_hold_margin 5
+
+# routing
+set grt_adjustment 0.3
+# each threshold has its own fill, since a gap takes the implant of the cells beside it
+set fill_cells {}
+foreach vt {R L} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
+
+# final
+# the platform gives M8 and M9 no resistance; these are the extraction rules' values
+set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# both corners, with the memories' typical view in each; behind the tree the port budgets follow it
+proc load_corners {name {tree_built 1}} {
+    define_corners slow fast
+    foreach lef [concat [list $::tech_lef] $::cell_lefs $::macro_lefs] { read_lef $lef }
+    foreach lib $::slow_libs { read_liberty -corner slow $lib }
+    foreach lib $::fast_libs { read_liberty -corner fast $lib }
+    read_db $::build/$name.odb
+    set ::clock_tree_built $tree_built
+    read_constraints
+    set_wire_rc -clock -layer $::clock_wire_layer
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc report_timing_stage {name} {
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns -max
+    report_tns -min
+    foreach corner {slow fast} {
+        report_checks -path_delay max -corner $corner -format slack_only > $::reports/${name}_${corner}_setup.rpt
+        report_checks -path_delay min -corner $corner -format slack_only > $::reports/${name}_${corner}_hold.rpt
+    }
+    report_checks -path_delay max -group_path_count 5 -format end > $::reports/${name}_setup_ends.rpt
+    report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} > $::reports/${name}_setup_paths.rpt
+    report_checks -path_delay min -group_path_count 5 -format end -corner fast > $::reports/${name}_hold_ends.rpt
+    report_checks -path_delay min -group_path_count 1 -corner fast > $::reports/${name}_hold_paths.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${name}_electrical.rpt
+    report_clock_skew > $::reports/${name}_clock_skew.rpt
+}
