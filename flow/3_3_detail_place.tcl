@@ -24,3 +24,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 report_stage 3_3_detail_place
 save_stage 3_3_detail_place
+write_verilog $build/3_3_detail_place.v
