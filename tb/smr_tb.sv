@@ -1319,6 +1319,7 @@ module smr_tb;
     k = 0;
     write_next(k);
     settle_irq();
+    $display("FIGURE power_from_ns %0.0f", $realtime);
     start_iteration(accept_edge);
     for (int i = 0; i < 4; i++) begin
       int next;
@@ -1330,6 +1331,7 @@ module smr_tb;
         k = next;
       end
     end
+    $display("FIGURE power_to_ns %0.0f", $realtime);
     $display("FIGURE iteration_cycles %0d", max_iter_cycles);
     if (max_iter_cycles > 3400) err($sformatf("iteration took %0d cycles, over 3,400", max_iter_cycles));
   endtask
@@ -1346,6 +1348,7 @@ module smr_tb;
     reg_expect(ADDR_STATUS, 32'h4, 32'h7f, "STATUS before ingest");
 
     // one word every 40 cycles, with fill checks between words
+    $display("FIGURE power_from_ns %0.0f", $realtime);
     start_sweep(0, 1, 40);
     checks = 0;
     while (pt_next < pt_end) begin
@@ -1371,6 +1374,7 @@ module smr_tb;
     if (checks < 8) err($sformatf("only %0d FILL_POINTS checks during ingest", checks));
     pt_run = 0;
     wait_irq(IRQ_SWEEP_READY, 20000, "SWEEP_READY");
+    $display("FIGURE power_to_ns %0.0f", $realtime);
     reg_expect(ADDR_SWEEP_POINTS, sweep_points[0], 32'hffff_ffff, "SWEEP_POINTS after ingest");
     reg_expect(ADDR_FILL_POINTS, 0, 32'hffff_ffff, "FILL_POINTS after the swap");
     reg_expect(ADDR_STATUS, 32'h8, 32'h7f, "STATUS after ingest");
@@ -1427,7 +1431,9 @@ module smr_tb;
     reg_expect(ADDR_FILL_POINTS, 0, 32'hffff_ffff, "FILL_POINTS");
 
     // no traffic for five microseconds
+    $display("FIGURE power_from_ns %0.0f", $realtime);
     watch_quiet(5000, 1'b0, "idle");
+    $display("FIGURE power_to_ns %0.0f", $realtime);
 
     // irq follows IRQ_STATUS and IRQ_ENABLE
     reg_write(ADDR_IRQ_ENABLE, 32'h0000_0010);
