@@ -59,7 +59,10 @@ Units
 
 The RTL parameter ``ISSUE_INTERVAL`` is the number of cycles between two
 points at peak rate, 2 or 3. It sets how many multipliers each arithmetic
-stage shares.
+stage shares. Its default is 3: the trial synthesis (run r01) counted 61,979
+cells at 2 and 56,400 at 3, and the placed estimate at 3 lies nearer the
+52,000-cell target. The iteration bound of the specification is then 4,000
+cycles, and the block also meets the tighter bound of 3,400.
 
 Arithmetic
 ----------
@@ -365,6 +368,9 @@ entries.
    * - Jacobian (residual, cross product, quantization)
      - 3
      - 3
+   * - transfer to the accumulator
+     - 1
+     - 1
    * - Hessian and gradient products
      - 2
      - 3
@@ -372,8 +378,8 @@ entries.
      - 1
      - 1
    * - total
-     - 18
      - 19
+     - 20
 
 At an interval of 2 the arithmetic uses 29 multipliers: 5 of 20 x 16 bits in
 de-skew, 5 in transform, 5 in the Jacobian, and 14 of 12-bit operands in the
@@ -464,3 +470,79 @@ no gate enable is decoded from a late valid. The operand registers of every
 multiplier are loaded only through their clock gates, so a multiplier's
 inputs hold still when it has no work. No AND gate is placed in an operand
 path.
+
+Timing budgets
+--------------
+
+Every path is timed at SS, 0.63 V and 100 C with 5% on-chip variation on
+cells and nets, early and late, and 10% on the SRAM macros, whose only
+timing view is typical. Hold is also checked at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Paths
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - within ``clk``
+     - 1,000 ps
+     - 30 ps
+     - 8 ps
+   * - within ``axi_clk``
+     - 2,000 ps
+     - 30 ps
+     - 8 ps
+   * - between ``clk`` and ``axi_clk``, both ways
+     - 1,000 ps
+     - 50 ps
+     - 28 ps
+   * - scan shift, both clocks
+     - 10,000 ps
+     - 30 ps
+     - 8 ps
+
+Paths between the clocks see 1,000 ps, because every ``axi_clk`` edge is also
+a ``clk`` edge. Their uncertainty carries the 20 ps of skew that the
+integration notes allow between the two clock ports.
+
+Port delays count from the mean clock arrival at the registers, so the
+figures below hold for any insertion delay of the macro's own tree. Inputs
+are driven by a BUFx4 of the kit, the cell a neighbouring block would use to
+drive a few tens of micrometres, and every output carries 5 fF, about a
+receiver's pin and 20 um of top-level wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Interface
+     - External delay
+     - Left inside
+     - Note
+   * - point stream
+     - 350 ps
+     - 620 ps
+     - registered at the port, pins near the notch corner
+   * - map stream
+     - 500 ps
+     - 470 ps
+     - registered at the port
+   * - AXI4-Lite
+     - 900 ps
+     - 1,070 ps
+     - ``axi_clk``; ready outputs come straight from ``axi_clk``
+       registers, so no ``clk`` register reaches an AXI output
+   * - ``irq``
+     - 500 ps
+     - 470 ps
+     - register output
+   * - ``axi_rst_n`` to ``bvalid`` and ``rvalid``
+     - 900 ps
+     - 600 ps
+     - asynchronous, bounded by a maximum delay of 1,500 ps
+   * - ``rst_n``, ``axi_rst_n`` to their synchronizers
+     -
+     - 1,000 ps
+     - asynchronous, maximum delay without clock latency

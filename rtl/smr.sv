@@ -1,5 +1,5 @@
 module smr #(
-  parameter int ISSUE_INTERVAL = 2
+  parameter int ISSUE_INTERVAL = 3
 ) (
   input  logic         clk,
   input  logic         axi_clk,
@@ -285,6 +285,17 @@ module smr #(
   assign pb_rd_data = fill_sel ? pb0_rd_data : pb1_rd_data;
 
   // issue and transform
+  // the current pose is new from the edge that ends the start pulse
+  logic        pose_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pose_load <= 1'b0;
+    end else begin
+      pose_load <= start;
+    end
+  end
+
   logic        issue_valid;
   logic [59:0] issue_point;
   logic [3:0]  issue_tag;
@@ -325,6 +336,7 @@ module smr #(
     .clk      (clk),
     .rst      (rst),
     .scan_en  (scan_en),
+    .pose_load(pose_load),
     .in_valid (issue_valid),
     .in_point (issue_point),
     .in_tag   (issue_tag),
@@ -642,6 +654,11 @@ module smr #(
         else $error("smr: probe result tag %0d does not match in-flight head %0d", res_tag, head_tag);
     end
   end
+
+  // the jacobian reads its inputs again in the cycle after res_valid
+  assert property (@(posedge clk) disable iff (rst)
+    res_valid |=> $stable(res_found) && $stable(res_centroid) && $stable(res_normal) && $stable(head_point))
+    else $error("smr: jacobian inputs changed in the cycle after res_valid");
 
   // stitched after placement
   assign scan_out = '0;

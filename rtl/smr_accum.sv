@@ -62,15 +62,16 @@ module smr_accum #(
         return SCHEDULE_THREE[multiplier][phase][field];
     endfunction
 
+    logic arrive_valid;
     logic take;
     logic [PHASES-1:0] stage_valid;
     logic [PHASES-1:0] stage_found;
     logic product_enable;
     logic clk_unit;
+    logic clk_operand;
+    logic clk_factor;
     logic clk_product;
     logic [PHASES-1:0] clk_phase;
-
-    assign take = in_valid & in_found;
 
     always_comb begin
         product_enable = take;
@@ -82,9 +83,23 @@ module smr_accum #(
     // clock gates
     smr_clock_gate u_gate_unit (
         .clk        (clk),
-        .enable     (rst | clear | in_valid | (|stage_valid) | retire),
+        .enable     (rst | clear | in_valid | arrive_valid | (|stage_valid) | retire),
         .test_enable(scan_en),
         .gated_clk  (clk_unit)
+    );
+
+    smr_clock_gate u_gate_operand (
+        .clk        (clk_unit),
+        .enable     (rst | (in_valid & in_found)),
+        .test_enable(scan_en),
+        .gated_clk  (clk_operand)
+    );
+
+    smr_clock_gate u_gate_factor (
+        .clk        (clk_unit),
+        .enable     (rst | (in_valid & in_found) | take | (PHASES > 2 && stage_found[0])),
+        .test_enable(scan_en),
+        .gated_clk  (clk_factor)
     );
 
     smr_clock_gate u_gate_product (
@@ -103,19 +118,21 @@ module smr_accum #(
         );
     end
 
-    // operands
+    // operands, registered beside the multipliers, so that the wire from the jacobian carries
+    // no logic
     logic signed [11:0] operand [7];
 
-    always_comb begin
+    always_ff @(posedge clk_operand) begin
         for (int index = 0; index < 6; index++) begin
-            operand[index] = in_j[12*index +: 12];
+            operand[index] <= in_j[12*index +: 12];
         end
-        operand[6] = in_r;
+        operand[6] <= in_r;
     end
 
-    // shared multipliers, the first phase straight from the jacobian registers.
-    // each multiplier has one adder, which its sums take in turn a cycle after
-    // their products.
+    // shared multipliers. each reads its own pair of registers, which take the first-phase
+    // operands from the jacobian and the later ones from the operand registers, so no choice
+    // sits in front of the multiplier. each multiplier has one adder, which its sums take in
+    // turn a cycle after their products.
     for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
         localparam int FIRST_SUM = schedule(4'(m), 2'd0, 2'd0);
         localparam int FIRST_A = schedule(4'(m), 2'd0, 2'd1);
@@ -136,16 +153,48 @@ module smr_accum #(
         logic signed [47:0] running;
         logic signed [47:0] next_total;
 
-        always_comb begin
-            mul_a = operand[FIRST_A];
-            mul_b = operand[FIRST_B];
-            if (SECOND_SUM != NONE && stage_found[0]) begin
-                mul_a = operand[SECOND_A];
-                mul_b = operand[SECOND_B];
+        // own copies of the phase for the factor and sum selects, so that they are not late
+        logic operand_second;
+        logic add_second;
+        logic add_third;
+
+        if (SECOND_SUM != NONE) begin : g_second_select
+            always_ff @(posedge clk_unit) begin
+                if (rst) begin
+                    operand_second <= 1'b0;
+                    add_second <= 1'b0;
+                end else begin
+                    operand_second <= in_valid & in_found;
+                    add_second <= stage_found[0];
+                end
             end
-            if (THIRD_SUM != NONE && stage_found[1]) begin
-                mul_a = operand[THIRD_A];
-                mul_b = operand[THIRD_B];
+        end else begin : g_first_only
+            assign operand_second = 1'b0;
+            assign add_second = 1'b0;
+        end
+
+        if (THIRD_SUM != NONE) begin : g_third_select
+            always_ff @(posedge clk_unit) begin
+                if (rst) begin
+                    add_third <= 1'b0;
+                end else begin
+                    add_third <= stage_found[PHASES-2];
+                end
+            end
+        end else begin : g_no_third_select
+            assign add_third = 1'b0;
+        end
+
+        always_ff @(posedge clk_factor) begin
+            if (in_valid & in_found) begin
+                mul_a <= in_j[12*FIRST_A +: 12];
+                mul_b <= (FIRST_B == 6) ? in_r : in_j[12*(FIRST_B % 6) +: 12];
+            end else if (SECOND_SUM != NONE && operand_second) begin
+                mul_a <= operand[SECOND_A];
+                mul_b <= operand[SECOND_B];
+            end else if (THIRD_SUM != NONE) begin
+                mul_a <= operand[THIRD_A];
+                mul_b <= operand[THIRD_B];
             end
         end
 
@@ -155,10 +204,10 @@ module smr_accum #(
 
         always_comb begin
             running = total_first;
-            if (SECOND_SUM != NONE && stage_found[1]) begin
+            if (add_second) begin
                 running = total_second;
             end
-            if (THIRD_SUM != NONE && stage_found[PHASES-1]) begin
+            if (add_third) begin
                 running = total_third;
             end
         end
@@ -215,11 +264,15 @@ module smr_accum #(
 
     always_ff @(posedge clk_unit) begin
         if (rst) begin
+            arrive_valid <= 1'b0;
+            take <= 1'b0;
             stage_valid <= '0;
             stage_found <= '0;
             retire <= 1'b0;
         end else begin
-            stage_valid <= {stage_valid[PHASES-2:0], in_valid};
+            arrive_valid <= in_valid;
+            take <= in_valid & in_found;
+            stage_valid <= {stage_valid[PHASES-2:0], arrive_valid};
             stage_found <= {stage_found[PHASES-2:0], take};
             retire <= stage_valid[PHASES-1];
         end
@@ -227,9 +280,9 @@ module smr_accum #(
 
     always_ff @(posedge clk) begin
         if (!rst) begin
-            assert (!(in_valid && stage_valid[0]));
-            assert (!(PHASES > 2 && in_valid && stage_valid[PHASES-2]));
-            assert (!(clear && (in_valid || (|stage_valid))));
+            assert (!(arrive_valid && stage_valid[0]));
+            assert (!(PHASES > 2 && arrive_valid && stage_valid[PHASES-2]));
+            assert (!(clear && (in_valid || arrive_valid || (|stage_valid))));
         end
     end
 

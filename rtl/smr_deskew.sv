@@ -39,18 +39,21 @@ module smr_deskew #(
   output logic         saturated
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     S_RUN,
     S_DRAIN,
     S_READ,
     S_ENTRY,
     S_DIFF,
-    S_INTERP,
+    S_SCALE,
+    S_LOW,
+    S_HIGH,
     S_END_DRAIN,
     S_END_FINISH
   } state_t;
 
   localparam int GAP_BITS = $clog2(ISSUE_INTERVAL);
+  localparam int MULTIPLIERS = ISSUE_INTERVAL == 2 ? 5 : 3;
 
   state_t        state;
   logic          pt_ready_reg;
@@ -81,16 +84,21 @@ module smr_deskew #(
   logic          feed_valid;
   logic [59:0]   feed_point;
   logic [3:0]    feed_tag;
+  logic          staged_valid;
+  logic [59:0]   staged_point;
+  logic [3:0]    staged_tag;
   logic [10:0]   taken_points;
   logic [GAP_BITS-1:0] gap;
   logic [1:0]    inflight;
   logic          drained;
   logic          pose_stale;
+  logic          pose_load;
   logic [9:0]    substep;
   logic [5:0]    entry_next;
   logic [203:0]  pose;
-  logic [203:0]  pose_interp;
-  logic [3:0]    fraction;
+  logic          moved_valid;
+  logic [59:0]   moved_point;
+  logic [3:0]    moved_tag;
   logic          out_valid;
   logic [59:0]   out_point;
   logic [3:0]    out_tag;
@@ -99,9 +107,12 @@ module smr_deskew #(
   logic          head_gclk;
   logic          skid_gclk;
   logic          feed_gclk;
-  logic          pose_gclk;
-  logic          diff_gclk;
+  logic          staged_gclk;
+  logic          low_gclk;
+  logic          high_gclk;
+  logic          delta_gclk;
   logic          write_gclk;
+  logic          out_gclk;
   logic          read_gclk;
   logic [3:0]    slot_gclk;
 
@@ -214,15 +225,19 @@ module smr_deskew #(
       taken_points <= '0;
       gap <= '0;
       feed_valid <= 1'b0;
+      staged_valid <= 1'b0;
       pose_rd_en <= 1'b0;
+      pose_load <= 1'b0;
       marker_order <= 1'b0;
       point_overflow <= 1'b0;
       table_released <= 1'b0;
     end else begin
       feed_valid <= feed;
+      staged_valid <= feed_valid;
       point_overflow <= discard;
       marker_order <= pop & head_marker & ~head_end & (head_substep < substep);
       table_released <= finish;
+      pose_load <= (state == S_HIGH);
       if (feed) begin
         taken_points <= taken_points + 11'd1;
         gap <= GAP_BITS'(ISSUE_INTERVAL - 1);
@@ -256,9 +271,15 @@ module smr_deskew #(
           state <= S_DIFF;
         end
         S_DIFF: begin
-          state <= S_INTERP;
+          state <= S_SCALE;
         end
-        S_INTERP: begin
+        S_SCALE: begin
+          state <= S_LOW;
+        end
+        S_LOW: begin
+          state <= S_HIGH;
+        end
+        S_HIGH: begin
           pose_stale <= 1'b0;
           state <= S_RUN;
         end
@@ -292,57 +313,89 @@ module smr_deskew #(
 
   always_ff @(posedge read_gclk) begin
     pose_rd_addr <= (state == S_READ) ? entry_next : substep[9:4];
-    fraction <= substep[3:0];
   end
 
   // pose interpolation
-  smr_clock_gate u_pose_gate (
+  smr_clock_gate u_delta_gate (
     .clk        (unit_gclk),
-    .enable     (rst | (state == S_ENTRY) | (state == S_INTERP)),
+    .enable     (rst | (state == S_DIFF) | (state == S_SCALE)),
     .test_enable(scan_en),
-    .gated_clk  (pose_gclk)
+    .gated_clk  (delta_gclk)
   );
 
-  smr_clock_gate u_diff_gate (
+  smr_clock_gate u_low_gate (
     .clk        (unit_gclk),
-    .enable     (rst | (state == S_DIFF)),
+    .enable     (rst | (state == S_ENTRY) | (state == S_LOW)),
     .test_enable(scan_en),
-    .gated_clk  (diff_gclk)
+    .gated_clk  (low_gclk)
   );
 
+  smr_clock_gate u_high_gate (
+    .clk        (unit_gclk),
+    .enable     (rst | (state == S_ENTRY) | (state == S_HIGH)),
+    .test_enable(scan_en),
+    .gated_clk  (high_gclk)
+  );
+
+  // each term takes T(e), then T(e+1) - T(e) and rnd of its product with f in the difference
+  // register, and adds that to T(e) in two halves on two cycles with the carry between them
   for (genvar k = 0; k < 12; k++) begin : g_term
     localparam int W = (k < 9) ? 16 : 20;
+    localparam int L = W / 2;
     localparam int LSB = (k < 9) ? 16 * k : 144 + 20 * (k - 9);
 
-    logic [W-1:0] base;
     logic [W-1:0] target;
-    logic [W:0]   diff;
+    logic [3:0]   fraction;
+    logic [W:0]   delta;
     logic [W+5:0] scaled;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [W+5:0] total;
+    logic [W+5:0] step;
     /* verilator lint_on UNUSEDSIGNAL */
     logic         negative;
+    logic [L-1:0] low;
+    logic [W-L-1:0] high;
+    logic [L:0]   low_sum;
+    logic         carry;
 
-    assign base = pose[LSB +: W];
     assign target = pose_rd_data[LSB +: W];
 
-    always_ff @(posedge diff_gclk) begin
-      diff <= {target[W-1], target} - {base[W-1], base};
+    always_ff @(posedge read_gclk) begin
+      fraction <= substep[3:0];
     end
 
-    // rnd(diff * f, 4) is folded into one sum with the base shifted up by four bits
-    assign scaled = $signed(diff) * $signed({1'b0, fraction});
-    assign negative = diff[W] & (fraction != 4'd0);
-    assign total = {{2{base[W-1]}}, base, 4'd0} + scaled + {{(W + 2){1'b0}}, ~negative, {3{negative}}};
-    assign pose_interp[LSB +: W] = total[W+3:4];
-  end
+    assign scaled = $signed(delta) * $signed({1'b0, fraction});
+    assign negative = delta[W] & (fraction != 4'd0);
+    assign step = scaled + {{(W + 2){1'b0}}, ~negative, {3{negative}}};
 
-  always_ff @(posedge pose_gclk) begin
-    if (state == S_ENTRY) begin
-      pose <= pose_rd_data[203:0];
-    end else begin
-      pose <= pose_interp;
+    // T(s) lies between T(e) and T(e+1), so the low bits of the step are enough
+    always_ff @(posedge delta_gclk) begin
+      if (state == S_SCALE) begin
+        delta <= {1'b0, step[W+3:4]};
+      end else begin
+        delta <= {target[W-1], target} - {pose[LSB+W-1], pose[LSB +: W]};
+      end
     end
+
+    assign low_sum = {1'b0, low} + {1'b0, delta[L-1:0]};
+
+    always_ff @(posedge low_gclk) begin
+      if (state == S_ENTRY) begin
+        low <= target[L-1:0];
+      end else begin
+        low <= low_sum[L-1:0];
+      end
+      carry <= low_sum[L];
+    end
+
+    always_ff @(posedge high_gclk) begin
+      if (state == S_ENTRY) begin
+        high <= target[W-1:L];
+      end else begin
+        high <= high + delta[W-1:L] + {{(W - L - 1){1'b0}}, carry};
+      end
+    end
+
+    assign pose[LSB +: W] = {high, low};
   end
 
   // rotation and translation
@@ -360,27 +413,59 @@ module smr_deskew #(
     end
   end
 
+  // the point crosses from the port queue to the multipliers through a register of its own,
+  // so that the long wire carries no logic
+  smr_clock_gate u_staged_gate (
+    .clk        (unit_gclk),
+    .enable     (rst | feed_valid),
+    .test_enable(scan_en),
+    .gated_clk  (staged_gclk)
+  );
+
+  always_ff @(posedge staged_gclk) begin
+    staged_point <= feed_point;
+    staged_tag <= feed_tag;
+  end
+
   smr_transform #(
-    .ISSUE_INTERVAL(ISSUE_INTERVAL)
+    .ISSUE_INTERVAL(ISSUE_INTERVAL),
+    .MULTIPLIERS   (MULTIPLIERS)
   ) u_transform (
     .clk      (clk),
     .rst      (rst),
     .scan_en  (scan_en),
-    .in_valid (feed_valid),
-    .in_point (feed_point),
-    .in_tag   (feed_tag),
+    .pose_load(pose_load),
+    .in_valid (staged_valid),
+    .in_point (staged_point),
+    .in_tag   (staged_tag),
     .pose_r   (pose[143:0]),
     .pose_t   (pose[203:144]),
-    .out_valid(out_valid),
-    .out_point(out_point),
-    .out_tag  (out_tag),
+    .out_valid(moved_valid),
+    .out_point(moved_point),
+    .out_tag  (moved_tag),
     .saturated(saturated)
   );
 
+  // the transform result reaches the fill slots beside the point buffers through a register
+  // of its own, so that the long wire carries no logic
+  smr_clock_gate u_out_gate (
+    .clk        (unit_gclk),
+    .enable     (rst | moved_valid),
+    .test_enable(scan_en),
+    .gated_clk  (out_gclk)
+  );
+
+  always_ff @(posedge out_gclk) begin
+    out_point <= moved_point;
+    out_tag <= moved_tag;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      out_valid <= 1'b0;
       inflight <= '0;
     end else begin
+      out_valid <= moved_valid;
       inflight <= inflight + {1'b0, feed} - {1'b0, out_valid};
     end
   end
@@ -437,6 +522,10 @@ module smr_deskew #(
           else $error("deskew: transform output out of order");
         assert (inflight != 2'd0)
           else $error("deskew: transform output with nothing in flight");
+      end
+      if (feed & ~out_valid) begin
+        assert (inflight != 2'd3)
+          else $error("deskew: too many points in flight");
       end
       if (accept) begin
         assert (!(head_valid & skid_valid & ~pop))

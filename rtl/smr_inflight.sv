@@ -27,18 +27,21 @@ module smr_inflight #(
     logic [DEPTH-1:0] read_next;
     logic from_store;
     logic load_head;
+    logic head_loaded;
+    logic clk_copy;
+    logic [63:0] oldest;
 
     assign room = reserved < FULL;
     assign read_next = {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
 
-    // the head register always holds the oldest entry
+    // oldest always holds the oldest entry
     assign from_store = pop & (stored > COUNT_BITS'(1));
     assign load_head = from_store | (push & ((stored == '0) | (pop & (stored == COUNT_BITS'(1)))));
 
     // clock gates
     smr_clock_gate u_gate_unit (
         .clk        (clk),
-        .enable     (rst | reserve | push | pop),
+        .enable     (rst | reserve | push | pop | head_loaded),
         .test_enable(scan_en),
         .gated_clk  (clk_unit)
     );
@@ -80,17 +83,34 @@ module smr_inflight #(
     end
 
     always_ff @(posedge clk_head) begin
-        {head_tag, head_point} <= from_store ? next_entry : {push_tag, push_point};
+        oldest <= from_store ? next_entry : {push_tag, push_point};
+    end
+
+    // the head outputs copy oldest a cycle later, so that they can sit beside the jacobian with
+    // no logic on the long wire. this holds because a point is popped two or more cycles after
+    // it became the oldest: the point before it left an interval or more earlier, and it was
+    // pushed long before its probe result can arrive.
+    smr_clock_gate u_gate_copy (
+        .clk        (clk_unit),
+        .enable     (rst | head_loaded),
+        .test_enable(scan_en),
+        .gated_clk  (clk_copy)
+    );
+
+    always_ff @(posedge clk_copy) begin
+        {head_tag, head_point} <= oldest;
     end
 
     // pointers and counts
     always_ff @(posedge clk_unit) begin
         if (rst) begin
+            head_loaded <= 1'b0;
             reserved <= '0;
             stored <= '0;
             write_slot <= DEPTH'(1);
             read_slot <= DEPTH'(1);
         end else begin
+            head_loaded <= load_head;
             reserved <= reserved + COUNT_BITS'(reserve) - COUNT_BITS'(pop);
             stored <= stored + COUNT_BITS'(push) - COUNT_BITS'(pop);
             if (push) begin
@@ -107,6 +127,7 @@ module smr_inflight #(
             assert (!(reserve && reserved == FULL && !pop));
             assert (!(push && stored == FULL));
             assert (!(pop && stored == '0));
+            assert (!(pop && head_loaded));
             assert (!(push && stored >= reserved));
         end
     end

@@ -123,27 +123,20 @@ module smr_jacobian #(
     logic signed [20:0] dx;
     logic signed [20:0] dy;
     logic signed [20:0] dz;
-    logic signed [15:0] held_nx;
-    logic signed [15:0] held_ny;
-    logic signed [15:0] held_nz;
-    logic signed [19:0] held_qy;
 
     always_ff @(posedge clk_first) begin
         dx <= 21'(qx) - 21'(cx);
         dy <= 21'(qy) - 21'(cy);
         dz <= 21'(qz) - 21'(cz);
-        held_nx <= nx;
-        held_ny <= ny;
-        held_nz <= nz;
-        held_qy <= qy;
     end
 
     // shared multipliers: five cross terms first, then the residual and qy*nx.
     // the first phase multiplies the inputs as they arrive to keep the latency
-    // at three, so they must come from registers loaded only with points.
-    logic signed [15:0] mul_a [4];
+    // at three, so they must come from registers loaded only with points. the
+    // inputs also hold for the cycle after in_valid, so each multiplier keeps one
+    // operand for both phases and chooses only the other.
     logic signed [20:0] mul_b [3];
-    logic signed [19:0] mul_b3;
+    logic signed [15:0] mul_a3;
     logic signed [36:0] product [3];
     logic signed [35:0] product_3;
     logic signed [35:0] product_qx_ny;
@@ -159,53 +152,49 @@ module smr_jacobian #(
         end
     end
 
-    assign mul_a[0] = second_phase[0] ? held_nx : nz;
-    assign mul_b[0] = second_phase[0] ? dx : 21'(qy);
-    assign mul_a[1] = second_phase[1] ? held_ny : ny;
-    assign mul_b[1] = second_phase[1] ? dy : 21'(qz);
-    assign mul_a[2] = second_phase[2] ? held_nz : nx;
-    assign mul_b[2] = second_phase[2] ? dz : 21'(qz);
-    assign mul_a[3] = second_phase[3] ? held_nx : nz;
-    assign mul_b3 = second_phase[3] ? held_qy : qx;
+    assign mul_b[0] = second_phase[0] ? dy : 21'(qz);
+    assign mul_b[1] = second_phase[1] ? dz : 21'(qx);
+    assign mul_b[2] = second_phase[2] ? dx : 21'(qz);
+    assign mul_a3 = second_phase[3] ? nx : nz;
 
     always_ff @(posedge clk_product) begin
-        for (int m = 0; m < 3; m++) begin
-            product[m] <= mul_a[m] * mul_b[m];
-        end
-        product_3 <= mul_a[3] * mul_b3;
+        product[0] <= ny * mul_b[0];
+        product[1] <= nz * mul_b[1];
+        product[2] <= nx * mul_b[2];
+        product_3 <= mul_a3 * qy;
     end
 
     always_ff @(posedge clk_first) begin
         product_qx_ny <= qx * ny;
     end
 
-    // j0 and j1 from the first-phase products
+    // j0 and j1 from the first-phase products, and the normal terms while the inputs hold
     logic [12:0] j0;
     logic [12:0] j1;
     logic [12:0] held_j0;
     logic [12:0] held_j1;
+    logic [11:0] j3;
+    logic [11:0] j4;
+    logic [11:0] j5;
 
-    assign j0 = round_clamp(40'(product[0]) - 40'(product[1]) + BIAS_CROSS, 21);
-    assign j1 = round_clamp(40'(product[2]) - 40'(product_3) + BIAS_CROSS, 21);
+    assign j0 = round_clamp(40'(product_3) - 40'(product[0]) + BIAS_CROSS, 21);
+    assign j1 = round_clamp(40'(product[2]) - 40'(product[1]) + BIAS_CROSS, 21);
 
     always_ff @(posedge clk_second) begin
         held_j0 <= j0;
         held_j1 <= j1;
+        j3 <= round_normal(nx);
+        j4 <= round_normal(ny);
+        j5 <= round_normal(nz);
     end
 
-    // residual, j2 and the normal terms
+    // residual and j2
     logic [12:0] residual;
     logic [12:0] j2;
-    logic [11:0] j3;
-    logic [11:0] j4;
-    logic [11:0] j5;
     logic clipped;
 
     assign residual = round_clamp(40'(product[0]) + 40'(product[1]) + 40'(product[2]) + BIAS_RESIDUAL, 15);
     assign j2 = round_clamp(40'(product_qx_ny) - 40'(product_3) + BIAS_CROSS, 21);
-    assign j3 = round_normal(held_nx);
-    assign j4 = round_normal(held_ny);
-    assign j5 = round_normal(held_nz);
     assign clipped = held_j0[12] | held_j1[12] | j2[12] | residual[12];
 
     always_ff @(posedge clk_out) begin

@@ -78,7 +78,6 @@ module smr_map_bank #(
     logic read_next_row;
     logic read_then_b;
     logic [DEPTH-1:0] read_slot;
-    logic [19:0] read_key_xy;
     logic [10:0] read_kz;
     logic [26:0] read_offsets;
     logic read_x_voxel;
@@ -221,16 +220,26 @@ module smr_map_bank #(
 
     assign {head_y_voxel, head_x_voxel, head_offsets, head_b_ok, head_a_ok, head_b_row, head_a_row, head_b_kz, head_a_kz} = head_word;
 
-    // tag compare on the word read last cycle
-    logic [30:0] key_tag;
+    // tag compare on the word read last cycle, each slot with its own copy of the key,
+    // which the placer can put beside that slot's read data pins
     logic [1:0] match;
     logic [1:0] spill;
     logic found_here;
 
-    assign key_tag = {read_kz, read_key_xy};
     assign spill = rdata[127:126];
 
     for (genvar slot = 0; slot < 2; slot++) begin : g_match
+        logic [30:0] key_tag;
+
+        always_ff @(posedge clk_read) begin
+            if (~reissue) begin
+                key_tag[30:20] <= go_b ? pend_kz : head_a_kz;
+            end
+            if (~reissue & ~go_b) begin
+                key_tag[19:0] <= head_key_xy;
+            end
+        end
+
         assign match[slot] = rdata[128*slot] & (rdata[128*slot + 1 +: 31] == key_tag);
     end
 
@@ -243,6 +252,28 @@ module smr_map_bank #(
     // row choice, closed in one cycle from the read data
     assign probe_ce = reissue | go_b | (start & head_a_ok);
     assign probe_addr = reissue ? read_row_next : (go_b ? pend_row : head_a_row);
+
+    // the command fields from the map manager cross the die, so the slice takes its own copy
+    // of those on the read-modify-write loop in the cycle of cmd_valid, before the first read
+    logic clk_local;
+    logic [30:0] local_key;
+    logic [7:0] local_row;
+    logic [7:0] local_row_next;
+    logic local_delete;
+
+    smr_clock_gate u_gate_local (
+        .clk        (clk_command),
+        .enable     (rst | cmd_valid),
+        .test_enable(scan_en),
+        .gated_clk  (clk_local)
+    );
+
+    always_ff @(posedge clk_local) begin
+        local_key <= cmd_key;
+        local_row <= cmd_row;
+        local_row_next <= cmd_row + 8'd1;
+        local_delete <= cmd_delete;
+    end
 
     // map command on the word read last cycle, written back in the same cycle
     logic [1:0] cmd_match;
@@ -267,7 +298,7 @@ module smr_map_bank #(
 
     // a compare of its own keeps the command key off the probe loop
     for (genvar slot = 0; slot < 2; slot++) begin : g_cmd_match
-        assign cmd_match[slot] = rdata[128*slot] & (rdata[128*slot + 1 +: 31] == cmd_key);
+        assign cmd_match[slot] = rdata[128*slot] & (rdata[128*slot + 1 +: 31] == local_key);
     end
 
     assign found = |cmd_match;
@@ -280,14 +311,14 @@ module smr_map_bank #(
     assign at_next = (state == DATA) & (phase == NEXT);
     assign at_again = (state == DATA) & (phase == HOME_AGAIN);
 
-    assign write_home = at_home & (found | (spill_zero & ~cmd_delete & free));
-    assign go_next = at_home & ~found & ~(spill_zero & (cmd_delete | free));
-    assign write_next = at_next & (found | (~cmd_delete & ~home_free & free));
-    assign back_home = at_next & ~found & ~cmd_delete & home_free;
-    assign missed = (at_home | at_next) & ~found & cmd_delete & (at_next | spill_zero);
-    assign dropped = at_next & ~found & ~cmd_delete & ~home_free & ~free;
+    assign write_home = at_home & (found | (spill_zero & ~local_delete & free));
+    assign go_next = at_home & ~found & ~(spill_zero & (local_delete | free));
+    assign write_next = at_next & (found | (~local_delete & ~home_free & free));
+    assign back_home = at_next & ~found & ~local_delete & home_free;
+    assign missed = (at_home | at_next) & ~found & local_delete & (at_next | spill_zero);
+    assign dropped = at_next & ~found & ~local_delete & ~home_free & ~free;
     assign write = write_home | write_next | at_again;
-    assign finish = write_home | (write_next & found & ~cmd_delete) | at_again | missed | dropped;
+    assign finish = write_home | (write_next & found & ~local_delete) | at_again | missed | dropped;
 
     // new slot contents, spill count moved only on the second visit to the home row
     logic [127:0] surfel;
@@ -298,7 +329,7 @@ module smr_map_bank #(
     logic [127:0] slot_out [2];
     logic [1:0] spill_out;
 
-    assign surfel = {16'd0, cmd_normal, 5'd0, cmd_offset, cmd_key, 1'b1};
+    assign surfel = {16'd0, cmd_normal, 5'd0, cmd_offset, local_key, 1'b1};
     assign change = write_home | write_next | (at_again & (pend == PEND_INSERT));
     assign target = (found & ~at_again) ? found_slot : free_slot;
     assign raise = at_again & (pend == PEND_RAISE);
@@ -306,7 +337,7 @@ module smr_map_bank #(
 
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
         assign slot_keep[slot] = ~clearing & ~(change & (target == 1'(slot)));
-        assign slot_fill[slot] = ~clearing & change & (target == 1'(slot)) & ~cmd_delete;
+        assign slot_fill[slot] = ~clearing & change & (target == 1'(slot)) & ~local_delete;
         assign slot_out[slot] = (rdata[128*slot +: 128] & {128{slot_keep[slot]}}) | (surfel & {128{slot_fill[slot]}});
     end
 
@@ -317,11 +348,9 @@ module smr_map_bank #(
     // macro port, owned by the command engine while it is active
     logic engine_ce;
     logic [7:0] engine_addr;
-    logic [7:0] row_next;
 
-    assign row_next = cmd_row + 8'd1;
     assign engine_ce = clearing | (state == READ) | write | go_next | back_home;
-    assign engine_addr = clearing ? clear_row : ((go_next | write_next) ? row_next : cmd_row);
+    assign engine_addr = clearing ? clear_row : ((go_next | write_next) ? local_row_next : local_row);
 
     smr_sram_256x256 u_ram (
         .clk  (clk),
@@ -487,7 +516,6 @@ module smr_map_bank #(
             read_row_next <= go_b ? pend_row_next : head_a_row + 8'd1;
         end
         if (~reissue & ~go_b) begin
-            read_key_xy <= head_key_xy;
             read_offsets <= head_offsets;
             read_x_voxel <= head_x_voxel;
             read_y_voxel <= head_y_voxel;

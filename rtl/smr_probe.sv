@@ -78,13 +78,13 @@ module smr_probe #(
         end
     end
 
-    // nearest of four, lower bank on a tie
+    // nearest of four, lower bank on a tie; the pairs across the halves are compared
+    // beside the pairs within them, and the choice within each half picks the result
     logic pick_odd_low;
     logic pick_odd_high;
     logic found_low;
     logic found_high;
-    logic [11:0] dist_low;
-    logic [11:0] dist_high;
+    logic [3:0] high_nearer;
     logic pick_high;
     logic [1:0] winner;
 
@@ -92,9 +92,11 @@ module smr_probe #(
     assign pick_odd_high = join_found[3] & (~join_found[2] | (join_dist[3] < join_dist[2]));
     assign found_low = join_found[0] | join_found[1];
     assign found_high = join_found[2] | join_found[3];
-    assign dist_low = pick_odd_low ? join_dist[1] : join_dist[0];
-    assign dist_high = pick_odd_high ? join_dist[3] : join_dist[2];
-    assign pick_high = found_high & (~found_low | (dist_high < dist_low));
+    assign high_nearer[0] = join_dist[2] < join_dist[0];
+    assign high_nearer[1] = join_dist[2] < join_dist[1];
+    assign high_nearer[2] = join_dist[3] < join_dist[0];
+    assign high_nearer[3] = join_dist[3] < join_dist[1];
+    assign pick_high = found_high & (~found_low | high_nearer[{pick_odd_high, pick_odd_low}]);
     assign winner = {pick_high, pick_high ? pick_odd_high : pick_odd_low};
 
     // the heads hold until hit_pop, so the surfel is taken from them a cycle after the join

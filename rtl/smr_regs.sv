@@ -69,10 +69,20 @@ module smr_regs (
   localparam logic [6:0] WORD_NEXT = 7'd32;
   localparam logic [6:0] WORD_SUM = 7'd64;
   localparam logic [6:0] WORD_MATCHED = 7'd118;
+  localparam int WORDS = 119;
 
+  function automatic logic readable(input int index);
+    return (index == 0) | ((index >= 2) & (index <= 10)) | ((index >= 16) & (index < 24))
+         | ((index >= 32) & (index < 44)) | ((index >= 64) & (index < WORDS));
+  endfunction
+
+  logic [6:0]   request_word;
+  logic         request_mapped;
   logic [6:0]   word;
-  logic         mapped;
   logic         write_allowed;
+  logic         refused;
+  logic [WORDS-1:0] read_select;
+  logic [31:0]  source [WORDS];
   logic         request_new;
   logic         decode_valid;
   logic         access;
@@ -98,23 +108,53 @@ module smr_regs (
   logic         dropped_event;
   logic         discarded_event;
   logic         access_gclk;
+  logic         decode_gclk;
   logic         current_gclk;
   logic         counter_gclk;
   logic [11:0]  next_gclk;
 
   // address decode
-  assign word = req_addr[8:2];
-  assign mapped = (req_addr[15:9] == 7'd0) & (req_addr[1:0] == 2'd0)
-                & ((word <= WORD_ITER_CYCLES)
-                 | ((word >= WORD_POSE_DATA) & (word <= WORD_POSE_WRITE))
-                 | ((word >= WORD_NEXT) & (word <= WORD_NEXT + 7'd11))
-                 | ((word >= WORD_SUM) & (word <= WORD_MATCHED)));
-  assign write_allowed = req_write & mapped & (req_wstrb == 4'hF);
+  assign request_word = req_addr[8:2];
+  assign request_mapped = (req_addr[15:9] == 7'd0) & (req_addr[1:0] == 2'd0)
+                        & ((request_word <= WORD_ITER_CYCLES)
+                         | ((request_word >= WORD_POSE_DATA) & (request_word <= WORD_POSE_WRITE))
+                         | ((request_word >= WORD_NEXT) & (request_word <= WORD_NEXT + 7'd11))
+                         | ((request_word >= WORD_SUM) & (request_word <= WORD_MATCHED)));
 
   // decode, then act and answer
   assign request_new = req_valid & ~resp_valid & ~decode_valid;
   assign access = decode_valid & req_valid;
   assign write_access = access & write_allowed;
+
+  // the request holds until the response, so its decode is registered here first and
+  // the access works from these registers alone
+  smr_clock_gate u_decode_gate (
+    .clk        (clk),
+    .enable     (rst | request_new),
+    .test_enable(scan_en),
+    .gated_clk  (decode_gclk)
+  );
+
+  always_ff @(posedge decode_gclk) begin
+    word <= request_word;
+    write_allowed <= req_write & request_mapped & (req_wstrb == 4'hF);
+    refused <= ~request_mapped | (req_write & (req_wstrb != 4'hF));
+  end
+
+  for (genvar index = 0; index < WORDS; index++) begin : g_select
+    if (readable(index)) begin : g_readable
+      logic selected;
+
+      always_ff @(posedge decode_gclk) begin
+        selected <= ~req_write & (req_addr[15:9] == 7'd0) & (req_addr[1:0] == 2'd0)
+                  & (request_word == 7'(index));
+      end
+
+      assign read_select[index] = selected;
+    end else begin : g_write_only
+      assign read_select[index] = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -129,7 +169,7 @@ module smr_regs (
         resp_valid <= 1'b0;
       end
       for (int k = 0; k < 12; k++) begin
-        next_write[k] <= request_new & write_allowed & (word == WORD_NEXT + 7'(k));
+        next_write[k] <= request_new & req_write & (req_wstrb == 4'hF) & (request_word == WORD_NEXT + 7'(k));
       end
     end
   end
@@ -159,8 +199,8 @@ module smr_regs (
     end
   end
 
-  // these fields come straight from the request, which holds until the response is dropped
-  assign pose_data_index = req_addr[4:2];
+  // the data fields come straight from the request, which holds until the response is dropped
+  assign pose_data_index = word[2:0];
   assign pose_data_word = req_wdata;
   assign pose_write_index = req_wdata[5:0];
   assign sums_clear = start;
@@ -283,47 +323,40 @@ module smr_regs (
 
   // read multiplexer
   always_comb begin
-    read_data = '0;
-    case (word)
-      WORD_ID: read_data = ID_VALUE;
-      WORD_STATUS: read_data = {25'd0, start_pending, map_busy, swap_pending, buffer_held,
-                                table_valid, map_clearing, iter_busy};
-      WORD_IRQ_STATUS: read_data = {27'd0, irq_status};
-      WORD_IRQ_ENABLE: read_data = {27'd0, irq_enable};
-      WORD_ERROR: read_data = {25'd0, error_status};
-      WORD_DROPPED_INSERTS: read_data = {16'd0, dropped_inserts};
-      WORD_DISCARDED_POINTS: read_data = {16'd0, discarded_points};
-      WORD_SWEEP_POINTS: read_data = {21'd0, sweep_points};
-      WORD_FILL_POINTS: read_data = {21'd0, fill_points};
-      WORD_ITER_CYCLES: read_data = {16'd0, iter_cycles};
-      WORD_MATCHED: read_data = {21'd0, matched};
-      default: read_data = '0;
-    endcase
+    for (int index = 0; index < WORDS; index++) begin
+      source[index] = '0;
+    end
+    source[WORD_ID] = ID_VALUE;
+    source[WORD_STATUS] = {25'd0, start_pending, map_busy, swap_pending, buffer_held,
+                           table_valid, map_clearing, iter_busy};
+    source[WORD_IRQ_STATUS] = {27'd0, irq_status};
+    source[WORD_IRQ_ENABLE] = {27'd0, irq_enable};
+    source[WORD_ERROR] = {25'd0, error_status};
+    source[WORD_DROPPED_INSERTS] = {16'd0, dropped_inserts};
+    source[WORD_DISCARDED_POINTS] = {16'd0, discarded_points};
+    source[WORD_SWEEP_POINTS] = {21'd0, sweep_points};
+    source[WORD_FILL_POINTS] = {21'd0, fill_points};
+    source[WORD_ITER_CYCLES] = {16'd0, iter_cycles};
+    source[WORD_MATCHED] = {21'd0, matched};
     for (int k = 0; k < 8; k++) begin
-      if (word == WORD_POSE_DATA + 7'(k)) begin
-        read_data = pose_staging[32*k +: 32];
-      end
+      source[WORD_POSE_DATA + 7'(k)] = pose_staging[32*k +: 32];
     end
     for (int k = 0; k < 9; k++) begin
-      if (word == WORD_NEXT + 7'(k)) begin
-        read_data = {16'd0, next_r[k]};
-      end
+      source[WORD_NEXT + 7'(k)] = {16'd0, next_r[k]};
     end
     for (int k = 0; k < 3; k++) begin
-      if (word == WORD_NEXT + 7'(9 + k)) begin
-        read_data = {12'd0, next_t[k]};
-      end
+      source[WORD_NEXT + 7'(9 + k)] = {12'd0, next_t[k]};
     end
     for (int k = 0; k < 27; k++) begin
-      if (word == WORD_SUM + 7'(2 * k)) begin
-        read_data = sums[48*k +: 32];
-      end
-      if (word == WORD_SUM + 7'(2 * k + 1)) begin
-        read_data = {{16{sums[48*k+47]}}, sums[48*k+32 +: 16]};
-      end
+      source[WORD_SUM + 7'(2 * k)] = sums[48*k +: 32];
+      source[WORD_SUM + 7'(2 * k + 1)] = {{16{sums[48*k+47]}}, sums[48*k+32 +: 16]};
     end
-    if (~mapped | req_write) begin
-      read_data = '0;
+  end
+
+  always_comb begin
+    read_data = '0;
+    for (int index = 0; index < WORDS; index++) begin
+      read_data = read_data | (source[index] & {32{read_select[index]}});
     end
   end
 
@@ -345,7 +378,7 @@ module smr_regs (
         irq_enable <= req_wdata[4:0];
       end
       resp_rdata <= read_data;
-      resp_err <= ~mapped | (req_write & (req_wstrb != 4'hF));
+      resp_err <= refused;
     end
   end
 

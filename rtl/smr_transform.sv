@@ -1,9 +1,11 @@
 module smr_transform #(
-    parameter int ISSUE_INTERVAL = 2
+    parameter int ISSUE_INTERVAL = 2,
+    parameter int MULTIPLIERS = 5
 ) (
     input  logic         clk,
     input  logic         rst,
     input  logic         scan_en,
+    input  logic         pose_load,
     input  logic         in_valid,
     input  logic [59:0]  in_point,
     input  logic [3:0]   in_tag,
@@ -15,10 +17,8 @@ module smr_transform #(
     output logic         saturated
 );
 
-    localparam int LATENCY = 3;
-
-    // the sums carry 2^14 - 1, so rounding only needs a final increment
-    localparam logic signed [37:0] BIAS = 38'sd16383;
+    // five multipliers take a point in two phases, three take it in three
+    localparam int LATENCY = MULTIPLIERS == 5 ? 3 : 4;
 
     function automatic logic [20:0] round_clamp(input logic signed [37:0] biased);
         logic round_up;
@@ -34,21 +34,41 @@ module smr_transform #(
         return {1'b0, rounded[19:0]};
     endfunction
 
+    // translation with the rounding bias 2^14 - 1 below it, so rounding only needs a final increment
+    function automatic logic signed [37:0] shifted_translation(input logic [19:0] term);
+        return 38'($signed({term, 15'h3fff}));
+    endfunction
+
     logic [LATENCY-1:0] stage_valid;
     logic first_valid;
     logic second_valid;
+    logic last_valid;
     logic clk_unit;
+    logic clk_operand;
     logic clk_first;
     logic clk_product;
-    logic clk_second;
     logic clk_out;
+
+    assign first_valid = stage_valid[0];
+    assign second_valid = stage_valid[1];
+    assign last_valid = stage_valid[LATENCY-2];
+    assign out_valid = stage_valid[LATENCY-1];
 
     // clock gates
     smr_clock_gate u_gate_unit (
         .clk        (clk),
-        .enable     (rst | in_valid | first_valid | second_valid | out_valid),
+        .enable     (rst | pose_load | in_valid | (|stage_valid)),
         .test_enable(scan_en),
         .gated_clk  (clk_unit)
+    );
+
+    // the pose terms of the first phase wait in the operand registers, which take the term of
+    // the next phase in each cycle of a point and return to the first one after its last phase
+    smr_clock_gate u_gate_operand (
+        .clk        (clk_unit),
+        .enable     (rst | pose_load | in_valid | (|stage_valid[LATENCY-3:0])),
+        .test_enable(scan_en),
+        .gated_clk  (clk_operand)
     );
 
     smr_clock_gate u_gate_first (
@@ -60,21 +80,14 @@ module smr_transform #(
 
     smr_clock_gate u_gate_product (
         .clk        (clk_unit),
-        .enable     (rst | in_valid | first_valid),
+        .enable     (rst | in_valid | (|stage_valid[LATENCY-3:0])),
         .test_enable(scan_en),
         .gated_clk  (clk_product)
     );
 
-    smr_clock_gate u_gate_second (
-        .clk        (clk_unit),
-        .enable     (rst | first_valid),
-        .test_enable(scan_en),
-        .gated_clk  (clk_second)
-    );
-
     smr_clock_gate u_gate_out (
         .clk        (clk_unit),
-        .enable     (rst | second_valid),
+        .enable     (rst | last_valid),
         .test_enable(scan_en),
         .gated_clk  (clk_out)
     );
@@ -103,7 +116,6 @@ module smr_transform #(
     logic signed [19:0] in_x;
     logic signed [19:0] in_y;
     logic signed [19:0] in_z;
-    logic signed [19:0] held_y;
     logic signed [19:0] held_z;
     logic [3:0] first_tag;
 
@@ -112,72 +124,157 @@ module smr_transform #(
     assign in_z = in_point[59:40];
 
     always_ff @(posedge clk_first) begin
-        held_y <= in_y;
         held_z <= in_z;
         first_tag <= in_tag;
-    end
-
-    // shared multipliers: x and y terms first, z terms and r21 second.
-    // the first phase multiplies in_point as it arrives to keep the latency
-    // at three, so in_point must come from a register loaded only with points.
-    logic signed [15:0] mul_a [4];
-    logic signed [19:0] mul_b [4];
-    logic signed [35:0] product [4];
-    logic signed [35:0] product_r20;
-
-    // one copy of the phase for each multiplier, so the select is not late
-    logic [3:0] second_phase;
-
-    always_ff @(posedge clk_unit) begin
-        if (rst) begin
-            second_phase <= '0;
-        end else begin
-            second_phase <= {4{in_valid}};
-        end
-    end
-
-    assign mul_a[0] = second_phase[0] ? r02 : r00;
-    assign mul_b[0] = second_phase[0] ? held_z : in_x;
-    assign mul_a[1] = second_phase[1] ? r12 : r01;
-    assign mul_b[1] = second_phase[1] ? held_z : in_y;
-    assign mul_a[2] = second_phase[2] ? r22 : r10;
-    assign mul_b[2] = second_phase[2] ? held_z : in_x;
-    assign mul_a[3] = second_phase[3] ? r21 : r11;
-    assign mul_b[3] = second_phase[3] ? held_y : in_y;
-
-    always_ff @(posedge clk_product) begin
-        for (int m = 0; m < 4; m++) begin
-            product[m] <= mul_a[m] * mul_b[m];
-        end
-    end
-
-    always_ff @(posedge clk_first) begin
-        product_r20 <= r20 * in_x;
-    end
-
-    // first-phase partial sums with translation and rounding bias
-    logic signed [37:0] partial [3];
-    logic [3:0] second_tag;
-
-    always_ff @(posedge clk_second) begin
-        partial[0] <= 38'(product[0]) + 38'(product[1]) + 38'($signed({pose_t[19:0], 15'd0})) + BIAS;
-        partial[1] <= 38'(product[2]) + 38'(product[3]) + 38'($signed({pose_t[39:20], 15'd0})) + BIAS;
-        partial[2] <= 38'(product_r20) + 38'($signed({pose_t[59:40], 15'd0})) + BIAS;
-        second_tag <= first_tag;
     end
 
     // final sums, rounding and saturation
     logic [20:0] row [3];
 
-    always_comb begin
-        row[0] = round_clamp(partial[0] + 38'(product[0]));
-        row[1] = round_clamp(partial[1] + 38'(product[1]));
-        row[2] = round_clamp(partial[2] + 38'(product[2]) + 38'(product[3]));
-    end
-
     always_ff @(posedge clk_out) begin
         out_point <= {row[2][19:0], row[1][19:0], row[0][19:0]};
-        out_tag <= second_tag;
+    end
+
+    // the first phase multiplies in_point as it arrives to keep the latency short, so
+    // in_point must come from a register loaded only with points
+    if (MULTIPLIERS == 5) begin : g_five
+        // shared multipliers: x and y terms first, z terms and r21 second
+        logic signed [15:0] mul_a [4];
+        logic signed [19:0] mul_b [4];
+        logic signed [15:0] operand_r20;
+        logic signed [35:0] product [4];
+        logic signed [35:0] product_r20;
+        logic signed [19:0] held_y;
+
+        always_ff @(posedge clk_first) begin
+            held_y <= in_y;
+        end
+
+        always_ff @(posedge clk_operand) begin
+            mul_a[0] <= in_valid ? r02 : r00;
+            mul_a[1] <= in_valid ? r12 : r01;
+            mul_a[2] <= in_valid ? r22 : r10;
+            mul_a[3] <= in_valid ? r21 : r11;
+            operand_r20 <= r20;
+        end
+
+        // one copy of the phase for each multiplier, so the select is not late
+        logic [3:0] second_phase;
+
+        always_ff @(posedge clk_unit) begin
+            if (rst) begin
+                second_phase <= '0;
+            end else begin
+                second_phase <= {4{in_valid}};
+            end
+        end
+
+        assign mul_b[0] = second_phase[0] ? held_z : in_x;
+        assign mul_b[1] = second_phase[1] ? held_z : in_y;
+        assign mul_b[2] = second_phase[2] ? held_z : in_x;
+        assign mul_b[3] = second_phase[3] ? held_y : in_y;
+
+        always_ff @(posedge clk_product) begin
+            for (int m = 0; m < 4; m++) begin
+                product[m] <= mul_a[m] * mul_b[m];
+            end
+        end
+
+        always_ff @(posedge clk_first) begin
+            product_r20 <= operand_r20 * in_x;
+        end
+
+        // first-phase partial sums with translation and rounding bias
+        logic signed [37:0] partial [3];
+        logic [3:0] second_tag;
+        logic clk_sum;
+
+        smr_clock_gate u_gate_sum (
+            .clk        (clk_unit),
+            .enable     (rst | first_valid),
+            .test_enable(scan_en),
+            .gated_clk  (clk_sum)
+        );
+
+        always_ff @(posedge clk_sum) begin
+            partial[0] <= 38'(product[0]) + 38'(product[1]) + shifted_translation(pose_t[19:0]);
+            partial[1] <= 38'(product[2]) + 38'(product[3]) + shifted_translation(pose_t[39:20]);
+            partial[2] <= 38'(product_r20) + shifted_translation(pose_t[59:40]);
+            second_tag <= first_tag;
+        end
+
+        always_comb begin
+            row[0] = round_clamp(partial[0] + 38'(product[0]));
+            row[1] = round_clamp(partial[1] + 38'(product[1]));
+            row[2] = round_clamp(partial[2] + 38'(product[2]) + 38'(product[3]));
+        end
+
+        always_ff @(posedge clk_out) begin
+            out_tag <= second_tag;
+        end
+    end else begin : g_three
+        // one multiplier a row: x terms first, then y, then z
+        logic signed [15:0] mul_a [3];
+        logic signed [19:0] mul_b [3];
+        logic signed [35:0] product [3];
+        logic signed [37:0] partial [3];
+        logic signed [15:0] row_r [3][3];
+
+        assign row_r[0] = '{r00, r01, r02};
+        assign row_r[1] = '{r10, r11, r12};
+        assign row_r[2] = '{r20, r21, r22};
+
+        // one copy of the phase for each multiplier, so the select is not late
+        logic [2:0] later_phase;
+
+        always_ff @(posedge clk_unit) begin
+            if (rst) begin
+                later_phase <= '0;
+            end else begin
+                later_phase <= {3{in_valid | first_valid}};
+            end
+        end
+
+        // y and z follow x through an operand register of each multiplier, so that the point
+        // operand only chooses between the arriving point and that register
+        for (genvar m = 0; m < 3; m++) begin : g_row
+            logic signed [19:0] later_b;
+
+            always_ff @(posedge clk_operand) begin
+                if (in_valid) begin
+                    mul_a[m] <= row_r[m][1];
+                    later_b <= in_y;
+                end else if (first_valid) begin
+                    mul_a[m] <= row_r[m][2];
+                    later_b <= held_z;
+                end else begin
+                    mul_a[m] <= row_r[m][0];
+                    later_b <= held_z;
+                end
+            end
+
+            assign mul_b[m] = later_phase[m] ? later_b : in_x;
+
+            always_ff @(posedge clk_product) begin
+                product[m] <= mul_a[m] * mul_b[m];
+            end
+
+            // the sum starts from the translation as the point arrives, so that the choice
+            // of its first term comes after the adder
+            always_ff @(posedge clk_operand) begin
+                if (in_valid) begin
+                    partial[m] <= shifted_translation(pose_t[20*m +: 20]);
+                end else begin
+                    partial[m] <= partial[m] + 38'(product[m]);
+                end
+            end
+
+            assign row[m] = round_clamp(partial[m] + 38'(product[m]));
+        end
+
+        always_ff @(posedge clk_out) begin
+            out_tag <= first_tag;
+        end
     end
 
     // stage valids
@@ -187,19 +284,16 @@ module smr_transform #(
             saturated <= 1'b0;
         end else begin
             stage_valid <= {stage_valid[LATENCY-2:0], in_valid};
-            saturated <= second_valid & (row[0][20] | row[1][20] | row[2][20]);
+            saturated <= last_valid & (row[0][20] | row[1][20] | row[2][20]);
         end
     end
-
-    assign first_valid = stage_valid[0];
-    assign second_valid = stage_valid[1];
-    assign out_valid = stage_valid[LATENCY-1];
 
     // points closer than the interval would meet in the shared multipliers
     always_ff @(posedge clk) begin
         if (!rst) begin
             assert (!(in_valid && first_valid));
-            assert (!(ISSUE_INTERVAL > 2 && in_valid && second_valid));
+            assert (!(pose_load && (in_valid || (|stage_valid))));
+            assert (!((ISSUE_INTERVAL > 2 || MULTIPLIERS == 3) && in_valid && second_valid));
         end
     end
 

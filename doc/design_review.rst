@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, from the requirements and
+the plan alone. Each finding below came with a concrete failing case. The
+fixes are in the specification, and each row names the testbench run or
+layout run that covers it. Testbench runs are named by their ``+test``
+argument (Verification).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A row overflow flag that only a map clear resets marks most rows
+       after a few turnovers of a half-full map, and every probe of an
+       empty voxel then reissues, giving up to 4,114 cycles an iteration.
+     - high
+     - Each word holds an exact 2-bit spill count, raised by a spilling
+       insert and lowered when that surfel is deleted.
+     - ``workload`` (iteration measured after two turnovers, bound 3,400),
+       ``map_ops`` (count through spill, delete and re-insert)
+   * - R2
+     - Banks in lockstep need a same-cycle stall across about 315 um of the
+       L. Registered transfers let the banks drift, and a one-cycle join
+       then pairs hits of different points.
+     - high
+     - Each bank has its own probe and hit queues, the probe unit joins by
+       point tag in point order, and issue checks every bank's credits.
+     - ``spill_bank`` (spills in bank 0 only, sums checked against the
+       model), tag assertion in the join, placed timing with no path
+       between banks
+   * - R3
+     - A synchronous reset while de-skew is clock gated leaves the fill
+       pointer and sub-step count as they were, so the next point lands in
+       mid-buffer. At power-up such flops stay unknown.
+     - high
+     - Each domain's synchronized reset is ORed into every clock gate
+       enable of that domain.
+     - ``reset_core`` (reset in idle and during ingest, first point after
+       reset found at word 0, slot 0), four-state simulation
+   * - R4
+     - With a synchronized reset, the port readies and AXI valids stay high
+       for one to three edges after the reset port asserts, and a point or
+       address accepted there is lost.
+     - medium
+     - A domain is in reset from the edge at which its synchronized reset
+       asserts, and every port ready and valid is gated by it. AXI
+       readiness also follows the core's reset, and the AXI valids are low
+       while ``axi_rst_n`` is low.
+     - ``reset_core``, ``reset_axi`` (handshakes checked at every edge
+       around entry and exit)
+   * - R5
+     - C spills from row 17 to 18, A is deleted from row 17, and C
+       re-inserted with a new centroid lands in row 17 beside the stale C
+       in row 18, which a later delete of C exposes.
+     - medium
+     - With a non-zero spill count, inserts and deletes match the key in
+       both rows first, and an insert of a present key updates it in place.
+     - ``map_ops`` (this exact sequence, checked against the model)
+   * - R6
+     - At an interval of 3 the planned sharing gave 21 cycles of latency
+       and an in-flight buffer too small for the credit loop, and banks
+       catching up after a spill could overrun the slower stages.
+     - medium
+     - At 3 only de-skew and the accumulator share more (19 cycles), and a
+       result queue ahead of the Jacobian releases one point every
+       interval.
+     - built only if the interval is 3: latency assertion and ``workload``
+       at 3
+   * - R7
+     - 42,000 synthesized cells plus 15% gives 48,300 placed cells, not
+       52,000, scan flops lift the trial utilization to 54%, and the hold
+       buffers on the 1,860 SRAM inputs alone are about 3,700 cells.
+     - low
+     - The size target counts placed cells without taps, fill and decap,
+       growth is taken from the trial, and the outline is sized at RTL
+       freeze from the scan-mapped area plus that growth.
+     - trial run record (synthesized, scan-mapped and placed counts and
+       areas)
+   * - R8
+     - A point at x = 524,287 lies in voxel 1023, and its neighbour 1024
+       wraps to -1024, about 1 km away, where it can match a surfel and
+       add a residual near 2^20.
+     - low
+     - A neighbour index outside the 11-bit range is not probed and counts
+       as empty.
+     - ``edges`` (points at both ends of the range, surfels placed where a
+       wrap would hit)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Flat ground of 32 x 32 voxels gives each bank 256 surfels that differ
+       only in x[4:1] and y[4:1]. An aligned XOR of the axes maps them to 16
+       rows and drops 222 of 256.
+     - high
+     - The row hash is defined bit by bit, with the low x bits and the
+       reversed low y bits on different row bits and the low z bits in both
+       halves in opposite orders.
+     - ``ground`` (ground patch with no dropped insert, a wall with a
+       bound), model unit test of a 16 x 16 patch on 256 rows
+   * - S2
+     - A sweep of 1,025 points stalls the stream with its end marker behind
+       the last point, and a swap on the marker alone lets a later
+       iteration of sweep N read sweep N+1.
+     - high
+     - Points beyond 1,024 are accepted, discarded and counted. The
+       buffers swap only when the end marker has been taken and the CPU
+       has released the iteration buffer, and ``pt_ready`` is low between.
+     - ``errors`` (1,100 points), ``sweeps`` (sweep N+1 arrives during
+       iterations on sweep N)
+   * - S3
+     - The first points of sweep N+1 follow the end marker of sweep N at
+       once and are de-skewed with the old or a half-written pose table.
+     - high
+     - ``TABLE_VALID``, set by the CPU after writing the table and cleared
+       by the end marker. No point is taken while it is clear, and table
+       writes are refused while it is set.
+     - ``sweeps``, ``errors`` (``POSE_WRITE_REJECTED``)
+   * - S4
+     - A core reset alone clears an accepted AXI request, and the CPU waits
+       for a response forever. An AXI reset alone lets an old response
+       answer the first new read.
+     - medium
+     - An open transaction ends with SLVERR on a core reset. After an AXI
+       reset the slave waits until the core's response is withdrawn before
+       it accepts a transaction.
+     - ``reset_core``, ``reset_axi``
+   * - S5
+     - Paths between ``clk`` and ``axi_clk`` are repaired to about zero hold
+       slack with the ports taken as aligned, and 40 ps of skew between
+       the ports on the chip breaks them.
+     - medium
+     - The integration notes limit the skew between the two clock ports
+       to 20 ps, and the constraints add it to the setup and hold
+       uncertainty between the clocks in both directions.
+     - timing sign-off in ``func`` at every corner
+   * - S6
+     - An AXI ready gated straight by the core's reset, which changes at a
+       ``clk`` edge in mid-period, leaves 70 ps for the output path.
+     - medium
+     - The core reset is sequenced. The AXI ready registers fall at an
+       ``axi_clk`` edge first and the core's internal reset asserts one
+       ``clk`` edge later, and release runs the other way.
+     - ``reset_core`` (exact edges), timing of the AXI outputs

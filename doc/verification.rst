@@ -1,0 +1,96 @@
+Verification
+============
+
+The design is verified against a bit-exact reference model, by a
+self-checking testbench that drives the ports only, and by the sign-off
+command with the project's own scripts beside it.
+
+Reference model
+---------------
+
+The Python model implements the arithmetic of the plan and the port
+behaviour of Interface. Its generator writes the test cases from fixed
+seeds: stream words, map commands, pose tables, next poses and the expected
+sums of every iteration. The model's unit tests check hand-worked values of
+the specification and that the committed cases are current. The chapter
+Reference model gives the file formats.
+
+Testbench
+---------
+
+The testbench has eleven runs, each selected by ``+test=NAME``. Every run
+compares sums and counts bit-exactly with the model's case and checks the
+handshake and reset rules of Interface at every edge. The chapter Testbench
+lists what each run checks. The review findings map onto runs as the table
+in Design review shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Purpose
+   * - ``workload``
+     - full load: iterations of 1,024 points on a half-full map after two
+       turnovers, prints ``FIGURE iteration_cycles``
+   * - ``ingest``
+     - ingest-only load, one point every 40 cycles
+   * - ``idle``
+     - clocks running with no traffic, register behaviour
+   * - ``map_ops``, ``spill_bank``, ``edges``, ``ground``
+     - map commands, spills in one bank, range edges, ground and wall maps
+   * - ``errors``, ``sweeps``
+     - refused commands, overflow, saturation, sweep and pose-table
+       hand-over
+   * - ``reset_core``, ``reset_axi``
+     - each reset alone in mid-traffic and in idle, and an access in the
+       first cycle after it ends
+
+The workload, ingest and idle runs also give the activity for the three
+power figures.
+
+Sign-off
+--------
+
+``signoff run signoff/smr.toml`` is the sign-off. It runs the testbench on
+the RTL and on the netlists, coverage and mutants, equivalence, crossings,
+timing in both modes at SS, TT and FF with extracted parasitics, the
+layout checks, power, IR drop, DRC and LVS. Only its verdict SIGNOFF PASS
+signs the design off. Items that are not met yet stand in ``signoff/pending``
+with their figures.
+
+The project's own scripts cover what the command does not measure, and each
+is shown to fail on a bad input under ``tests/cases``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Target
+   * - floorplan check
+     - utilization over the L core, keep-outs, pin sides, macro
+       orientation, scan chains, routing layers
+   * - log check
+     - no unconstrained endpoint, no constraint that matches nothing, no
+       illegal macro, no unconnected supply
+   * - power ratios
+     - standard-cell power at TT for idle and ingest-only at most 15% and
+       30% of full load
+   * - clock gating
+     - at least 90% of flops behind a clock gate
+   * - SLVT share
+     - at most 25% of cells
+   * - scan shift
+     - a pattern flushed through every chain of the final netlist
+   * - four-state simulation
+     - no control output unknown after reset, on RTL and netlist
+
+Continuous integration
+----------------------
+
+``make ci`` runs the model tests, the sign-off groups lock, design, bench
+and mutants, the flow through detailed placement with the floorplan and log
+checks, the equivalence of the placed netlist with the RTL, and the early
+sign-off run on the placed DEF. It prints one line a step and a closing
+count.
