@@ -69,7 +69,8 @@
       "+test=errors",
       "+test=sweeps",
       "+test=reset_core",
-      "+test=reset_axi"
+      "+test=reset_axi",
+      "+test=nearest"
     ]
   },
   "spec": "doc/plan.rst",

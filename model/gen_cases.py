@@ -11,6 +11,8 @@ import smr_model as m
 
 UNITS = 1024.0
 NORMAL_SCALE = 32000
+SLOWEST_INTERVAL = 3
+PIPELINE_LATENCY = 20
 
 
 # float geometry
@@ -245,6 +247,7 @@ class Case:
         self.iterations = []
         self.scratch = m.Smr()
         self.notes = []
+        self.cycle_margin = None
 
     def command(self, centroid, normal, delete=False, keep_drops=True, junk=0):
         word = m.map_word(centroid, normal, delete) | junk << 108
@@ -307,8 +310,21 @@ class Case:
         write_hex(folder / "expect.hex", expect, 12)
         write_hex(folder / "expect_points.hex", [m.point_word(p) for sweep in model.sweeps for p in sweep], 16)
         write_hex(folder / "sweep_points.hex", [len(sweep) for sweep in model.sweeps], 8)
+        if self.cycle_margin is not None:
+            write_hex(folder / "bound.hex", [cycle_bound(model.map, r.points, self.cycle_margin) for r in results], 8)
         size = sum(path.stat().st_size for path in folder.glob("*.hex"))
         return model, results, size
+
+
+# each point holds issue for the slower of the issue interval and the probe cycles
+# of its busiest bank, two reads plus one for each reissue
+def cycle_bound(surfel_map, points, margin):
+    total = 0
+    for q in points:
+        reissues = [0] * m.BANKS
+        m.nearest(surfel_map, q, reissues)
+        total += max(SLOWEST_INTERVAL, 2 + max(reissues))
+    return total + margin
 
 
 def write_hex(path, values, digits):
@@ -774,7 +790,166 @@ def sweeps():
     return case
 
 
-CASES = [workload, ingest, map_ops, spill_bank, edges, ground, errors_case, sweeps]
+def y_folded(point, centroid):
+    dx, dy, dz = (abs(p - c) for p, c in zip(point, centroid))
+    return dx + (dy - 512 if dy >= 512 else dy) + dz
+
+
+def nearest_block(rng, base, bank, probe, side):
+    # local coordinates span the 2 x 2 x 2 voxels from base, and the block of
+    # every point stays inside them; side "below" puts the point in the upper
+    # y voxel with its neighbour below, "above" is the mirror image in y
+    lx = (bank - base[0]) & 1
+    lz_point = rng.randint(0, 1)
+    lz = lz_point if probe == "A" else 1 - lz_point
+    flip = (lambda y: y) if side == "below" else (lambda y: 1023 - y)
+
+    def inner(voxel):
+        return rng.randint(280, 490) if voxel == 0 else rng.randint(533, 743)
+
+    cx = inner(lx)
+    if probe == "A":
+        cz = inner(lz)
+        pz = cz
+    elif lz_point == 0:
+        pz = rng.randint(440, 490)
+        cz = 512 + rng.randint(0, 40)
+    else:
+        pz = 1023 - rng.randint(440, 490)
+        cz = 511 - rng.randint(0, 40)
+
+    # far and near share a column and lie on either side of the point in y;
+    # their y terms are 512 + p - low and high - p, so the far one reaches 512
+    # at p = low, a few steps after the choice has turned from far to near
+    low = rng.randint(7, 9)
+    high = rng.randint(496, 511)
+    if (low + high) % 2 == 0:
+        high -= 1
+    ly_far = 0 if side == "below" else 1
+    far = (lx, ly_far, lz)
+    near = (lx, 1 - ly_far, lz)
+
+    def to_global(local):
+        return tuple(b * 512 + v for b, v in zip(base, local))
+
+    points = []
+    for p in range(16):
+        local = (cx + rng.randint(-8, 8), flip(512 + p), pz + rng.randint(-8, 8))
+        points.append((to_global(local), 512 + p - low))
+
+    fixed = {
+        far: to_global((cx, flip(low), cz)),
+        near: to_global((cx, flip(512 + high), cz)),
+    }
+    others = [(i, j, k) for i in (0, 1) for j in (0, 1) for k in (0, 1) if (i, j, k) not in fixed]
+    for _ in range(20000):
+        centroids = dict(fixed)
+        for key in others:
+            local = [rng.randint(0, 511) + 512 * v for v in key]
+            if key[0] != lx:
+                local[0] = 512 * key[0] + (rng.randint(300, 511) if key[0] == 1 else rng.randint(0, 211))
+            elif key[2] != lz:
+                local[2] = 512 * key[2] + (rng.randint(300, 511) if key[2] == 1 else rng.randint(0, 211))
+            centroids[key] = to_global(local)
+        if all(block_point_ok(point, dy, centroids, far, near) for point, dy in points):
+            break
+    else:
+        raise RuntimeError(f"no surfel layout for block {base}")
+    surfels = {tuple(b + v for b, v in zip(base, key)): centroid for key, centroid in centroids.items()}
+    return surfels, [point for point, _ in points]
+
+
+def block_point_ok(point, far_dy, centroids, far, near):
+    true = {key: m.l1_distance(point, c) for key, c in centroids.items()}
+    closest = max(true[far], true[near])
+    if any(d <= closest + 2 for key, d in true.items() if key not in (far, near)):
+        return False
+    if far_dy < 512:
+        return True
+    folded = {key: y_folded(point, c) for key, c in centroids.items()}
+    return all(d > folded[far] + 2 for key, d in folded.items() if key != far)
+
+
+def nearest():
+    rng = random.Random(1009)
+    case = Case("nearest")
+
+    # four blocks for each side, bank and probe of the far surfel
+    configs = [(side, bank, probe) for side in ("below", "above") for bank in range(m.BANKS) for probe in "AB"] * 4
+    rng.shuffle(configs)
+    bases = [(x, y, z) for x in range(-27, 25, 3) for y in range(-27, 25, 3) for z in range(-9, 10, 3)]
+    rng.shuffle(bases)
+    taken = set()
+    surfels = {}
+    points = []
+    for side, bank, probe in configs:
+        ly_far = 0 if side == "below" else 1
+        for base in bases:
+            if (base[1] + ly_far) % 2 != bank >> 1:
+                continue
+            keys = [(base[0] + i, base[1] + j, base[2] + k) for i in (0, 1) for j in (0, 1) for k in (0, 1)]
+            rows = {(m.bank_of(key), m.home_row(key)) for key in keys}
+            if len(rows) == 8 and not rows & taken:
+                break
+        else:
+            raise RuntimeError("no free rows for another block")
+        bases.remove(base)
+        taken |= rows
+        block, block_points = nearest_block(rng, base, bank, probe, side)
+        surfels.update(block)
+        points += block_points
+
+    for key, centroid in surfels.items():
+        assert m.voxel_of(centroid) == key
+        assert case.command(centroid, random_normal(rng)) == "insert"
+
+    # every row with a block surfel gets a spill, so that no probe of a point
+    # misses its home row or reissues
+    spares = collections.defaultdict(list)
+    for kx in range(-32, 32):
+        for ky in range(-32, 32):
+            for kz in range(16, 24):
+                key = (kx, ky, kz)
+                spares[(m.bank_of(key), m.home_row(key))].append(key)
+    for bank in range(m.BANKS):
+        rows = case.scratch.map.banks[bank]
+        start = next(r for r in range(m.ROWS) if (bank, r) in taken and (bank, (r - 1) % m.ROWS) not in taken)
+        for step in range(m.ROWS):
+            row = (start + step) % m.ROWS
+            if (bank, row) not in taken:
+                continue
+            spare = spares[(bank, row)]
+            if rows[row].free() is not None:
+                assert case.insert(spare.pop(rng.randrange(len(spare))), random_offset(rng), random_normal(rng)) == "insert"
+            assert case.insert(spare.pop(rng.randrange(len(spare))), random_offset(rng), random_normal(rng)) == "spill"
+
+    rng.shuffle(points)
+    words = []
+    for index, point in enumerate(points):
+        if index % 16 == 0:
+            words.append(m.marker_word(index))
+        words.append(m.point_word(point))
+    case.add_sweep(identity_table(), words)
+    case.add_iteration(0, m.IDENTITY)
+    case.cycle_margin = 2 * PIPELINE_LATENCY
+
+    model, results = case.run()
+    assert results[0].points == points
+    assert results[0].reissues == [0] * m.BANKS
+    assert results[0].matched == len(points)
+    for key in surfels:
+        found, _ = model.map.locate(key)
+        assert not found.reissued and model.map.row(found.bank, found.row).spill > 0
+    turned = 0
+    for point in points:
+        found = [model.map.lookup(key) for probes in m.block_probes(point) for key in probes]
+        folded = min((y_folded(point, slot.centroid()), slot.centroid()) for slot in found)
+        turned += folded[1] != m.nearest(model.map, point).centroid()
+    case.notes.append(f"{len(surfels)} block surfels, {len(case.map_words) - len(surfels)} spares, {turned} choices turn with a y term 512 short")
+    return case
+
+
+CASES = [workload, ingest, map_ops, spill_bank, edges, ground, errors_case, sweeps, nearest]
 
 
 # figures for the iteration bound and the drop rate

@@ -227,6 +227,8 @@ module smr_tb;
   logic [31:0]  iter_sweep [0:ITER_MAX-1];
   logic [31:0]  next_pose [0:ITER_MAX*12-1];
   logic [47:0]  expect_mem [0:ITER_MAX*28-1];
+  logic [31:0]  iter_bound [0:ITER_MAX-1];
+  bit           bounded;
   int unsigned  n_map;
   int unsigned  n_tables;
   int unsigned  n_words;
@@ -406,6 +408,7 @@ module smr_tb;
     n_words = 0;
     n_iter = 0;
     n_sweeps = 0;
+    bounded = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
@@ -1111,6 +1114,16 @@ module smr_tb;
                    name, n_map, n_tables, n_words, n_sweeps, n_iter));
   endtask
 
+  task automatic load_bounds();
+    string path;
+    path = {"tests/cases/", case_name, "/bound.hex"};
+    for (int unsigned k = 0; k < ITER_MAX; k++) iter_bound[k] = 32'hdead_beef;
+    $readmemh(path, iter_bound);
+    for (int unsigned k = 0; k < n_iter; k++)
+      if (iter_bound[k] === 32'hdead_beef || $isunknown(iter_bound[k])) fatal($sformatf("%s is missing or short", path));
+    bounded = 1;
+  endtask
+
   // a far insert whose rows no command of the case touches
   function automatic logic [127:0] spare_insert();
     logic [10:0] kx;
@@ -1245,6 +1258,8 @@ module smr_tb;
     if (cycles[31:16] != 0) err($sformatf("ITER_CYCLES reads %h", cycles));
     if (cycles < 2 * (sweep_points[iter_sweep[k]] > 0 ? sweep_points[iter_sweep[k]] - 1 : 0))
       err($sformatf("ITER_CYCLES %0d is shorter than two cycles a point", cycles));
+    if (bounded && cycles > iter_bound[k])
+      err($sformatf("ITER_CYCLES %0d is over the bound of %0d that the probe cycles of case %s allow", cycles, iter_bound[k], case_name));
     if (measure) begin
       if (at_ports < cycles + 1 || at_ports > cycles + 41)
         err($sformatf("iteration took %0d cycles at the ports but ITER_CYCLES reads %0d", at_ports, cycles));
@@ -1334,6 +1349,15 @@ module smr_tb;
     $display("FIGURE power_to_ns %0.0f", $realtime);
     $display("FIGURE iteration_cycles %0d", max_iter_cycles);
     if (max_iter_cycles > 3400) err($sformatf("iteration took %0d cycles, over 3,400", max_iter_cycles));
+  endtask
+
+  task automatic test_nearest();
+    load_case("nearest");
+    load_bounds();
+    start_up();
+    load_and_ingest(0, 0, 1);
+    for (int unsigned k = 0; k < n_iter; k++) run_iteration(k, 1, "nearest");
+    check_final("nearest");
   endtask
 
   task automatic test_ingest();
@@ -1634,6 +1658,13 @@ module smr_tb;
     foreach (unmapped[i]) begin
       read_expect_resp(unmapped[i], SLVERR, "unmapped read");
       write_expect(unmapped[i], 32'hffff_ffff, 4'hf, SLVERR, "unmapped write");
+    end
+
+    // aliases above the map read 0 whatever the register below them holds
+    for (int k = 0; k < 8; k++) reg_write(16'h0040 + 16'(4 * k), 32'ha5a5_0001 + 32'(k));
+    for (int k = 0; k < 128; k++) begin
+      read_expect_resp(16'h0200 | 16'(4 * k), SLVERR, "aliased read");
+      read_expect_resp(16'hfe00 | 16'(4 * k), SLVERR, "aliased read");
     end
     reg_write(ADDR_NEXT, 32'h1357);
     write_expect(ADDR_NEXT, 32'h2468, 4'h3, SLVERR, "partial strobe");
@@ -2127,6 +2158,7 @@ module smr_tb;
     else if (test_name == "sweeps") test_sweeps();
     else if (test_name == "reset_core") test_reset_core();
     else if (test_name == "reset_axi") test_reset_axi();
+    else if (test_name == "nearest") test_nearest();
     else fatal($sformatf("unknown test %s", test_name));
     wait_cycles(10);
     finish_bench();
