@@ -91,9 +91,9 @@ $(B)/gds.key: $(B)/6_1_final.odb FORCE
 $(B)/final.gds: $(B)/gds.key
 	$(GDS_PYTHON) flow/6_2_gds.py --def $(B)/final.def --out $@ > $(LOGS)/6_2_gds.log 2>&1 || { tail -20 $(LOGS)/6_2_gds.log; exit 1; }
 
-# hand-off views, one session a corner
-$(B)/views.key: $(B)/6_1_final.odb FORCE
-	@$(STAMP) $@ $(B)/6_1_final.odb $(B)/final.spef flow/6_3_views.tcl $(BACKEND_COMMON)
+# hand-off views of the database after the eco round, one session a corner
+$(B)/views.key: $(B)/7_eco.odb FORCE
+	@$(STAMP) $@ $(B)/7_eco.odb $(B)/eco.spef flow/6_3_views.tcl $(BACKEND_COMMON)
 
 $(B)/views/smr.lef: $(B)/views.key
 	@for corner in $(VIEW_CORNERS); do \
@@ -103,10 +103,9 @@ $(B)/views/smr.lef: $(B)/views.key
 	done
 	@for view in smr_ss.lib smr_tt.lib smr_ff.lib smr.v smr.spef smr.sdc; do test -s $(B)/views/$$view || exit 1; done
 
-# eco round on the routed database, with sign-off's parasitics where a run has left them
+# eco round on the routed database, extracted within the round
 $(B)/7_eco.key: $(B)/6_1_final.odb FORCE
-	@$(STAMP) $@ $(B)/6_1_final.odb flow/7_eco.tcl $(BACKEND_COMMON) \
-		$(wildcard $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef)
+	@$(STAMP) $@ $(B)/6_1_final.odb flow/7_eco.tcl $(BACKEND_COMMON)
 
 $(B)/7_eco.odb: $(B)/7_eco.key
 	$(PNR) flow/7_eco.tcl > $(LOGS)/7_eco.log 2>&1 || { tail -40 $(LOGS)/7_eco.log; exit 1; }
@@ -114,6 +113,10 @@ $(B)/7_eco.odb: $(B)/7_eco.key
 
 $(B)/eco.gds: $(B)/7_eco.odb flow/6_2_gds.py
 	$(GDS_PYTHON) flow/6_2_gds.py --def $(B)/eco.def --out $@ > $(LOGS)/7_eco_gds.log 2>&1 || { tail -20 $(LOGS)/7_eco_gds.log; exit 1; }
+
+# ir feed points, on the m9 straps of the layout that is signed off
+signoff/smr.power.toml: $(B)/7_eco.odb flow/feed_points.py
+	$(PYTHON) flow/feed_points.py --def $(B)/eco.def --out $@
 
 # picture
 $(B)/smr_placed.png: $(B)/3_3_detail_place.odb flow/picture.tcl
@@ -140,10 +143,18 @@ check-logs-bad:
 clocks: $(B)/6_1_final.odb
 	$(PYTHON) flow/checks/clock_tree.py --report $(B)/reports/6_1_clock_arrivals.rpt
 
-# sign-off, from whatever the build holds; a clean checkout rebuilds every stage first
-signoff: $(B)/final.gds $(B)/views/smr.lef
-	signoff run signoff/smr.toml --out $(SIGNOFF_DIR)
-	@for check in $(OWN_CHECKS); do echo "$(PYTHON) $$check"; $(PYTHON) $$check || exit 1; done
+# sign-off, from whatever the build holds; a clean checkout rebuilds every stage first, ecos included
+# the own checks run whatever sign-off found, and either failing fails the target
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+signoff: $(B)/eco.gds $(B)/views/smr.lef signoff/smr.power.toml
+	@status=0; \
+	echo "signoff run signoff/smr.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS)"; \
+	signoff run signoff/smr.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS); do echo "$(PYTHON) $$check"; $(PYTHON) $$check || status=1; done; \
+	echo "$(PYTHON) flow/checks/floorplan.py --def $(B)/eco.def"; \
+	$(PYTHON) flow/checks/floorplan.py --def $(B)/eco.def --settings flow/settings.tcl || status=1; \
+	exit $$status
 
 early: $(B)/3_3_detail_place.odb
 	signoff run signoff/smr.toml --early $(B)/3_3_detail_place.def --out build/signoff/smr.early

@@ -9,14 +9,18 @@ initialize_floorplan -die_area $die -core_area $die -site $site
 source $platform/openRoad/make_tracks.tcl
 
 # notch
-# the front-end sits in the notch, so it loses its rows and is closed to cells and to wires on every layer
+# the front-end sits in the notch, so it loses its rows and is closed to cells and to wires on every layer.
+# A row whose top rail comes within notch_clearance of the notch is cut back as well, because the straps end
+# on the last full rail and would otherwise stop inside their spacing to the blockage. Cut rows end one site
+# short of the notch, so that the rail on its lower edge keeps the line-end keep-out of M2 at the corner.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [lmap value $notch { expr {round($value * $dbu)} }] notch_x0 notch_y0 notch_x1 notch_y1
+set clearance [expr {round($notch_clearance * $dbu)}]
 
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $notch_y0 || [$box xMax] <= $notch_x0} continue
+    if {[$box yMax] + $clearance <= $notch_y0 || [$box xMax] <= $notch_x0} continue
     set name [$row getName]
     set row_site [$row getSite]
     set orient [$row getOrient]
@@ -24,7 +28,7 @@ foreach row [$block getRows] {
     set origin_y [$box yMin]
     set site_width [$row getSpacing]
     odb::dbRow_destroy $row
-    set sites [expr {($notch_x0 - $origin_x) / $site_width}]
+    set sites [expr {($notch_x0 - $origin_x) / $site_width - 1}]
     if {$sites > 0} {
         odb::dbRow_create $block $name $row_site $origin_x $origin_y $orient HORIZONTAL $sites $site_width
     }

@@ -35,7 +35,7 @@ proc tree_nets {root} {
 buffer_ports -inputs -outputs
 insert_buffer -buffer_cell $port_buffer -net scan_en -buffer_name scan_en_port -net_name scan_en_port
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin $slew_margin
+repair_electrical
 
 # coarse gates
 # each unit's first gate is moved to the middle of what it clocks, so that its branch grows from there

@@ -12,7 +12,7 @@ report_timing_stage 5_1_global_route_first
 # repair on the routes
 # the incremental update reported no touched net after this repair, although it adds buffers,
 # so the whole design is routed again, which takes seconds
-repair_design -case_ports -slew_margin $slew_margin
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -20,7 +20,7 @@ file mkdir $views
 # one corner in the session, since with several the fast model takes the slow clock-to-output
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [set ${corner}_libs] { read_liberty $lib }
-read_db $build/6_1_final.odb
+read_db $build/7_eco.odb
 
 # constraints without the port drivers, which the model would count into every arc
 set file [open $::env(SDC_FUNC)]
@@ -32,7 +32,7 @@ close $file
 set ::clock_tree_built 1
 read_sdc $build/views.sdc
 source $platform/setRC.tcl
-read_spef $build/final.spef
+read_spef $build/eco.spef
 
 dict set liberty_names slow ss
 dict set liberty_names typical tt
@@ -68,6 +68,6 @@ if {$corner eq "slow"} {
 
     # netlist, parasitics and constraints
     file copy -force $build/final.v $views/smr.v
-    file copy -force $build/final.spef $views/smr.spef
+    file copy -force $build/eco.spef $views/smr.spef
     write_sdc $views/smr.sdc
 }

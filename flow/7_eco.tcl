@@ -5,16 +5,8 @@ set block [ord::get_db_block]
 foreach {layer resistance} $top_layer_rc { set_layer_rc -layer $layer -resistance $resistance }
 
 # parasitics
-# sign-off's own extraction is timed where a run has left it, else the layout is extracted here
-set signoff_parasitics $::env(SIGNOFF_DIR)/parasitics
-if {[file exists $signoff_parasitics/SS.spef] && [file exists $signoff_parasitics/FF.spef]} {
-    read_spef -corner slow $signoff_parasitics/SS.spef
-    read_spef -corner fast $signoff_parasitics/FF.spef
-    puts "parasitics: sign-off's, from $signoff_parasitics"
-} else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
-    puts "parasitics: extracted here, since $signoff_parasitics holds none"
-}
+# the layout is extracted here every time, so that the round depends only on committed inputs
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
 report_timing_stage 7_eco_before
 
 # state before the repair
@@ -30,6 +22,7 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_sta
 
 # repair
 remove_fillers
+repair_electrical
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
@@ -75,6 +68,8 @@ save_stage 7_eco
 write_def $build/eco.def
 write_verilog -remove_cells $fill_cells $build/eco.v
 
-# timing after the round
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
+# timing after the round, and the parasitics that the hand-off views carry
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $build/eco.spef
+foreach corner {slow fast} { read_spef -corner $corner $build/eco.spef }
 report_timing_stage 7_eco

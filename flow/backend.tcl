@@ -49,6 +49,15 @@ foreach vt {R L} {
 # the platform gives M8 and M9 no resistance; these are the extraction rules' values
 set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
+# electrical repair
+# the functional constraints hold scan_en at 0, which leaves its whole buffer tree with no slew in the timer,
+# while shift switches it; the case analysis is lifted for the repair and put back after it
+proc repair_electrical {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -case_ports -slew_margin $::slew_margin
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # both corners, with the memories' typical view in each; behind the tree the port budgets follow it
 proc load_corners {name {tree_built 1}} {
     define_corners slow fast

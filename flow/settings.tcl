@@ -16,9 +16,11 @@ set site asap7sc7p5t
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # floorplan
-set die {0 0 270 225}
-set notch {162 123.75 270 225}
+set die {0 0 282.42 235.71}
+set notch {169.452 129.6 282.42 235.71}
 set notch_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+# half a rail, the via pad above it and the spacing of a wide M5 strap
+set notch_clearance 0.11
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -49,6 +51,8 @@ set pin_layer_vertical M5
 set south_pins_span {20 165}
 set notch_pin_pitch 0.576
 set notch_pin_offset 2.0
+# a wide M5 strap wants 0.072 um to the next shape
+set strap_pin_spacing 0.072
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R

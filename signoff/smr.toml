@@ -1,12 +1,12 @@
-include = "signoff/smr.limits.toml"
+include = ["signoff/smr.limits.toml", "signoff/smr.power.toml"]
 design = "design.json"
 
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/smr/synth.v"
-def = "build/smr/final.def"
-gds = "build/smr/final.gds"
+def = "build/smr/eco.def"
+gds = "build/smr/eco.gds"
 
 [[mode]]
 name = "func"
@@ -31,28 +31,20 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 [[crossing]]
-scheme = "other"
-from = ["axi_rst_n"]
-to = ["s_axi_bvalid", "s_axi_rvalid"]
-modes = ["func", "shift"]
-reason = "the raw AXI reset gates the two AXI valid outputs through one AND each, so that both are low while the port is low; no register samples it on this path"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "outside pins, each synchronized by the two flops of smr_reset_sync in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops are chain members and load their scan data pins, so the reset ports stay idle"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a DLLx1 lockup latch where a scan chain passes from the axi_clk flops to the clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["map_data[108]", "map_data[109]", "map_data[110]", "map_data[111]", "map_data[112]", "map_data[113]", "map_data[114]", "map_data[115]", "map_data[116]", "map_data[117]", "map_data[118]", "map_data[119]", "map_data[120]", "map_data[121]", "map_data[122]", "map_data[123]", "map_data[124]", "map_data[125]", "map_data[126]", "pt_data[60]", "pt_data[61]"]
+reason = "reserved bits of the map word and the point word, which the interface specification says the block ignores"
 
 [[timing.port]]
 name = "*"

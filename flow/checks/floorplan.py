@@ -120,6 +120,7 @@ def main():
 
     # cells
     area = 0.0
+    fill_area = 0.0
     inside_notch = []
     unplaced = []
     unknown = set()
@@ -134,7 +135,11 @@ def main():
         width, height, _ = sizes[master]
         if component["orient"] in ("W", "E", "FW", "FE"):
             width, height = height, width
-        area += width * height
+        # filler and decap cells of the routed layout take the free rows and are no part of utilization
+        if master.startswith(("FILLER", "DECAP")):
+            fill_area += width * height
+        else:
+            area += width * height
         if overlaps((component["x"], component["y"], component["x"] + width, component["y"] + height), notch):
             inside_notch.append(name)
     check.expect(not unknown, "every master has a LEF view", ", ".join(sorted(unknown)[:5]))
@@ -143,7 +148,8 @@ def main():
     utilization = 100.0 * area / core_area
     limit = float(settings["utilization_max"])
     check.expect(utilization <= limit, "utilization over the L core",
-                 f"{utilization:.1f}% of {core_area:.0f} um2 (cells, taps and macros {area:.0f} um2), limit {limit:.1f}%")
+                 f"{utilization:.1f}% of {core_area:.0f} um2 (cells, taps and macros {area:.0f} um2, "
+                 f"filler and decap {fill_area:.0f} um2 left out), limit {limit:.1f}%")
 
     # macros
     grid_x, grid_y = numbers(settings["macro_grid"])
