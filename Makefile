@@ -29,7 +29,7 @@ OWN_CHECKS ?= $(sort $(wildcard flow/checks/own_*.py))
 
 export SIGNOFF_DIR
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad check-logs check-logs-bad early ci-flow equiv check-equiv-bad ci clean FORCE
+.PHONY: all synth floorplan place picture picture-routed check-floorplan check-floorplan-bad check-logs check-logs-bad early ci-flow equiv check-equiv-bad ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -38,6 +38,7 @@ synth: $(B)/synth.v
 floorplan: $(B)/2_6_pdn.odb
 place: $(B)/3_3_detail_place.odb
 picture: $(B)/smr_placed.png
+picture-routed: $(B)/smr_routed.png
 .PHONY: cts route final gds views eco clocks signoff
 cts: $(B)/4_1_cts.odb
 route: $(B)/5_3_fill.odb
@@ -122,6 +123,10 @@ signoff/smr.power.toml: $(B)/7_eco.odb flow/feed_points.py
 $(B)/smr_placed.png: $(B)/3_3_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/3_3_detail_place.def PICTURE_PNG=$@ \
 		$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+$(B)/smr_routed.png: $(B)/7_eco.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/eco.def PICTURE_PNG=$@ PICTURE_WIDTH=600 PICTURE_WIRES=1 \
+		$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1 || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
 
 # checks
 check-floorplan: $(B)/3_3_detail_place.odb

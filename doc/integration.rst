@@ -9,11 +9,13 @@ notch. These notes give what the chip top must provide.
 Outline and pins
 ----------------
 
-The macro is an L inside a 270 x 225 um box. The northeast notch, 108 x
-101.25 um, is free on every layer for the front-end. The point-stream pins lie
+The macro is an L inside a 282.42 x 235.71 um box. The northeast notch,
+112.968 x 106.11 um with its inner corner at (169.452, 129.6), is free on
+every layer for the front-end. The point-stream pins lie
 on the two notch edges near its inner corner. Map stream, AXI4-Lite,
 interrupt, clocks, resets and scan pins lie on the south edge, west of the
-map banks. Signal pins are on M4 and M5. Signals inside the macro use M1 to
+map banks. The point-stream pins on the notch's west edge are on M4, and
+every other signal pin is on M5. Signals inside the macro use M1 to
 M7. M8 and M9 carry the supply straps, which are the macro's power pins
 (``VDD`` and ``VSS``), and the top connects to them with its own M9 grid and
 bumps.
@@ -94,6 +96,35 @@ only. The top's own grid and bumps add their drop on top of it, so the chip's
 IR budget must be split between the levels, as the method of
 "Self-Consistent Thermal-Aware Hierarchical Power/Ground Networks
 Optimization", section 4.2 (Hierarchical Power/Ground Design), describes.
+
+The power of the routed macro at TT, from run r03, with the testbench's
+activity for each load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load
+     - Standard cells (mW)
+     - SRAMs, Liberty (mW)
+     - Share of full load, cells
+   * - idle, clocks running
+     - 1.15
+     - 19.73
+     - 6.9%
+   * - ingest-only, one point per 40 cycles
+     - 1.63
+     - 19.73
+     - 9.7%
+   * - full load, back-to-back iterations
+     - 16.72
+     - 19.75
+     -
+
+The SRAM figures come from the typical-only Liberty views and are estimates.
+The sign-off's power check, which counts the SRAMs' Liberty power and the
+stated 6 mW for each 256x256 macro and 2 mW for the pose table, gives 76.4 mW
+at full load, of it 58.6 mW in the SRAMs.
 
 Test
 ----

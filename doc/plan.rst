@@ -546,3 +546,172 @@ receiver's pin and 20 um of top-level wire.
      -
      - 1,000 ps
      - asynchronous, maximum delay without clock latency
+
+Floorplan
+---------
+
+The macro is an L inside a 282.42 x 235.71 um box. The northeast notch,
+112.968 x 106.11 um with its inner corner at (169.452, 129.6), holds the
+lidar front-end and is blocked on every layer from M1 to M9. Rows that would
+enter the notch, or whose top rail comes within 0.11 um of it, end one site
+short of its west edge.
+
+.. code-block:: text
+
+   235.71 +------------------------------+
+          | B2 ch B3        de-skew   PT |
+          |                              |  notch (front-end)
+          |                              +------------------------+ 129.6
+          | PB0 ch PB1   issue  transform  voxel  probe            |
+          |              jacobian  accum  regs      B0 ch B1       |
+        0 +-------------------------------------------------------+
+          0        south-edge pins       169.452                282.42
+
+Every macro has its pins on its west edge on M4, so each pair faces its pins
+across a 30 um channel with the west macro mirrored (MY) and the east one in
+R0. Map banks 0 and 1 sit in the southeast corner and banks 2 and 3 in the
+northwest corner, so each leg of the L carries one bank pair and its bank
+slices sit in that pair's channel. The point buffers sit on the west edge
+below banks 2 and 3, and the pose table sits on the north edge against the
+notch, beside the de-skew logic. Macros lie on a grid of 0.432 um in x (sites
+and M5 tracks) and 2.16 um in y (M4 tracks at the macro pins and row
+boundaries), with a 2 um halo.
+
+The point-stream pins are on the two notch edges next to its inner corner,
+on M4 up the west edge and on M5 along the south edge. Every other signal
+pin is on M5 on the south edge between x = 20 and 165 um, west of banks 0 and
+1, and steps past the M5 strap columns.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is the area of standard cells, taps and macros over the area of
+the L, measured on the routed design and planned at 53%. The trial outline
+was a 270 x 225 um box with a 108 x 101.25 um notch, an L of 49,815 um2. The
+first routed design on it (r02) had 28,566 um2 of cells and macros and 188
+um2 of taps, 57% of that L. At 53% the L must cover 28,754 / 0.53 = 54,252
+um2, 8.9% more, so both sides grew by 4.4%. They were rounded up to the
+0.27 um row pitch (282.42 and 235.71 um). The notch keeps 40% of the width
+(112.968 um) and 45% of the height, rounded so that its lower edge falls on
+the 2.16 um macro grid (106.11 um). The L then covers 54,582 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Area (um2)
+     - Budget
+     - r03 scan-mapped
+     - r03 routed
+   * - macros (six 256x256, one 64x256)
+     - 18,314
+     - 18,314
+     - 18,314
+   * - taps
+     - 188
+     - 174
+     - 174
+   * - standard cells
+     - 10,425
+     - 8,903
+     - 10,233
+   * - utilization over the L
+     - 53.0%
+     -
+     - 52.6%
+
+Standard-cell area grew 14.9% from the scan-mapped netlist to the routed
+design, for the clock trees, port buffers, scan-enable tree and timing and
+hold repair. Of the 10,233 um2 routed, 939 um2 are repair buffers, most of
+them hold buffers on the SRAM inputs.
+
+Clock trees
+-----------
+
+``clk`` and ``axi_clk`` each get a tree of LVT buffers (BUFx4 to BUFx12, a
+BUFx12 at the root) with a skew target of 20 ps, and the clock wires are
+estimated on M5. The two trees are balanced to each other, because paths
+between the clocks are timed as synchronous with the ports taken as
+aligned. Each unit's coarse clock gate is moved to the centre of the flops
+that it clocks before the tree is built, so its branch grows from there.
+
+The tree builder puts SRAMs on a tree of their own, clocked well ahead of
+the flops. Their clock pins are therefore taken off before the trees are
+built and each SRAM is then hung on the ungated ``clk`` tree through a
+buffer of its own beside its pin. The feeding net is chosen so that the
+SRAM's clock arrives about 80 ps ahead of the mean flop, which gives the
+SRAM read paths, the longest of the design, time that their write side has
+to spare. The final arrivals are measured from the routed layout by
+``flow/checks/clock_tree.py``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 20 20 20
+
+   * - Clock
+     - Corner
+     - Flops
+     - Mean insertion (ps)
+     - Arrival spread (ps)
+     - SRAMs from mean flop (ps)
+   * - ``clk``
+     - SS
+     - 10,816
+     - 373.5
+     - 49.2
+     - -14.1 to +5.8
+   * - ``axi_clk``
+     - SS
+     - 97
+     - 397.8
+     - 7.7
+     -
+   * - ``clk``
+     - FF
+     - 10,816
+     - 215.3
+     - 28.6
+     - -7.9 to +8.5
+   * - ``axi_clk``
+     - FF
+     - 97
+     - 228.7
+     - 4.7
+     -
+
+The mean insertion delays of the two trees differ by 24.2 ps at SS and
+13.4 ps at FF (r03). The SRAMs came out near the mean flop rather than 80 ps
+ahead, because the buffer and wire delays that the choice assumes were too
+large. Setup and hold still met with this placement.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 followpins, M5 straps (0.12 um at a 5.4 um pitch) and
+M6 straps (0.288 um at 5.4 um) over the core and over every macro, M7 straps
+(0.544 um at 21.6 um), and M8 and M9 straps (1.6 um at 25 um) that are the
+macro's ``VDD`` and ``VSS`` pins. No signal uses M8 or M9.
+
+The IR check feeds the grid as the chip's bumps would, not over whole
+straps. Each rail has bumps on a 50 um grid, and the two rails' grids are
+offset by 25 um in both directions. Each bump is taken as a 16 um pad, and
+the M9 strap of its rail under the pad gets three feed points, at the pad's
+centre and 8 um either side. The points are written from the routed layout
+by ``flow/feed_points.py``. With 6 mW for each 256x256 macro, 2 mW for the
+pose table and the standard cells' own power, the worst static drop in r03
+is 1.62% on ``VDD`` and 2.16% on ``VSS``, both at map bank 1, within the 3%
+of each rail. The bump pitch and pad size are assumptions of this block, and
+the chip's own grid adds its drop on top (Integration notes, section Power).
+
+Scan
+----
+
+Flops are mapped to DFFHQNx1 by synthesis and swapped to SDFHx1 after the
+floorplan. After global placement they are stitched into eight chains along
+a serpentine of horizontal bands 10.8 um high, the ``axi_clk`` flops first,
+so the chains are balanced to within one flop (1,364 or 1,365 flops in r03).
+The one chain that passes from ``axi_clk`` to ``clk`` flops has a DLLx1
+lockup latch at the change. No chain ends on a synchronizer's first stage.
+SDFHx1 has only an inverted output, so the chains invert from flop to flop.
+``scan_en`` reaches the chains through a buffer tree of its own, and every
+clock gate takes it on its test enable.

@@ -61,7 +61,9 @@ the RTL and on the netlists, coverage and mutants, equivalence, crossings,
 timing in both modes at SS, TT and FF with extracted parasitics, the
 layout checks, power, IR drop, DRC and LVS. Only its verdict SIGNOFF PASS
 signs the design off. Items that are not met yet stand in ``signoff/pending``
-with their figures.
+with their figures. ``make signoff`` builds the layout from the RTL through
+the ECO round, runs the command, and then runs the project's own scripts on
+the database after the ECO round, whatever the command found.
 
 The project's own scripts cover what the command does not measure, and each
 is shown to fail on a bad input under ``tests/cases``:
@@ -93,8 +95,8 @@ is shown to fail on a bad input under ``tests/cases``:
 Continuous integration
 ----------------------
 
-``make ci`` runs the model tests, the sign-off groups lock, design, bench
-and mutants, the flow through detailed placement with the floorplan and log
+``make ci`` runs the model tests, the sign-off groups lock, design, bench,
+coverage and mutants, the flow through detailed placement with the floorplan and log
 checks, the equivalence of the placed netlist with the RTL, and the early
 sign-off run on the placed DEF. It prints one line a step and a closing
 count.

@@ -12,7 +12,7 @@ LOGS = os.path.join("build", "ci")
 
 STEPS = [
     ("model", [PYTHON, "-m", "pytest", "-q", "model"]),
-    ("function", ["signoff", "run", "signoff/smr.toml", "-j", "4", "--only", "lock,design,bench,mutants",
+    ("function", ["signoff", "run", "signoff/smr.toml", "-j", "4", "--only", "lock,design,bench,coverage,mutants",
                   "--out", "build/signoff/ci-function"]),
     ("flow", [MAKE, "--no-print-directory", "ci-flow"]),
     ("equiv", [MAKE, "--no-print-directory", "equiv"]),

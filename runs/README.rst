@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is the worst at
+SS for setup and at FF for hold, from the flow's own timer on the stage
+named, except where sign-off gave it. Overflow counts global-route gcell edges
+over their derated capacity after repair. Area is standard cells, taps and
+macros. The record of each run is beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 16 9 9 9 10 9 20
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - 7d37492
+     - synthesis at both intervals
+     - -176 (estimate)
+     -
+     -
+     -
+     -
+     - 7,768 cells at interval 3
+   * - r02
+     - 7d37492 to 19a0819
+     - GDS, ECO, partial sign-off
+     - +26.1
+     - 0
+     - +10.6
+     - 0
+     - not run
+     - 28,566 on the trial outline
+   * - r03 placed
+     - 155a465
+     - detailed placement
+     - -45.8
+     - -689
+     - -13.9
+     -
+     -
+     - 27,693
+   * - r03
+     - 155a465
+     - GDS, ECO, full sign-off
+     - +38.2 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - 18
+     - 0
+     - 28,721, 52.6% of the L
