@@ -194,9 +194,12 @@ OWN_POWER_ARGS ?=
 export SIM_RTL_RUN SIM_GATE_RUN SIM_ACTIVITY
 
 .PHONY: own-checks own-power own-gating own-slvt own-scan own-xprop
-.PHONY: check-own-power-bad check-own-gating-bad check-own-slvt-bad check-own-scan-bad check-own-xprop-bad
+.PHONY: check-own-bad check-own-power-bad check-own-gating-bad check-own-slvt-bad check-own-scan-bad check-own-xprop-bad
 
 own-checks: own-gating own-slvt own-scan own-xprop own-power
+
+# each own check on its bad input
+check-own-bad: check-own-power-bad check-own-gating-bad check-own-slvt-bad check-own-scan-bad check-own-xprop-bad
 
 own-power:
 	$(PYTHON) flow/checks/own_power.py --out $(OWN_DIR)/power $(OWN_POWER_ARGS)

@@ -65,8 +65,11 @@ with their figures. ``make signoff`` builds the layout from the RTL through
 the ECO round, runs the command, and then runs the project's own scripts on
 the database after the ECO round, whatever the command found.
 
-The project's own scripts cover what the command does not measure, and each
-is shown to fail on a bad input under ``tests/cases``:
+The project's own scripts cover what the command does not measure. Each is
+shown to fail on a bad input: ``make check-own-bad`` runs the power, gating,
+SLVT and four-state checks on their cases under ``tests/cases`` and the scan
+shift on a netlist with one chain cut by ``tests/break_scan_chain.py``, and
+CI runs the floorplan and log checks on theirs.
 
 .. list-table::
    :header-rows: 1
