@@ -680,9 +680,12 @@ to spare. The final arrivals are measured from the routed layout by
      -
 
 The mean insertion delays of the two trees differ by 24.2 ps at SS and
-13.4 ps at FF (r03). The SRAMs came out near the mean flop rather than 80 ps
-ahead, because the buffer and wire delays that the choice assumes were too
-large. Setup and hold still met with this placement.
+13.4 ps at FF (r03). On the estimated wires of the tree stage every SRAM was
+clocked within 13 ps of its target, 80 ps ahead of the mean flop. On the
+routed and extracted layout the mean flop arrival fell by 25 ps and the SRAMs'
+rose by about 45 ps, so the SRAMs came out near the mean flop instead. Setup
+and hold met with these arrivals, and the worst setup path (+38 ps) does not
+touch an SRAM, so the lead was not restored.
 
 Power grid and IR drop
 ----------------------

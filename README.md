@@ -57,9 +57,10 @@ stated 6 mW and 2 mW, so those figures are estimates.
 - Global routing ended with 18 gcell edges over their derated capacity in
   the channel between map banks 0 and 1. The detailed router finished with
   no violation.
-- The SRAMs' clocks were planned about 80 ps ahead of the mean flop and came
-  out between 14 ps ahead and 9 ps behind it (Design specification, Clock
-  trees).
+- The SRAMs' clocks were planned about 80 ps ahead of the mean flop. They
+  met that on the tree stage's estimated wires, but came out between 14 ps
+  ahead and 9 ps behind it on the routed layout (Design specification, Clock
+  trees). Timing met without the lead.
 - The IR feed points assume a 50 um bump grid with 16 um pads for each rail;
   the chip's own grid adds its drop.
 - Three mutants survive, each changing only clock power or a clock edge
