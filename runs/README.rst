@@ -56,3 +56,12 @@ macros. The record of each run is beside this table.
      - 18
      - 0
      - 28,721, 52.6% of the L
+   * - r04
+     - 948e703
+     - clean checkout to GDS, full sign-off
+     - +38.2 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - 18
+     - 0
+     - 28,721, same DEF as r03

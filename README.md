@@ -13,14 +13,13 @@ northeast notch takes the lidar front-end.
 
 ## Status
 
-**Signed off at run r03.** `make signoff` rebuilt the design from an empty
-build to GDS, ECO round included, at commit 155a465. Its first sign-off run
-passed every check but `record`, which failed only because
-`runs/signoff.csv` did not exist yet. The second run on the same build, with
-`--record`, gave `SIGNOFF PASS smr: 28 passed` and wrote that file, and the
-project's own scripts all passed on the database after the ECO round.
-The figures below come from r03 (layout at commit 155a465), and
-`runs/r03_signoff.txt` holds the sign-off's lines.
+**Signed off.** `make signoff` from a clean checkout of commit 948e703 (run
+r04) rebuilt the design to GDS, ECO round included, and the sign-off command
+gave `SIGNOFF PASS smr: 28 passed`, with its figures within 2% of
+`runs/signoff.csv`. The project's own scripts all passed on the database
+after the ECO round. Its layout is identical to that of run r03 (commit
+155a465), whose figures fill the table below and whose sign-off lines are in
+`runs/r03_signoff.txt`.
 
 RTL freeze: the RTL is frozen at commit 19a0819. Later RTL changes need a
 reason from a sign-off report, a review or a failing test.
