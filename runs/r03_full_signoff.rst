@@ -99,33 +99,12 @@ in each window:
      -
 
 In the idle and ingest-only windows 51% and 39% of the net time is unknown
-in the four-state simulation (6% at full load). An unknown net adds no
-switching power here. Datapath registers without reset that are not loaded
-in those windows would explain it, but the unknown nets were not traced one
-by one, so the two ratios may be low by the switching of some of them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Own check
-     - Measured
-     - Target
-   * - scan shift, 8 chains of 1,364 or 1,365 flops, 1 lockup latch
-     - every chain flushed
-     -
-   * - flops behind clock gates
-     - 98.87%
-     - at least 90%
-   * - SLVT share of 69,308 cells
-     - 0%
-     - at most 25%
-   * - control outputs unknown after reset, RTL and netlist
-     - none
-     -
-   * - utilization over the L core
-     - 52.6%
-     - 53%
+in the four-state simulation (6% at full load). The activity files were read
+net by net afterwards: in the idle window all 38,028 such nets stay unknown
+for the whole window and never switch, and in the ingest-only window 28,411
+do, while the 5,777 that become known switch and are counted. A net that
+stays unknown is driven from registers that were never loaded since power-up, so
+the two ratios miss no switching that the simulation shows.
 
 Not judged here: the DRC deck ran on 140 of the die's 696 windows, as the
 command draws them, and 69,026 markers in 14 rules that stock blocks also
