@@ -43,9 +43,13 @@ about 21.
      - +14.6
      - 28,721
 
-Global routing ended with 18 gcell edges over their derated capacity, all in
-the channel between map banks 0 and 1 (x = 218 um, y = 56 to 64 um), where
-the bank slices sit. The detailed router finished with no violation. The ECO
+Global routing ended with 18 gcell edges over their derated capacity by one
+track each, within the 30% of each layer's tracks that the global-route
+adjustment holds back, 17 of them on M6 and one on M3. Thirteen lie at the
+pin edge of map bank 0 (x = 216.6 to 218.9 um, y = 56 to 81 um), where the
+bank slices reach the macro pins, three at the notch corner by the
+point-stream pins, and two at the pins of bank 3. The detailed router
+finished with no violation. The ECO
 round found no setup or hold miss on the extracted layout, resized for slew,
 and routed 214 nets again.
 

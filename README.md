@@ -53,9 +53,9 @@ stated 6 mW and 2 mW, so those figures are estimates.
   chosen issue interval of 3 (run r01 chose the interval nearer the target).
 - The DRC deck of the sign-off command ran on 140 of the die's 696 windows,
   as the command draws them.
-- Global routing ended with 18 gcell edges over their derated capacity in
-  the channel between map banks 0 and 1. The detailed router finished with
-  no violation.
+- Global routing ended with 18 gcell edges one track over their derated
+  capacity, mostly at the pin edge of map bank 0, so detailed routing started
+  with that overflow. The detailed router finished with no violation.
 - The SRAMs' clocks were planned about 80 ps ahead of the mean flop. They
   met that on the tree stage's estimated wires, but came out between 14 ps
   ahead and 9 ps behind it on the routed layout (Design specification, Clock
