@@ -19,6 +19,11 @@ detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/5_1_congestion_repaired.rpt -verbose
 
+# antennas
+# the kit's LEFs give no antenna ratios, so the repair finds nothing today; it stays for a kit that has them
+repair_antennas
+check_placement -verbose
+
 estimate_parasitics -global_routing
 report_design_area
 report_cell_usage

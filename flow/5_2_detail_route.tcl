@@ -6,6 +6,8 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
 
+check_antennas
+
 report_stage 5_2_detail_route
 save_stage 5_2_detail_route
 

@@ -41,7 +41,7 @@ reason from a sign-off report, a review or a failing test.
 | ingest-only power / full load | at most 30% | 9.7% (1.63 of 16.72 mW) | r03 own check |
 | static IR drop per rail | 3% | VDD 1.62%, VSS 2.16% | r03 sign-off |
 | total power at TT, full load | | 76.38 mW, of it 58.57 mW in SRAMs | r03 sign-off |
-| DRC and LVS | clean | 0 judged DRC markers, LVS matched | r03 sign-off |
+| DRC and LVS | clean | 0 judged DRC markers; LVS matched (wiring traced to the cell pins, since the kit has no device-level deck) | r03 sign-off |
 | scan | 8 chains | 8 chains of 1,364 or 1,365 flops, all flushed | r03 own check |
 
 SRAM timing and power rest on typical-only views, and the SRAM power on the
