@@ -65,3 +65,12 @@ macros. The record of each run is beside this table.
      - 18
      - 0
      - 28,721, same DEF as r03
+   * - r05
+     - 4be089b
+     - GDS, ECO, full sign-off
+     - +38.2 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - 18
+     - 0
+     - 28,721, same DEF as r03

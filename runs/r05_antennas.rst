@@ -1,0 +1,26 @@
+r05: antenna steps, and sign-off of the current flow
+====================================================
+
+The flow gained an antenna repair after global routing and an antenna check
+after detailed routing. ``make signoff THREADS=8`` then redid the stages
+from global routing onwards on the r03 build, at commit 4be089b.
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 0 antenna violations.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+The kit's LEFs give no antenna ratios, so both steps find nothing, and the
+routed DEF after the ECO round is byte for byte that of r03. The sign-off
+run ended with:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS smr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own scripts repeated r03's results: idle 6.9% and ingest-only 9.7% of
+full load, 98.87% of flops gated, 0% SLVT, every chain flushed, no unknown
+control output, 52.6% utilization. The sign-off's ``antenna`` check is not
+applicable for the same reason, since the kit has no antenna rules.

@@ -13,13 +13,13 @@ northeast notch takes the lidar front-end.
 
 ## Status
 
-**Signed off.** `make signoff` from a clean checkout of commit 948e703 (run
-r04) rebuilt the design to GDS, ECO round included, and the sign-off command
-gave `SIGNOFF PASS smr: 28 passed`, with its figures within 2% of
-`runs/signoff.csv`. The project's own scripts all passed on the database
-after the ECO round. Its layout is identical to that of run r03 (commit
-155a465), whose figures fill the table below and whose sign-off lines are in
-`runs/r03_signoff.txt`.
+**Signed off.** At commit 4be089b, `make signoff` gave `SIGNOFF PASS smr: 29
+passed`, with the record check finding every figure within 2% of
+`runs/signoff.csv` (run r05), and the project's own scripts all passed on the
+database after the ECO round. Run r04 rebuilt the same layout from a clean
+checkout of 948e703 and also passed. The layout of r03 to r05 is one and the
+same DEF, so the figures below come from r03 (commit 155a465), whose
+sign-off lines are in `runs/r03_signoff.txt`.
 
 RTL freeze: the RTL is frozen at commit 19a0819. Later RTL changes need a
 reason from a sign-off report, a review or a failing test.
