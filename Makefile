@@ -39,7 +39,7 @@ floorplan: $(B)/2_6_pdn.odb
 place: $(B)/3_3_detail_place.odb
 picture: $(B)/smr_placed.png
 picture-routed: $(B)/smr_routed.png
-.PHONY: cts route final gds views eco clocks signoff
+.PHONY: cts route final gds views eco clocks path-classes signoff
 cts: $(B)/4_1_cts.odb
 route: $(B)/5_3_fill.odb
 final: $(B)/6_1_final.odb
@@ -144,6 +144,15 @@ check-logs-bad:
 	@if $(PYTHON) flow/checks/flow_logs.py --build tests/cases/flow_logs_bad --through 3_2_scan_stitch; then \
 		echo "the log check passed bad logs"; exit 1; \
 	else echo "the log check rejects tests/cases/flow_logs_bad, as it should"; fi
+
+# worst setup path of each class, placed and after the eco round
+path-classes: $(B)/3_3_detail_place.odb $(B)/7_eco.odb
+	@for stage in 3_3_detail_place 7_eco; do \
+		echo "$(PNR) flow/path_classes.tcl ($$stage)"; \
+		PATH_STAGE=$$stage $(PNR) flow/path_classes.tcl > $(LOGS)/path_classes_$$stage.log 2>&1 || \
+			{ tail -20 $(LOGS)/path_classes_$$stage.log; exit 1; }; \
+		cat $(B)/reports/$${stage}_path_classes.rpt; \
+	done
 
 clocks: $(B)/6_1_final.odb
 	$(PYTHON) flow/checks/clock_tree.py --report $(B)/reports/6_1_clock_arrivals.rpt

@@ -53,6 +53,57 @@ finished with no violation. The ECO
 round found no setup or hold miss on the extracted layout, resized for slew,
 and routed 214 nets again.
 
+The worst setup path of each class at SS, from ``make path-classes`` (the
+flow's timer; placed with ideal clocks and estimated wires, then after the
+ECO round with extracted wires):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - Class
+     - Placed (ps)
+     - ECO (ps)
+     - Worst path after the ECO round
+   * - bank loop
+     - -18.6
+     - +39.0
+     - ``u_map_bank1`` SRAM ``rd_out[160]`` to ``near_dist[0][10]``
+   * - multiplier units
+     - -45.8
+     - +28.6
+     - ``u_inflight.head_point[44]`` to ``u_jacobian.product[2][29]``
+   * - between units
+     - -21.9
+     - +28.6
+     - the same path
+   * - input ports
+     - +223.6
+     - +131.2
+     - ``pt_valid`` to ``u_deskew.skid_word[56]``
+   * - output ports
+     - +138.1
+     - +131.6
+     - ``u_map_mgr.ready`` to ``map_ready``
+   * - clock gate enables
+     - +298.9
+     - +150.1
+     - ``rst`` to ``u_map_bank1.u_gate_command`` enable
+   * - reset ports
+     - +526.9
+     - +478.2
+     - ``axi_rst_n`` to ``s_axi_bvalid``
+   * - scan inputs
+     - +207.7
+     - +116.2
+     - ``scan_in[0]`` to a synchronizer's scan input
+
+The placed misses were within the 50 ps that the placed design may miss by,
+and the tree stage's repair closed them. The multiplier class was worst when
+placed (an accumulator multiplier); after routing the worst path feeds the
+Jacobian multiplier from the in-flight buffer, a long haul across the
+datapath.
+
 Sign-off, from its report:
 
 .. code-block:: text
