@@ -620,6 +620,13 @@ the 2.16 um macro grid (106.11 um). The L then covers 54,582 um2.
      -
      - 52.6%
 
+The cell budget is about 52,000 placed standard cells, taps, fill and decap
+aside. Trial synthesis (r01) gave 61,979 cells at an issue interval of 2 and
+56,400 at 3, and the interval of 3 was kept as the one nearer the budget. In
+r03 synthesis gave 55,251 cells, detailed placement 58,847 (13% over the
+budget) and the routed design 69,308, of which 13,178 are repair buffers and
+inverters and 1,105 clock buffers.
+
 Standard-cell area grew 14.9% from the scan-mapped netlist to the routed
 design, for the clock trees, port buffers, scan-enable tree and timing and
 hold repair. Of the 10,233 um2 routed, 939 um2 are repair buffers, most of
