@@ -74,3 +74,12 @@ macros. The record of each run is beside this table.
      - 18
      - 0
      - 28,721, same DEF as r03
+   * - r06
+     - e5ae9a8
+     - full sign-off on the r05 build, with the open-items list
+     - +38.2 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - 18
+     - 0
+     - 28,721, same DEF as r03

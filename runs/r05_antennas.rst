@@ -24,3 +24,8 @@ The own scripts repeated r03's results: idle 6.9% and ingest-only 9.7% of
 full load, 98.87% of flops gated, 0% SLVT, every chain flushed, no unknown
 control output, 52.6% utilization. The sign-off's ``antenna`` check is not
 applicable for the same reason, since the kit has no antenna rules.
+
+Run r06 repeated ``make signoff`` on this build at commit e5ae9a8, after the
+open-items list had moved to ``signoff/pending`` with the placed cell count
+in it. It gave the same ``SIGNOFF PASS smr: 29 passed`` and the same own
+results.

@@ -13,10 +13,10 @@ northeast notch takes the lidar front-end.
 
 ## Status
 
-**Signed off.** At commit 4be089b, `make signoff` gave `SIGNOFF PASS smr: 29
+**Signed off.** At commit e5ae9a8, `make signoff` gave `SIGNOFF PASS smr: 29
 passed`, with the record check finding every figure within 2% of
-`runs/signoff.csv` (run r05), and the project's own scripts all passed on the
-database after the ECO round. Run r04 rebuilt the same layout from a clean
+`runs/signoff.csv` (run r06, on the build of run r05 at 4be089b), and the
+project's own scripts all passed on the database after the ECO round. Run r04 rebuilt the same layout from a clean
 checkout of 948e703 and also passed. The layout of r03 to r05 is one and the
 same DEF, so the figures below come from r03 (commit 155a465), whose
 sign-off lines are in `runs/r03_signoff.txt`.
