@@ -29,3 +29,8 @@ Run r06 repeated ``make signoff`` on this build at commit e5ae9a8, after the
 open-items list had moved to ``signoff/pending`` with the placed cell count
 in it. It gave the same ``SIGNOFF PASS smr: 29 passed`` and the same own
 results.
+
+The DRC deck of the sign-off command judges a sample of 140 of the die's 696
+windows. Three more draws on this layout (``signoff run --only drc --seed N``
+for N = 2, 3 and 4; draws may overlap) found no judged marker either, beside
+68,348 to 71,820 markers in the 14 or 15 rules that stock blocks also break.

@@ -52,8 +52,9 @@ stated 6 mW and 2 mW, so those figures are estimates.
 - The placed cell count is 13% above the 52,000 of the requirements at the
   chosen issue interval of 3 (run r01 chose the interval nearer the target).
   It stands in `signoff/pending`, the project's list of open items.
-- The DRC deck of the sign-off command ran on 140 of the die's 696 windows,
-  as the command draws them.
+- The DRC deck of the sign-off command runs on 140 of the die's 696 windows,
+  as the command draws them. Three further draws (seeds 2 to 4, which may
+  overlap) were also clean, but not every window has been judged.
 - Global routing ended with 18 gcell edges one track over their derated
   capacity, mostly at the pin edge of map bank 0, so detailed routing started
   with that overflow. The detailed router finished with no violation.
