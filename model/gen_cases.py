@@ -523,9 +523,34 @@ def map_ops():
     insert(g2, "insert")
     delete(missing, "missed")
 
-    assert case.scratch.outcomes == expected, (case.scratch.outcomes, expected)
+    # misses in every bank, in home rows with and without a spill, each followed
+    # by commands to the same rows
+    extra = []
+    for bank in range(m.BANKS):
+        lone = keys.take(bank, 140, rng)
+        h1, h2, gone = (keys.take(bank, 130, rng) for _ in range(3))
+        s1, s2, s3, s4, absent = (keys.take(bank, 160, rng) for _ in range(5))
+        delete(lone, "missed")
+        insert(h1, "insert")
+        delete(gone, "missed")
+        insert(h2, "insert")
+        delete(gone, "missed")
+        insert(h1, "update")
+        insert(s1, "insert")
+        insert(s2, "insert")
+        insert(s3, "spill")
+        delete(absent, "missed")
+        insert(s3, "update")
+        delete(s1, "delete")
+        insert(s4, "insert")
+        delete(absent, "missed")
+        extra += [lone, h1, h2, gone, s1, s2, s3, s4, absent]
 
-    probed = [p, q, a, b, c, a2, b2, c2, a3, b3, c3, d3, e3, m3, w1, w2, w3, z1, z2, g1, g2, missing]
+    assert case.scratch.outcomes == expected, (case.scratch.outcomes, expected)
+    for bank in range(m.BANKS):
+        assert case.scratch.map.row(bank, 160).spill == 1, bank
+
+    probed = [p, q, a, b, c, a2, b2, c2, a3, b3, c3, d3, e3, m3, w1, w2, w3, z1, z2, g1, g2, missing] + extra
     points = []
     for key in probed:
         for _ in range(3):

@@ -1603,6 +1603,27 @@ module smr_tb;
     if (map_use_spare) err("delete of the held command not taken");
     check_final("map_ops");
 
+    // a second delete of the spare key misses in bank 0, and the stream goes on
+    reg_write(ADDR_ERROR, 32'h40);
+    reg_expect(ADDR_ERROR, 0, 32'h40, "ERROR.DELETE_MISSED after W1C");
+    settle_irq();
+    map_use_spare = 1;
+    wait_cycles(20);
+    if (map_use_spare) err("delete of an absent key not taken");
+    map_spare[127] = 1'b0;
+    map_use_spare = 1;
+    wait_cycles(20);
+    if (map_use_spare) err("insert behind a missed delete not taken");
+    wait_status_clear(ST_MAP_BUSY, 200, "MAP_BUSY after a missed delete");
+    reg_expect(ADDR_ERROR, 32'h40, 32'h40, "ERROR.DELETE_MISSED after a delete of an absent key");
+    reg_write(ADDR_ERROR, 32'h40);
+    map_spare[127] = 1'b1;
+    map_use_spare = 1;
+    wait_cycles(20);
+    if (map_use_spare) err("delete of the re-inserted spare key not taken");
+    wait_status_clear(ST_MAP_BUSY, 200, "MAP_BUSY after the last delete");
+    reg_expect(ADDR_ERROR, 0, 32'h40, "ERROR.DELETE_MISSED after a delete of a present key");
+
     // DROPPED_INSERTS clears on any write
     reg_write(ADDR_DROPPED, 32'h1234);
     reg_expect(ADDR_DROPPED, 0, 32'hffff_ffff, "DROPPED_INSERTS after a write");
@@ -1666,6 +1687,12 @@ module smr_tb;
       read_expect_resp(16'h0200 | 16'(4 * k), SLVERR, "aliased read");
       read_expect_resp(16'hfe00 | 16'(4 * k), SLVERR, "aliased read");
     end
+
+    // staging words read back every bit as 0 and as 1
+    for (int k = 0; k < 8; k++) reg_expect(ADDR_POSE_DATA + 16'(4 * k), 32'ha5a5_0001 + 32'(k), 32'hffff_ffff, "POSE_DATA");
+    for (int k = 0; k < 8; k++) reg_write(ADDR_POSE_DATA + 16'(4 * k), ~(32'ha5a5_0001 + 32'(k)));
+    for (int k = 0; k < 8; k++) reg_expect(ADDR_POSE_DATA + 16'(4 * k), ~(32'ha5a5_0001 + 32'(k)), 32'hffff_ffff, "POSE_DATA inverted");
+
     reg_write(ADDR_NEXT, 32'h1357);
     write_expect(ADDR_NEXT, 32'h2468, 4'h3, SLVERR, "partial strobe");
     write_expect(ADDR_NEXT, 32'h2468, 4'h1, SLVERR, "partial strobe");
