@@ -83,3 +83,12 @@ macros. The record of each run is beside this table.
      - 18
      - 0
      - 28,721, same DEF as r03
+   * - r07
+     - 81ac387
+     - full sign-off after the bench's new checks
+     - +38.2 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - 18
+     - 0
+     - 28,721, same DEF as r03

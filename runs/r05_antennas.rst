@@ -34,3 +34,10 @@ The DRC deck of the sign-off command judges a sample of 140 of the die's 696
 windows. Three more draws on this layout (``signoff run --only drc --seed N``
 for N = 2, 3 and 4; draws may overlap) found no judged marker either, beside
 68,348 to 71,820 markers in the 14 or 15 rules that stock blocks also break.
+
+Run r07 repeated ``make signoff`` on this build at commit 81ac387, after the
+bench gained deletes of absent keys in every bank and a full read-back of
+the pose staging words. It gave ``SIGNOFF PASS smr: 29 passed`` again, with
+the mutants check at 27 of 30 and 20 of 20, coverage at 99.1% of lines and
+98.3% of branches, and the same own results. A mutant draw with seed 2 on
+that bench catches 29 of 32 and 17 of 21.

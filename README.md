@@ -13,9 +13,9 @@ northeast notch takes the lidar front-end.
 
 ## Status
 
-**Signed off.** At commit e5ae9a8, `make signoff` gave `SIGNOFF PASS smr: 29
+**Signed off.** At commit 81ac387, `make signoff` gave `SIGNOFF PASS smr: 29
 passed`, with the record check finding every figure within 2% of
-`runs/signoff.csv` (run r06, on the build of run r05 at 4be089b), and the
+`runs/signoff.csv` (run r07, on the build of run r05 at 4be089b), and the
 project's own scripts all passed on the database after the ECO round. Run r04 rebuilt the same layout from a clean
 checkout of 948e703 and also passed. The layout of r03 to r05 is one and the
 same DEF, so the figures below come from r03 (commit 155a465), whose
@@ -64,8 +64,10 @@ stated 6 mW and 2 mW, so those figures are estimates.
   trees). Timing met without the lead.
 - The IR feed points assume a 50 um bump grid with 16 um pads for each rail;
   the chip's own grid adds its drop.
-- Three mutants survive, each changing only clock power or a clock edge
-  that no port can show (tb/README.rst, Known survivors).
+- Three mutants of the sign-off's draw survive, each changing only clock
+  power or a clock edge that no port can show. A second draw (seed 2) led to
+  two more tests and leaves four survivors that change no port behaviour
+  that the interface defines (tb/README.rst, Known survivors).
 - RTL assertions that are guarded by reset can fire before reset from a
   random start state in the RTL simulator. The sign-off's netlist runs from
   random starts pass.
