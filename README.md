@@ -16,10 +16,10 @@ northeast notch takes the lidar front-end.
 **Signed off.** At commit 81ac387, `make signoff` gave `SIGNOFF PASS smr: 29
 passed`, with the record check finding every figure within 2% of
 `runs/signoff.csv` (run r07, on the build of run r05 at 4be089b), and the
-project's own scripts all passed on the database after the ECO round. Run r04 rebuilt the same layout from a clean
-checkout of 948e703 and also passed. The layout of r03 to r05 is one and the
-same DEF, so the figures below come from r03 (commit 155a465), whose
-sign-off lines are in `runs/r03_signoff.txt`.
+project's own scripts all passed on the database after the ECO round. Run
+r04 rebuilt the same layout from a clean checkout of 948e703 and also
+passed. Runs r03 to r07 share one routed DEF, so the figures below come from
+r03 (commit 155a465), whose sign-off lines are in `runs/r03_signoff.txt`.
 
 RTL freeze: the RTL is frozen at commit 19a0819. Later RTL changes need a
 reason from a sign-off report, a review or a failing test.
