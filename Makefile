@@ -41,13 +41,14 @@ floorplan: $(B)/2_6_pdn.odb
 place: $(B)/3_3_detail_place.odb
 picture: $(B)/smr_placed.png
 picture-routed: $(B)/smr_routed.png
-.PHONY: cts route final gds views eco clocks path-classes signoff picture-units picture-congestion repair-classes
+.PHONY: cts route final gds views eco edges clocks path-classes signoff picture-units picture-congestion repair-classes
 cts: $(B)/4_1_cts.odb
 route: $(B)/5_3_fill.odb
 final: $(B)/6_1_final.odb
 gds: $(B)/final.gds
 views: $(B)/views/smr.lef
 eco: $(B)/eco.gds
+edges: $(B)/edges.gds
 
 # synthesis
 $(B)/synth.key: FORCE
@@ -94,15 +95,15 @@ $(B)/gds.key: $(B)/6_1_final.odb FORCE
 $(B)/final.gds: $(B)/gds.key
 	$(GDS_PYTHON) flow/6_2_gds.py --def $(B)/final.def --out $@ > $(LOGS)/6_2_gds.log 2>&1 || { tail -20 $(LOGS)/6_2_gds.log; exit 1; }
 
-# hand-off views of the database after the eco round, one session a corner
+# hand-off views of the database after the edge eco, one session a corner
 VIEW_FILES := smr.lef smr_ss.lib smr_tt.lib smr_ff.lib smr_func.sdc smr_shift.sdc smr.v smr_supply.v smr.spef smr_scan.txt smr.gds
 
-$(B)/views.key: $(B)/7_eco.odb FORCE
-	@$(STAMP) $@ $(B)/7_eco.odb $(B)/eco.def $(B)/eco.spef flow/6_3_views.tcl flow/6_4_view_arrivals.tcl flow/6_5_view_sdc.py \
+$(B)/views.key: $(B)/8_edges.odb FORCE
+	@$(STAMP) $@ $(B)/8_edges.odb $(B)/edges.def $(B)/edges.spef flow/6_3_views.tcl flow/6_4_view_arrivals.tcl flow/6_5_view_sdc.py \
 		$(BACKEND_COMMON) $(SDC_SHIFT)
 
 # the budgets' clock arrivals come from the sign-off's timer, two sessions at a time
-$(B)/views/smr.lef: $(B)/views.key $(B)/eco.gds
+$(B)/views/smr.lef: $(B)/views.key $(B)/edges.gds
 	@rm -rf $(B)/views
 	@for corner in $(VIEW_CORNERS); do \
 		echo "$(PNR) flow/6_3_views.tcl ($$corner)"; \
@@ -124,7 +125,7 @@ $(B)/views/smr.lef: $(B)/views.key $(B)/eco.gds
 		--fast $(B)/views/arrivals_func_fast.txt --out $(B)/views/smr_func.sdc
 	$(PYTHON) flow/6_5_view_sdc.py --sdc $(SDC_SHIFT) --slow $(B)/views/arrivals_shift_slow.txt \
 		--fast $(B)/views/arrivals_shift_fast.txt --out $(B)/views/smr_shift.sdc
-	cp $(B)/eco.gds $(B)/views/smr.gds
+	cp $(B)/edges.gds $(B)/views/smr.gds
 	@for view in $(VIEW_FILES); do test -s $(B)/views/$$view || { echo "missing view $$view"; exit 1; }; done
 
 # eco round on the routed database, extracted within the round
@@ -138,17 +139,28 @@ $(B)/7_eco.odb: $(B)/7_eco.key
 $(B)/eco.gds: $(B)/7_eco.odb flow/6_2_gds.py
 	$(GDS_PYTHON) flow/6_2_gds.py --def $(B)/eco.def --out $@ > $(LOGS)/7_eco_gds.log 2>&1 || { tail -20 $(LOGS)/7_eco_gds.log; exit 1; }
 
+# metal-only eco on the routed database of release 1.0: notch pins onto the notch edges, straps inside the die
+$(B)/8_edges.key: $(B)/7_eco.odb FORCE
+	@$(STAMP) $@ $(B)/7_eco.odb flow/8_edges.tcl $(BACKEND_COMMON)
+
+$(B)/8_edges.odb: $(B)/8_edges.key
+	$(PNR) flow/8_edges.tcl > $(LOGS)/8_edges.log 2>&1 || { tail -40 $(LOGS)/8_edges.log; exit 1; }
+	@test -s $(B)/edges.def
+
+$(B)/edges.gds: $(B)/8_edges.odb flow/6_2_gds.py
+	$(GDS_PYTHON) flow/6_2_gds.py --def $(B)/edges.def --out $@ > $(LOGS)/8_edges_gds.log 2>&1 || { tail -20 $(LOGS)/8_edges_gds.log; exit 1; }
+
 # ir feed points, on the m9 straps of the layout that is signed off
-signoff/smr.power.toml: $(B)/7_eco.odb flow/feed_points.py
-	$(PYTHON) flow/feed_points.py --def $(B)/eco.def --out $@
+signoff/smr.power.toml: $(B)/8_edges.odb flow/feed_points.py
+	$(PYTHON) flow/feed_points.py --def $(B)/edges.def --out $@
 
 # picture
 $(B)/smr_placed.png: $(B)/3_3_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/3_3_detail_place.def PICTURE_PNG=$@ \
 		$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
-$(B)/smr_routed.png: $(B)/7_eco.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/eco.def PICTURE_PNG=$@ PICTURE_WIDTH=600 PICTURE_WIRES=1 \
+$(B)/smr_routed.png: $(B)/8_edges.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/edges.def PICTURE_PNG=$@ PICTURE_WIDTH=600 PICTURE_WIRES=1 \
 		$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1 || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
 
 # placement by unit, and the overflow edges of both global routes
@@ -183,8 +195,8 @@ check-floorplan-bad:
 	else echo "the floorplan check rejects tests/cases/floorplan_bad.def, as it should"; fi
 
 # the routed check on the layout with its standard cells taken out, which leaves utilization below the band
-check-utilization-bad: $(B)/7_eco.odb
-	@$(PYTHON) tests/thin_def.py --def $(B)/eco.def --out $(B)/utilization_bad.def
+check-utilization-bad: $(B)/8_edges.odb
+	@$(PYTHON) tests/thin_def.py --def $(B)/edges.def --out $(B)/utilization_bad.def
 	@$(PYTHON) flow/checks/floorplan.py --routed --def $(B)/utilization_bad.def --settings flow/settings.tcl \
 		> $(B)/utilization_bad.log 2>&1 || true
 	@grep "utilization over the L core" $(B)/utilization_bad.log
@@ -231,13 +243,13 @@ clocks: $(B)/6_1_final.odb
 # the own checks run whatever sign-off found, and either failing fails the target
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: $(B)/eco.gds $(B)/views/smr.lef signoff/smr.power.toml
+signoff: $(B)/edges.gds $(B)/views/smr.lef signoff/smr.power.toml
 	@status=0; \
 	echo "signoff run signoff/smr.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS)"; \
 	signoff run signoff/smr.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do echo "$(PYTHON) $$check"; $(PYTHON) $$check || status=1; done; \
-	echo "$(PYTHON) flow/checks/floorplan.py --routed --def $(B)/eco.def"; \
-	$(PYTHON) flow/checks/floorplan.py --routed --def $(B)/eco.def --settings flow/settings.tcl || status=1; \
+	echo "$(PYTHON) flow/checks/floorplan.py --routed --def $(B)/edges.def"; \
+	$(PYTHON) flow/checks/floorplan.py --routed --def $(B)/edges.def --settings flow/settings.tcl || status=1; \
 	exit $$status
 
 early: $(B)/3_3_detail_place.odb
@@ -378,6 +390,7 @@ check-assert-bad:
 check-own-views-lef-bad:
 	$(PYTHON) tests/break_views.py lef $(B)/views/smr.lef $(OWN_DIR)/views_bad/smr.lef
 	$(call expect_rejection,$(PYTHON) flow/checks/own_views_lef.py --lef $(OWN_DIR)/views_bad/smr.lef,the LEF with pt_valid moved)
+	$(call expect_rejection,$(PYTHON) flow/checks/own_views_lef.py --lef $(BAD)/smr_1_0.lef,the release 1.0 LEF)
 
 # one corner and mode keep the bad cases short
 check-own-views-timing-bad:
