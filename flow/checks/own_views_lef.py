@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Compare the LEF abstract with the routed layout: the L outline, the pins, the obstructions and the free notch."""
+"""Compare the LEF abstract with the routed layout: the L outline, the pins, the obstructions and the free notch,
+and see that every signal pin can be reached from outside the outline."""
 import argparse
+import os
 import re
 from pathlib import Path
 
@@ -8,6 +10,10 @@ from check_support import FAILED, CheckError, build_dir, run_main
 
 OBSTRUCTED_LAYERS = ['M1', 'M2', 'M3', 'M4', 'M5', 'M6', 'M7']
 SUPPLY_LAYERS = ['M8', 'M9']
+# an obstruction may give way by this much around a pin of its layer, and no more (nm)
+OPENING_MAX = 100
+# the approach wire is drawn from this far outside the outline (nm)
+APPROACH = 1000
 
 
 def settings_box(text, name):
@@ -18,7 +24,7 @@ def settings_box(text, name):
 
 
 def read_lef(path):
-    lef = {'pins': {}, 'obs': {}, 'size': None, 'outline': None}
+    lef = {'pins': {}, 'obs': {}, 'size': None, 'outline': None, 'overlap': []}
     pin = None
     layer = None
     section = None
@@ -60,11 +66,72 @@ def read_lef(path):
             section = None
         elif words[0] == 'END' and len(words) == 1 and section == 'obs':
             section = None
+        elif words[0] == 'POLYGON' and section == 'obs' and layer == 'OVERLAP':
+            if len(words) < 7 or len(words) % 2 == 0:
+                raise CheckError(f'{path}:{number}: unparsed polygon')
+            lef['overlap'].append([round(float(value) * 1000) for value in words[1:]])
         elif words[0] in ('POLYGON', 'PATH', 'VIA'):
             raise CheckError(f'{path}:{number}: {words[0]} is not read by this check')
     if lef['size'] is None or not lef['pins']:
         raise CheckError(f'{path}: no SIZE or no pins')
     return lef
+
+
+def read_layer_rules(path, layers):
+    # width and spacing of each routing layer, in nm; with USEMINSPACING OBS OFF an obstruction counts as wide
+    # metal and takes the widest spacing of the layer's table
+    text = Path(path).read_text()
+    obs_at_width = re.search(r'^\s*USEMINSPACING OBS OFF', text, re.M) is not None
+    rules = {}
+    for layer in layers:
+        body = re.search(rf'^LAYER {layer}\n(.*?)^END {layer}', text, re.M | re.S)
+        if not body:
+            raise CheckError(f'{path}: no layer {layer}')
+        width = re.search(r'^\s*WIDTH ([\d.]+) ;', body.group(1), re.M)
+        spacing = re.search(r'^\s*SPACING ([\d.]+) ;', body.group(1), re.M)
+        if not width or not spacing:
+            raise CheckError(f'{path}: no WIDTH or SPACING on {layer}')
+        spacing = round(float(spacing.group(1)) * 1000)
+        obstruction = spacing
+        table = re.search(r'SPACINGTABLE\s+PARALLELRUNLENGTH[^;]*;', body.group(1))
+        if obs_at_width and table:
+            rows = re.findall(r'WIDTH\s+[\d.]+\s+([\d.\s]+?)(?=\s+WIDTH|\s*;)', table.group(0))
+            if not rows:
+                raise CheckError(f'{path}: unparsed spacing table on {layer}')
+            obstruction = max(round(float(value) * 1000) for row in rows for value in row.split())
+        rules[layer] = {'width': round(float(width.group(1)) * 1000), 'spacing': spacing, 'obstruction': obstruction}
+    return rules
+
+
+def approach(box, die, notch, rules, clearance):
+    # the wire that reaches the pin across the outline edge that the pin touches, grown by a clearance
+    x0, y0, x1, y1 = box
+    edges = []
+    if y0 == die[1]:
+        edges.append('south')
+    if y1 == die[3]:
+        edges.append('north')
+    if x1 == notch[0] and y0 >= notch[1]:
+        edges.append('notch west')
+    if x0 == die[0]:
+        edges.append('west')
+    if x1 == die[2] and y1 <= notch[1]:
+        edges.append('east')
+    if y1 == notch[1] and x0 >= notch[0]:
+        edges.append('notch south')
+    if len(edges) != 1:
+        return None, edges
+    edge = edges[0]
+    width = max(rules['width'], min(x1 - x0, y1 - y0))
+    if edge in ('south', 'north', 'notch south'):
+        left, right = (x0 + x1) // 2 - width // 2 - clearance, (x0 + x1) // 2 + width // 2 + clearance
+        if edge == 'south':
+            return (left, y0 - APPROACH, right, y1 + clearance), edge
+        return (left, y0 - clearance, right, y1 + APPROACH), edge
+    bottom, top = (y0 + y1) // 2 - width // 2 - clearance, (y0 + y1) // 2 + width // 2 + clearance
+    if edge == 'west':
+        return (x0 - APPROACH, bottom, x1 + clearance, top), edge
+    return (x0 - clearance, bottom, x1 + APPROACH, top), edge
 
 
 def read_def(path):
@@ -104,7 +171,7 @@ def read_def(path):
         if name not in ('VDD', 'VSS'):
             continue
         for layer, width, x0, y0, x1, y1 in re.findall(
-                r'(M\d) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)\s*$', block, re.M):
+                r'(M\d) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)(?: ;)?\s*$', block, re.M):
             if layer not in SUPPLY_LAYERS:
                 continue
             half = int(width) // 2
@@ -149,14 +216,21 @@ def clip(box, die):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--lef', default=str(build_dir() / 'views/smr.lef'))
-    parser.add_argument('--def', dest='def_file', default=str(build_dir() / 'eco.def'))
+    parser.add_argument('--def', dest='def_file', default=str(build_dir() / 'edges.def'))
     parser.add_argument('--settings', default='flow/settings.tcl')
+    parser.add_argument('--tech-lef', help="the kit's technology LEF (default: the one the settings name)")
     args = parser.parse_args()
-    for path in (args.lef, args.def_file, args.settings):
+    settings = Path(args.settings).read_text() if Path(args.settings).exists() else ''
+    if not args.tech_lef:
+        name = re.search(r'^set tech_lef \$platform/(\S+)', settings, re.M)
+        if not name:
+            raise CheckError(f'no tech_lef in {args.settings}')
+        platform = os.environ.get('PLATFORM_DIR', '/opt/orfs/flow/platforms/asap7')
+        args.tech_lef = str(Path(platform) / name.group(1))
+    for path in (args.lef, args.def_file, args.settings, args.tech_lef):
         if not Path(path).exists():
             raise CheckError(f'missing {path}')
 
-    settings = Path(args.settings).read_text()
     die = tuple(settings_box(settings, 'die'))
     notch = tuple(settings_box(settings, 'notch'))
     lef = read_lef(args.lef)
@@ -173,6 +247,8 @@ def main():
     expected = [die[0], die[1], die[2], die[1], die[2], notch[1], notch[0], notch[1], notch[0], die[3], die[0], die[3]]
     if lef['outline'] != expected:
         misses.append(f'the outline property {lef["outline"]} is not the L {expected}')
+    if lef['overlap'] != [expected]:
+        misses.append(f'the OVERLAP obstruction is {lef["overlap"] or "missing"}, not the one polygon {expected}')
     l_area = (die[2] - die[0]) * (die[3] - die[1]) - (notch[2] - notch[0]) * (notch[3] - notch[1])
 
     # signal pins
@@ -209,14 +285,43 @@ def main():
             if overlap(box, notch):
                 misses.append(f'pin {name} reaches into the notch on {layer}: {box}')
 
-    # obstructions cover the l on m1 to m7 and stay out of the notch on every layer
+    # obstructions cover the l on m1 to m7 but for a narrow opening round each pin of their layer
+    signal_shapes = {}
+    for name, pin in lef_signals.items():
+        for layer, box in pin['shapes']:
+            signal_shapes.setdefault(layer, []).append((name, box))
     for layer in OBSTRUCTED_LAYERS:
         boxes = [clip(box, die) for box in lef['obs'].get(layer, []) if overlap(box, die)]
-        covered = union_area(boxes + [notch])
+        openings = [clip((box[0] - OPENING_MAX, box[1] - OPENING_MAX, box[2] + OPENING_MAX, box[3] + OPENING_MAX), die)
+                    for name, box in signal_shapes.get(layer, [])]
+        covered = union_area(boxes + [notch] + openings)
         if covered != (die[2] - die[0]) * (die[3] - die[1]):
-            misses.append(f'the obstructions on {layer} cover {(covered - (notch[2] - notch[0]) * (notch[3] - notch[1])) / 1e6:.3f} '
-                          f'of the {l_area / 1e6:.3f} um2 of the L')
+            uncovered = (die[2] - die[0]) * (die[3] - die[1]) - covered
+            misses.append(f'the obstructions on {layer} leave {uncovered / 1e6:.3f} um2 of the L open beyond '
+                          f'{OPENING_MAX} nm of its pins')
+
+    # every signal pin touches the outline, and a wire of its layer reaches it from outside with room to spare
+    rules = read_layer_rules(args.tech_lef, sorted(signal_shapes))
+    reachable = 0
+    for layer, shapes in sorted(signal_shapes.items()):
+        blocking = lef['obs'].get(layer, [])
+        for name, box in shapes:
+            corridor, edge = approach(box, die, notch, rules[layer], rules[layer]['obstruction'])
+            if corridor is None:
+                misses.append(f'pin {name} on {layer} touches {edge or "no edge"} of the outline, where one is due: {box}')
+                continue
+            hits = [obstruction for obstruction in blocking if overlap(corridor, obstruction)]
+            corridor, edge = approach(box, die, notch, rules[layer], rules[layer]['spacing'])
+            hits += [other for other_name, other in shapes if other_name != name and overlap(corridor, other)]
+            if hits:
+                misses.append(f'pin {name} on {layer} is not reachable from the {edge} edge: {len(hits)} shapes within '
+                              f'the spacing of its wire, the first {hits[0]}')
+                continue
+            reachable += 1
+
     for layer, boxes in lef['obs'].items():
+        if layer == 'OVERLAP':
+            continue
         for box in boxes:
             if overlap(box, notch):
                 misses.append(f'an obstruction on {layer} reaches into the notch: {box}')
@@ -225,7 +330,7 @@ def main():
 
     signal_count = len(set(def_pins) & set(lef_signals))
     print(f'outline L of {l_area / 1e6:.3f} um2, {signal_count} signal pins and VDD, VSS compared, '
-          f'obstructions on {len(lef["obs"])} layers')
+          f'obstructions on {len(lef["obs"])} layers, {reachable} signal pins reachable from outside')
     for miss in misses:
         print(f'MISS {miss}')
     print(f'misses {len(misses)}')
