@@ -33,3 +33,6 @@ SIM_ACTIVITY = --activity {file} --activity-scope {scope} --activity-from {from_
 SIM_BENCH = $(SIM_TOOL) sim --threads $(SIM_THREADS) --top $(1)
 # the same from a random two-state start of module $(2), drawn from seed $(3)
 SIM_BENCH_RANDOM = $(SIM_BENCH) --two-state=random:$(3) --two-state-module $(2)
+
+# wiring check of the trial top, sourced by flow/trial/trial_top.tcl after detailed routing
+TRIAL_WIRING_CHECK = tools/trial_wiring.tcl
