@@ -389,3 +389,4 @@ check-own-views-sdc-bad:
 	$(PYTHON) tests/break_views.py sdc $(B)/views/smr_func.sdc $(OWN_DIR)/views_bad/smr_func.sdc
 	$(call expect_rejection,$(PYTHON) flow/checks/own_views_timing.py --sdc-dir $(OWN_DIR)/views_bad --corners slow --modes func \
 		--parts constraints --out $(OWN_DIR)/views_sdc_bad,the standalone SDC with a budget 20 ps late)
+include flow/trial/trial.mk
