@@ -21,6 +21,8 @@ STEPS = [
     ("equiv", [MAKE, "--no-print-directory", "equiv"]),
     ("equiv-bad", [MAKE, "--no-print-directory", "check-equiv-bad"]),
     ("early", [MAKE, "--no-print-directory", "early"]),
+    ("trial-top", [MAKE, "--no-print-directory", "trial-top"]),
+    ("trial-top-bad", [MAKE, "--no-print-directory", "check-trial-top-bad"]),
 ]
 
 
