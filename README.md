@@ -97,7 +97,7 @@ takes their commands from `tools/tools.mk`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, testbench, coverage and mutants, flow through placement with its checks, equivalence, early sign-off |
+| `make ci` | the test command: model tests, testbench, coverage and mutants, flow through placement with its checks, equivalence, early sign-off, trial top |
 | `make place` | synthesis through detailed placement |
 | `make cell-budget` | standard cells and flops of each unit, synthesized and placed, from the two netlists |
 | `make eco` | through routing, GDS and the ECO round |
@@ -109,6 +109,8 @@ takes their commands from `tools/tools.mk`.
 | `make repair-classes` | cells added after detailed placement, by class |
 | `make picture-units`, `make picture-congestion` | the placed cells coloured by unit, and the overflow edges of the global routes |
 | `make check-own-bad`, `make check-utilization-bad` | each own check on a bad input, which it must reject |
+| `make trial-top` | the committed abstract and a stand-in front-end in its notch, placed and routed in a small top (`TRIAL_LEF`, `TRIAL_LIB`) |
+| `make check-trial-top-bad` | the same on the release 1.0 abstract, which it must reject |
 
 `build/` may be a link to a scratch folder. Documents are in `doc/`: the
 design specification (`plan.rst`), the interface, integration notes,
