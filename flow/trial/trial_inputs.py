@@ -59,7 +59,8 @@ def read_macro(path, name):
             if not values:
                 raise InputError(f'{where}: unparsed outline')
             macro['outline'] = [nm(value) for value in values.group(1).split()]
-        elif keyword in ('CLASS', 'FOREIGN', 'ORIGIN', 'SYMMETRY', 'SITE', 'PROPERTY', 'SHAPE', 'PORT'):
+        elif keyword in ('CLASS', 'FOREIGN', 'ORIGIN', 'SYMMETRY', 'SITE', 'PROPERTY', 'SHAPE', 'PORT') \
+                or keyword.startswith('ANTENNA'):
             continue
         elif keyword == 'PIN':
             pin = {'direction': None, 'use': None, 'shapes': []}
