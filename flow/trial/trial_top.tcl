@@ -39,7 +39,11 @@ if {[catch {
     if {$smr_master eq "NULL" || $stand_in_master eq "NULL"} { cannot "no smr or $stand_in among the LEF masters" }
     set lib_cells [get_lib_cells -quiet */smr]
     if {[llength $lib_cells] != 1} { cannot "[llength $lib_cells] Liberty cells named smr in $smr_lib" }
-    set lib_pins [lsort [lmap pin [get_lib_pins -of_objects $lib_cells] { get_name $pin }]]
+    set lib_directions {}
+    foreach pin [get_lib_pins -of_objects $lib_cells] {
+        dict set lib_directions [get_name $pin] [string toupper [get_property $pin direction]]
+    }
+    set lib_pins [lsort [dict keys $lib_directions]]
     set lef_pins {}
     foreach mterm [$smr_master getMTerms] {
         if {[$mterm getSigType] in {SIGNAL CLOCK}} { lappend lef_pins [$mterm getName] }
@@ -50,6 +54,9 @@ if {[catch {
         if {$pin ni $lib_pins} {
             miss "LEF pin $pin has no Liberty pin"
             incr unmatched
+        } elseif {[set direction [[$smr_master findMTerm $pin] getIoType]] ne [dict get $lib_directions $pin]} {
+            miss "pin $pin is $direction in the LEF and [dict get $lib_directions $pin] in the Liberty"
+            incr unmatched
         }
     }
     foreach pin $lib_pins {
@@ -58,7 +65,7 @@ if {[catch {
             incr unmatched
         }
     }
-    set pins "[llength $lef_pins] signal pins in the LEF, [llength $lib_pins] in the Liberty, $unmatched without a match"
+    set pins "[llength $lef_pins] signal pins in the LEF, [llength $lib_pins] in the Liberty, $unmatched without a matching pin or direction"
 
     read_verilog $trial/smr_trial_top.v
     link_design smr_trial_top
