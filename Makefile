@@ -284,15 +284,15 @@ BAD := tests/cases
 OWN_POWER_ARGS ?=
 export SIM_RTL_RUN SIM_GATE_RUN SIM_ACTIVITY
 
-.PHONY: own-checks own-power own-gating own-slvt own-scan own-xprop own-views-lef own-views-timing
+.PHONY: own-checks own-power own-gating own-slvt own-scan own-xprop own-views-lef own-views-timing own-outline
 .PHONY: check-own-bad check-own-power-bad check-own-gating-bad check-own-slvt-bad check-own-scan-bad check-own-xprop-bad
-.PHONY: check-own-views-lef-bad check-own-views-timing-bad check-own-views-sdc-bad
+.PHONY: check-own-views-lef-bad check-own-views-timing-bad check-own-views-sdc-bad check-own-outline-bad
 
-own-checks: own-gating own-slvt own-scan own-xprop own-power own-views-lef own-views-timing
+own-checks: own-gating own-slvt own-scan own-xprop own-power own-views-lef own-views-timing own-outline
 
 # each own check on its bad input
 check-own-bad: check-own-power-bad check-own-gating-bad check-own-slvt-bad check-own-scan-bad check-own-xprop-bad \
-	check-own-views-lef-bad check-own-views-timing-bad check-own-views-sdc-bad
+	check-own-views-lef-bad check-own-views-timing-bad check-own-views-sdc-bad check-own-outline-bad
 
 own-power:
 	$(PYTHON) flow/checks/own_power.py --out $(OWN_DIR)/power $(OWN_POWER_ARGS)
@@ -308,6 +308,10 @@ own-scan:
 
 own-xprop:
 	$(PYTHON) flow/checks/own_xprop.py --out $(OWN_DIR)/xprop
+
+# drawn shapes of the stream against the L
+own-outline:
+	$(PYTHON) flow/checks/own_outline.py
 
 # the views after the eco round against the routed layout
 own-views-lef:
@@ -393,6 +397,10 @@ check-own-views-lef-bad:
 	$(call expect_rejection,$(PYTHON) flow/checks/own_views_lef.py --lef $(BAD)/smr_1_0.lef,the release 1.0 LEF)
 
 # one corner and mode keep the bad cases short
+# the stream of release 1.0, whose M9 straps end 9 nm beyond the south and north edges
+check-own-outline-bad: $(B)/eco.gds
+	$(call expect_rejection,$(PYTHON) flow/checks/own_outline.py --gds $(B)/eco.gds,the release 1.0 stream)
+
 check-own-views-timing-bad:
 	$(PYTHON) tests/break_views.py liberty $(B)/views/smr_ss.lib $(OWN_DIR)/views_bad/smr_ss.lib
 	$(call expect_rejection,$(PYTHON) flow/checks/own_views_timing.py --liberty-dir $(OWN_DIR)/views_bad --corners slow --modes func \
