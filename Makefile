@@ -31,7 +31,7 @@ OWN_CHECKS ?= $(sort $(wildcard flow/checks/own_*.py))
 export SIGNOFF_DIR
 
 .PHONY: all synth floorplan place picture picture-routed check-floorplan check-floorplan-bad check-utilization-bad check-logs check-logs-bad early ci-flow equiv check-equiv-bad ci clean FORCE
-.PHONY: cell-budget check-cell-budget-bad
+.PHONY: cell-budget check-cell-budget-bad check-notch-blockage-bad
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -195,6 +195,16 @@ check-floorplan-bad:
 	else echo "the floorplan check rejects tests/cases/floorplan_bad.def, as it should"; fi
 
 # the routed check on the layout with its standard cells taken out, which leaves utilization below the band
+# the notch blockage on M4 opened 1 um along the west edge, wider than the pins need
+check-notch-blockage-bad: $(B)/8_edges.odb
+	@$(PYTHON) tests/widen_notch_opening.py --def $(B)/edges.def --out $(B)/notch_blockage_bad.def
+	@$(PYTHON) flow/checks/floorplan.py --routed --def $(B)/notch_blockage_bad.def --settings flow/settings.tcl \
+		> $(B)/notch_blockage_bad.log 2>&1 || true
+	@grep "routing blockage over the notch" $(B)/notch_blockage_bad.log
+	@if grep -q "^FAIL routing blockage over the notch on every layer: missing \['M4'\]" $(B)/notch_blockage_bad.log; then \
+		echo "the floorplan check rejects a notch blockage opened beyond the pins, as it should"; \
+	else echo "the floorplan check passed a notch blockage opened beyond the pins"; exit 1; fi
+
 check-utilization-bad: $(B)/8_edges.odb
 	@$(PYTHON) tests/thin_def.py --def $(B)/edges.def --out $(B)/utilization_bad.def
 	@$(PYTHON) flow/checks/floorplan.py --routed --def $(B)/utilization_bad.def --settings flow/settings.tcl \

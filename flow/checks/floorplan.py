@@ -9,10 +9,34 @@ from flowfiles import Def, matches, numbers, read_lef_sizes, read_settings, word
 
 ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 TOLERANCE = 1e-3
+# how far the notch blockage may give way round a notch pin of its layer (um)
+NOTCH_PIN_OPENING = 0.1
 
 
 def overlaps(a, b):
     return a[0] < b[2] - TOLERANCE and b[0] < a[2] - TOLERANCE and a[1] < b[3] - TOLERANCE and b[1] < a[3] - TOLERANCE
+
+
+def clip(box, frame):
+    return (max(box[0], frame[0]), max(box[1], frame[1]), min(box[2], frame[2]), min(box[3], frame[3]))
+
+
+def union_area(boxes):
+    # in whole nanometres, so that abutting pieces add up exactly
+    boxes = [tuple(round(value * 1000) for value in box) for box in boxes if box[2] > box[0] and box[3] > box[1]]
+    xs = sorted({value for box in boxes for value in (box[0], box[2])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        top = None
+        for bottom, upper in spans:
+            if top is None or bottom > top:
+                area += (upper - bottom) * (right - left)
+                top = upper
+            elif upper > top:
+                area += (upper - top) * (right - left)
+                top = upper
+    return area / 1e6
 
 
 def covers(outer, inner):
@@ -115,8 +139,17 @@ def main():
     in_notch = [row for row in design.rows if overlaps((row[0], row[1], row[2], row[1] + row_height * row[3]), notch)]
     check.expect(design.rows and not in_notch, "no rows under the notch", f"{len(in_notch)} rows reach it")
     check.expect(any(covers(box, notch) for box in design.placement_blockages), "placement blockage over the notch")
-    blocked = {layer for layer, box in design.layer_blockages if covers(box, notch)}
-    missing = [layer for layer in words(settings["notch_layers"]) if layer not in blocked]
+    # the blockage may open round a pin of its own layer on a notch edge, and no further than NOTCH_PIN_OPENING
+    missing = []
+    for layer in words(settings["notch_layers"]):
+        boxes = [clip(box, notch) for name, box in design.layer_blockages if name == layer and overlaps(box, notch)]
+        openings = [clip((shape[1] - NOTCH_PIN_OPENING, shape[2] - NOTCH_PIN_OPENING, shape[3] + NOTCH_PIN_OPENING,
+                          shape[4] + NOTCH_PIN_OPENING), notch)
+                    for pin in design.pins.values() for shape in pin["shapes"]
+                    if shape[0] == layer and overlaps((shape[1], shape[2], shape[3] + TOLERANCE * 2, shape[4] + TOLERANCE * 2), notch)
+                    and pin["use"] == "SIGNAL"]
+        if abs(union_area(boxes + openings) - (notch[2] - notch[0]) * (notch[3] - notch[1])) > TOLERANCE:
+            missing.append(layer)
     check.expect(not missing, "routing blockage over the notch on every layer", f"missing {missing}" if missing else "")
 
     # cells
