@@ -75,7 +75,10 @@ def main():
         top.shapes(target).insert(shapes)
         copied += shapes.size()
 
-    layout.write(args.out)
+    # no time stamp in the library header, so that the same DEF gives the same stream
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"wrote {args.out}: {layout.cells()} cells, {copied} pin shapes drawn on their metal")
 
 
