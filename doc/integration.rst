@@ -4,18 +4,34 @@ Integration notes
 ``smr`` is delivered as a flat hard macro with its GDS, LEF, Liberty views for
 the SS, TT and FF corners, gate-level netlist, SPEF and SDC. One instance sits
 in the localization processor with the lidar front-end in its northeast
-notch. The delivered layout is that of run r09, which differs from run r08
-only in its M9 straps and their vias, and every figure below names the run
-it was taken from. What the ports do is defined in Interface.
+notch. The delivered layout is that of release 1.1, which is the layout of
+release 1.0 (run r09, which differs from run r08 only in its M9 straps and
+their vias) after a metal-only ECO at the notch pins and the strap ends
+(see ECO stage). Every figure below names the run it was taken from. What
+the ports do is defined in Interface.
 
 Outline and pins
 ----------------
 
 The macro is an L inside a 279.72 x 233.28 um box with its origin at the
 southwest corner. The northeast notch is 111.888 x 105.84 um, with its inner
-corner at (167.832, 127.44). The block's own layout blocks the notch on M1 to
-M9 and for placement, and the LEF has no shape in it, so the notch is free on
-every layer for the front-end. The L covers 53,411 um2 (r08).
+corner at (167.832, 127.44). The L covers 53,411 um2. The LEF gives it three
+ways. ``SIZE`` is the box. An ``OVERLAP`` obstruction is the polygon of the
+L, which a placer reads to leave the notch free, and the macro property
+``outline`` lists the same six corners counterclockwise from the origin.
+
+.. code-block:: text
+
+   OBS
+     LAYER OVERLAP ;
+       POLYGON 0 0 279.72 0 279.72 127.44 167.832 127.44 167.832 233.28 0 233.28 ;
+
+The ``OVERLAP`` layer must be defined in the top's technology LEF, and the
+kit's technology LEF defines none. A top that reads the kit's file as it
+stands loses the polygon with a warning and takes the macro as its box, so
+the front-end in the notch then overlaps it (see Checks left to the top).
+No shape of the LEF lies outside the L, and the notch has none on any layer.
+The block's own layout keeps the notch free on M1 to M9 and for placement.
 
 The point-stream pins lie on the two notch edges next to the inner corner,
 where the front-end abuts. All other signal pins are on M5 on the south edge
@@ -23,7 +39,7 @@ between x = 20 and 165 um, west of map banks 0 and 1. Signals inside the
 macro use M2 to M7. M8 and M9 carry only the supply straps, which are the
 macro's ``VDD`` and ``VSS`` pins.
 
-.. list-table:: Signal pins, from the LEF of run r08
+.. list-table:: Signal pins, from the LEF of release 1.1
    :header-rows: 1
    :widths: 13 27 6 7 16 6 25
 
@@ -40,14 +56,14 @@ macro's ``VDD`` and ``VSS`` pins.
      - 33
      - notch, west edge
      - M4
-     - x = 167.532 to 167.732, y = 133.44 to 151.896
+     - x = 167.632 to 167.832, y = 133.44 to 151.896
    * -
      - ``pt_data[63:33]``
      - in
      - 31
      - notch, south edge
      - M5
-     - y = 127.14 to 127.34, x = 173.808 to 192.024
+     - y = 127.24 to 127.44, x = 173.808 to 192.024
    * -
      - ``pt_ready``
      - out
@@ -156,13 +172,32 @@ macro's ``VDD`` and ``VSS`` pins.
      - M5
      - x = 137.568 to 143.808
 
-The south-edge pins are 0.024 x 0.084 um and touch the edge at y = 0. The
-notch pins are 0.2 um long across the edge, 0.576 um apart where the M5
-straps allow, and end 0.1 um short of the notch, which keeps them at the
-spacing of the notch blockage in the block's own layout. The LEF obstruction of M4 and M5 covers the whole L,
-so it covers these pins and that 0.1 um as well. The top's router must
-therefore reach each notch pin through the obstruction over it, or the
-obstruction must be cut back at the 66 notch pins.
+Every signal pin touches the edge of the outline that it faces. The
+south-edge pins are 0.024 x 0.084 um and touch the edge at y = 0. The notch
+pins are 0.024 um wide and 0.2 um long across the edge, 0.576 um apart
+where the M5 straps allow, and touch the notch edge (x = 167.832 on the west
+edge, y = 127.44 on the south edge). Positions in the table are the lower
+left corners of the pins.
+
+The obstructions cover the L on M1 to M7 and give way around each signal
+pin on the pin's own layer by 0.072 um on every side. The kit's technology
+LEF sets ``USEMINSPACING OBS OFF``, so a router takes an obstruction at its
+drawn width and keeps a minimum-width wire 0.072 um from it, the spacing of
+wide metal, and a narrower opening leaves spacing violations at every pin.
+A wire of the pin's layer at the kit's width (0.024 um) therefore reaches
+each pin straight across the edge from outside the outline. Where pins
+stand closer than 0.168 um, their openings merge. M8 and M9 carry no
+obstruction, and the ``VDD`` and ``VSS`` pins are the M8 and M9 straps,
+which end at the die edge.
+
+The drawn layout has no shape outside the L, with one exception that the
+abstract does not show. The first and last rows of cells lie on the south
+and north edges, and the kit's cells draw their M1 rails, wells and base
+layers centred on the row boundary. Those shapes and the via stacks on the
+two edge rails, up to M5, cross the south edge and the north edge west of
+the notch by at most 25 nm (``flow/checks/own_outline.py``, release 1.1).
+A top must keep other shapes at least that far, plus its spacing, from
+these two edges.
 
 The reserved bits ``pt_data[61:60]`` and ``map_data[126:108]`` are not read
 by the block and have no timing arc, but they must still be driven.
@@ -691,10 +726,19 @@ SRAM views
    their names, so the memories' layout must be merged before the chip's
    DRC and LVS.
 
-Notch pins
-   The point-stream pins lie under the LEF obstruction, 0.1 um inside the
-   notch (see Outline and pins). The top must confirm that its router
-   reaches them.
+The L in the top's tools
+   A placer sees the notch as free only if the top's technology LEF defines
+   a layer of type ``OVERLAP``, which the kit's does not, and the router used
+   here cannot add one from a second LEF. The trial top (``make trial-top``)
+   reads a copy of the kit's technology LEF with that layer added, which it
+   writes into its build folder. A top that reads the kit's file unchanged
+   takes the macro as its box and must judge the front-end's placement in
+   the notch against the ``outline`` property instead.
+
+Edge rows
+   The rails of the first and last rows and the via stacks on them cross the
+   south and north edges by at most 25 nm (see Outline and pins), which the
+   top's floorplan must allow for.
 
 ``scan_en``
    Its settling before shift and capture is not timed by the macro (see
@@ -702,6 +746,25 @@ Notch pins
 
 ECO stage
 ---------
+
+Release 1.1 adds a metal-only stage, ``flow/8_edges.tcl`` (``make
+edges``), on the database after the timing ECO round below, which stays as
+it was for release 1.0 and still builds the same ``eco.def``. The stage
+moves each of the 66 notch pins outward along its track until it touches the
+notch edge, on the same layer and at the same size, and extends the net's
+wire on that layer from the inner end of the old pin shape to the middle of
+the new one. The reserved bits ``pt_data[61:60]`` have no wire and only
+their pins move. The block's own notch blockage on M4 and M5 gives way
+around each pin by 0.072 um, on that layer only. The M9 straps and the M9
+shapes of the ``VDD`` and ``VSS`` pins, which the grid builder ends 9 nm
+beyond the south and north edges, are cut at the die edge. The stage then
+checks that no cell was added, removed, moved or resized, and that no
+supply shape, pin or cell lies outside the L apart from the rails of the
+edge rows, and writes ``8_edges.odb``, ``edges.def``, ``edges.v`` and, from
+a fresh extraction, ``edges.spef``. The GDS, the views and the IR feed
+points are made from ``edges.def``, and the sign-off holds the stage to the
+release 1.0 database with its ``[frozen]`` check (Release notes, Release
+1.1).
 
 A timing ECO is the round of ``flow/7_eco.tcl`` on the routed database, run
 by ``make eco`` after the final stage. It extracts the layout and reports the
@@ -712,8 +775,8 @@ with its own uncertainty, and legalizes the placement. The wires of every
 net whose pins changed, or whose cells were moved or resized, are taken off,
 and global and detailed routing route those nets again. The fillers are put
 back, and the round writes ``eco.def``, ``eco.v`` and, from a fresh
-extraction, ``eco.spef`` with the timing after the round. The GDS, the views
-(``make views``) and the IR feed points are all made from ``eco.def``.
+extraction, ``eco.spef`` with the timing after the round. The edge stage
+above then starts from this database.
 
 A functional ECO has no automatic patch. The RTL is changed first, and the
 routed database is then changed to match by a script of database commands
@@ -736,7 +799,7 @@ again (see Views).
 Views
 -----
 
-``make views`` writes the views from the database after the ECO round into
+``make views`` writes the views from the database after the edge ECO into
 ``build/smr/views``. The LEF, the Liberty files and the two SDC files are
 also committed in ``views/``, and the sign-off compares them with the ones
 just built. All six follow the layout, so they must be rebuilt and committed
@@ -780,13 +843,16 @@ GDS is written by ``flow/6_2_gds.py``.
 Abstract
 ~~~~~~~~
 
-``SIZE`` is the bounding box. The technology LEF of the kit has no
-``OVERLAP`` layer, so the L cannot be given as an obstruction on it. The
-outline is given instead by the macro property ``outline``, which lists the
-six corners of the L counterclockwise from the origin, and by the
-obstructions, which cover exactly the L on M1 to M7. The notch is free on
-every layer. ``VDD`` and ``VSS`` are the M8 and M9 straps of the power
-grid.
+``SIZE`` is the bounding box, and the L is the ``OVERLAP`` polygon and the
+macro property ``outline`` (see Outline and pins). The obstructions cover the
+L on M1 to M7 except an opening of 0.072 um round each signal pin on its own
+layer, and the notch is free on every layer. ``VDD`` and ``VSS`` are the M8
+and M9 straps of the power grid. ``flow/checks/own_views_lef.py`` compares
+the abstract with the routed layout and checks that every signal pin touches
+the outline and can be reached across it by a minimum-width wire that keeps
+the kit's spacing to the obstructions, as a router that honours
+``USEMINSPACING OBS OFF`` takes it. It rejects the release 1.0 abstract
+(``tests/cases/smr_1_0.lef``) with 399 misses.
 
 Timing models
 ~~~~~~~~~~~~~

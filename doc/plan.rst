@@ -610,7 +610,11 @@ buffers and taps may still stand there.
 The point-stream pins are on the two notch edges, 6 um from its inner
 corner, on M4 up the west edge and on M5 along the south edge. Every other
 signal pin is on M5 on the south edge between x = 20 and 165 um, west of
-banks 0 and 1, and steps past the M5 strap columns.
+banks 0 and 1, and steps past the M5 strap columns. The pin stage places the
+notch pins 0.1 um short of the notch, clear of the notch blockage, and the
+edge ECO after the ECO round moves them onto the notch edges, where the
+front-end meets them, and opens the blockage round them by 0.072 um
+(Integration notes, ECO stage).
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1165,7 +1169,9 @@ M6 straps (0.288 um at 5.4 um) over the core and over every macro, M7 straps
 ``VDD`` and ``VSS`` pins. The M8 pairs run at a 25 um pitch from y = 4 um.
 The M9 pairs run at a 24.9 um pitch from x = 1.3 um, so that twelve pairs
 span the whole width and a bump column at either edge finds a strap of its
-rail. No signal uses M8 or M9.
+rail. The grid builder ends the M9 straps 9 nm beyond the south and north
+edges, on the edge rows' rails, and the edge ECO cuts them at the die edge.
+No signal uses M8 or M9.
 
 The IR check feeds the grid as the chip's bumps would, not over whole
 straps. Each rail has bumps on a 50 um grid centred on the block, and the

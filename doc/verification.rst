@@ -71,8 +71,10 @@ timing in both modes at SS, TT and FF with extracted parasitics, the
 layout checks, power, IR drop, DRC and LVS. Only its verdict SIGNOFF PASS
 signs the design off. Items that are not met yet stand in ``signoff/pending``
 with their figures. ``make signoff`` builds the layout from the RTL through
-the ECO round, runs the command, and then runs the project's own scripts on
-the database after the ECO round, whatever the command found.
+the ECO round and the edge ECO, runs the command, and then runs the
+project's own scripts on the database after the edge ECO, whatever the
+command found. The command's ``frozen`` check compares that database with
+the one after the ECO round, which is the routed layout of release 1.0.
 
 The project's own scripts cover what the command does not measure. Each is
 shown to fail on a bad input: ``make check-own-bad`` runs the power, gating,
@@ -80,8 +82,10 @@ SLVT and four-state checks on their cases under ``tests/cases``, the scan
 shift on a netlist with one chain cut by ``tests/break_scan_chain.py``, and
 the view checks on copies of the views that ``tests/break_views.py`` breaks
 (a pin of the LEF moved by one track, the arcs of ``pt_valid`` taken out of
-the SS Liberty, an input budget of the standalone SDC 20 ps late), and CI
-runs the floorplan and log checks on theirs.
+the SS Liberty, an input budget of the standalone SDC 20 ps late), the LEF
+check also on the release 1.0 abstract, and the outline check on the stream
+of the ECO round, whose M9 straps cross the die edge. CI runs the floorplan
+and log checks on theirs, and the trial top on the release 1.0 abstract.
 
 .. list-table::
    :header-rows: 1
@@ -107,10 +111,18 @@ runs the floorplan and log checks on theirs.
    * - four-state simulation
      - no control output unknown after reset, on RTL and netlist
    * - LEF abstract
-     - outline as the die and notch of the settings, every signal pin on
-       the layer and box of the layout, ``VDD`` and ``VSS`` as the M8 and
-       M9 straps, obstructions over the whole L on M1 to M7, nothing in the
-       notch on any layer
+     - outline property and ``OVERLAP`` polygon as the die and notch of the
+       settings, every signal pin on the layer and box of the layout,
+       ``VDD`` and ``VSS`` as the M8 and M9 straps, obstructions over the L
+       on M1 to M7 with no opening wider than 0.1 um round a pin, nothing in
+       the notch on any layer, and every signal pin on the outline with a
+       minimum-width approach across it that keeps the kit's spacing to the
+       obstructions (0.072 um, since the technology LEF times them as wide
+       metal) and to the other pins
+   * - outline
+     - no drawn shape of the stream outside the L, apart from the cells,
+       rails and rail vias up to M5 of the edge rows, which may cross the
+       south and north edges by 25 nm
    * - view timing
      - slack of a few ports of each interface, in both modes, from the
        Liberty and from the routed layout with its SPEF, within 5 ps at SS,
@@ -136,5 +148,28 @@ coverage and mutants, the bench from random starts (``make bench-random``)
 and with the watch (``make bench-watch``) with their bad cases
 (``make check-assert-bad check-watch-bad``), the flow through detailed
 placement with the floorplan and log checks, the equivalence of the placed
-netlist with the RTL, and the early sign-off run on the placed DEF. It prints one line a step and a closing
+netlist with the RTL, the early sign-off run on the placed DEF, and the
+trial top on the committed abstract and on the release 1.0 abstract
+(``make trial-top check-trial-top-bad``).
+
+Trial top
+---------
+
+``make trial-top`` integrates the committed abstract and Liberty in a top of
+its own, ``smr_trial_top``, in about a second. ``flow/trial/trial_inputs.py``
+writes a stand-in for the front-end, a block of the notch's size whose 66
+pins face the notch pins on their layers and tracks, set 0.1 um back from
+its own edges, and a top netlist that joins the point stream to the
+stand-in and brings every other signal pin of ``smr`` out to a top port. The
+top's die is the macro's box with 2.16 um more on the south for the ports.
+Both macros are fixed, the stand-in against both notch edges, and each port
+sits under its pin. The top reads a copy of the kit's technology LEF with an
+``OVERLAP`` layer added, written into its build folder, since the kit's file
+has none (Integration notes, Checks left to the top). The script checks the placement, routes the signal nets
+on M2 to M7, and fails on an illegal placement, a detailed-routing
+violation, a wiring fault or an unrouted macro pin. The committed abstract
+of release 1.1 passes, with 332 nets routed and no violation. The release
+1.0 abstract fails: its L is only a property, so the stand-in overlaps the
+macro's box, and the routes leave 128 shorts where they cross the 0.1 um of
+obstruction in front of the notch pins and along the shared edges. It prints one line a step and a closing
 count.
