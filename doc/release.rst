@@ -1,5 +1,196 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 changes no logic, cell or base layer of release 1.0. It is a
+metal-only ECO on the routed layout of release 1.0, made so that the
+abstract can be placed and routed to by the chip's top as delivered. Four
+faults of release 1.0 prompted it:
+
+- The 66 point-stream pins ended 0.1 um short of the notch edges.
+- The L existed in the LEF only as a property, so a top's placer took the
+  notch as occupied by the box that ``SIZE`` gives.
+- The M9 straps reached 9 nm beyond the south and north edges of the die.
+- Every signal pin lay under the full-area obstruction of its own layer.
+
+What changed
+~~~~~~~~~~~~
+
+The new stage ``flow/8_edges.tcl`` runs on the database after the ECO round
+of release 1.0, whose scripts and settings are unchanged, so the flow still
+builds that database (``eco.def``) byte for byte. The stage moves each notch
+pin onto its notch edge on the same layer and track, extends the net's wire
+on that layer to it, opens the block's notch blockage round each pin by
+0.072 um on that layer only, and cuts the M9 straps and the M9 shapes of the
+supply pins at the die edge (Integration notes, ECO stage). The views are
+written from this stage. The LEF now gives the L as an ``OVERLAP`` polygon
+beside the ``outline`` property, and its obstructions open by 0.072 um round
+every signal pin, the spacing that a router keeps between a minimum-width
+wire and an obstruction under the kit's ``USEMINSPACING OBS OFF``
+(Integration notes, Outline and pins). The stream is now written without a
+time stamp, so that each view has one SHA-256 for a given commit.
+
+New checks come with the release. The LEF check judges the ``OVERLAP``
+polygon and a clear approach to every signal pin and rejects the release 1.0
+abstract with 399 misses. An outline check finds no drawn shape of the
+stream outside the L apart from the edge rows (below) and rejects the
+release 1.0 stream on its M9 straps. The floorplan check allows the
+blockage openings and rejects a wider one. A trial top
+(``make trial-top``, Verification, Trial top) places the abstract with a
+stand-in front-end in the notch and routes all 332 signal pins with no
+violation and no open. On the release 1.0 abstract it reports an illegal
+placement (the stand-in overlaps the box) and 128 shorts.
+
+Frozen against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/smr.toml`` sets ``[frozen]`` with the routed DEF of release 1.0,
+as the flow rebuilds it, for its start. The sign-off's ``frozen`` check
+passed all 22 items in run r11: ports, netlist, logic, placement,
+base layers, clock tree, pin order, outline, and the wires, vias and fill of
+M1 to M3, M6 to M8 and V1 to V8. M4, M5 and M9 are the layers that the ECO
+needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure of the ``frozen`` check
+     - Value
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 66 (the nets of the notch pins; the two reserved bits have a pin and
+       no wire)
+
+Release 1.0 and 1.1 compared
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 figures are from run r10, release 1.1 figures from run r11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0 (r10)
+     - 1.1 (r11)
+   * - setup at SS
+     - +47.369 ps
+     - +47.369 ps
+   * - hold at FF, functional / shift
+     - +4.369 / +0.530 ps
+     - +4.369 / +0.530 ps
+   * - total power at TT, full load
+     - 75.48863 mW
+     - 75.48862 mW
+   * - leakage at TT
+     - 0.93815 mW
+     - 0.93815 mW
+   * - static IR drop, VDD / VSS
+     - 1.8824% / 1.9251%
+     - 1.8836% / 1.9239%
+   * - wire length, all / M4 / M5
+     - 568,520 / 112,971 / 103,730 um
+     - 568,532 / 112,977 / 103,736 um
+   * - wire capacitance
+     - 90.1438 pF
+     - 90.1453 pF
+   * - idle / ingest-only of full load
+     - 8.1% / 11.4%
+     - 8.1% / 11.4%
+
+No figure moved by more than 1 ps of slack or 1% of power. The 12 um of
+new wire lies on the 64 routed notch nets, each between a port and the
+first cell behind it, and none of them is on a worst path. The drop moved by 0.0012
+points on each rail, up on VDD and down on VSS, with the worst point in the
+same place at map bank 1. The feed points are unchanged, and the grid
+differs only in the 9 nm that each M9 strap lost at its ends, where no via
+lands. The currents differ by the power of the longer notch wires. The
+report does not separate the two.
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make views`` builds the views from the database after the edge ECO. The
+LEF, Liberty and SDC files are committed in ``views/``, and the sign-off's
+``rebuilt`` check compares them with the ones built. The others are rebuilt
+from the release commit. Each SHA-256 below is that of ``make views`` at the
+release commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - View
+     - Path
+     - SHA-256
+   * - GDS, with the kit's cells merged
+     - ``build/smr/views/smr.gds``
+     - ``2d3c278234ffecf76ce510de59a30fcb48eefbd8f97c450ccf88830432e2c2f5``
+   * - LEF abstract of the L
+     - ``views/smr.lef``
+     - ``bd46a458c8815d9c63d4452c3fec41e355f2753d2af13e1070dd35b54ca6cc95``
+   * - Liberty at SS
+     - ``views/smr_ss.lib``
+     - ``c4a5998f1827ab212fceb08362892c70d673d02d2222e0aa939f39a2bf41b658``
+   * - Liberty at TT
+     - ``views/smr_tt.lib``
+     - ``b47403a64cd00094e5b6d79413e46d1f8ea6937407ee269a079b18e38cd40260``
+   * - Liberty at FF
+     - ``views/smr_ff.lib``
+     - ``332f50d7925f401cf7d4328323e3f36a66949f6cc5595a23417758776ff4258a``
+   * - netlist
+     - ``build/smr/views/smr.v``
+     - ``af3ff29f5830c48cc43407805f8bd144141df2d4907771c5946b0c5b9d8c0ad6``
+   * - netlist with supply pins
+     - ``build/smr/views/smr_supply.v``
+     - ``ee66066ee42215225f65085ec688533849f78c108c9971527bd51afe3a6dcb4c``
+   * - SPEF (the kit's one RC corner)
+     - ``build/smr/views/smr.spef``
+     - ``a8e26a6ba141c3c1daefbec9d2020750ff5608115ae8318116905fdd7eee6298``
+   * - SDC, functional mode
+     - ``views/smr_func.sdc``
+     - ``3b75a869c0d25ccdff2fc828e6c41899dac8820de08c974f590b4b00b0d6b5e8``
+   * - SDC, shift mode
+     - ``views/smr_shift.sdc``
+     - ``4f99030da4f3023136d5ac3a0ce4de340a5bdd996bf29c56a0281110d65476ba``
+   * - scan chains
+     - ``build/smr/views/smr_scan.txt``
+     - ``c90003e48b07750c2a3459523caa863830f66709ec4dc1872fdafd87ba531bf8``
+
+Open items
+~~~~~~~~~~
+
+Release 1.1 closes the notch pin item of release 1.0. These stay open:
+
+- The kit's technology LEF defines no ``OVERLAP`` layer, so a top reads the
+  L only with a technology LEF that adds one, as the trial top does.
+  Without it, a placer takes the macro as its box.
+- The rails of the first and last rows, the cells' wells and base layers on
+  them and the rail via stacks up to M5 cross the south edge and the north
+  edge by at most 25 nm, because the rows start at the die edge and the
+  kit's cells are drawn centred on the row boundary. Moving them needs the
+  rows moved, which is a base-layer change.
+- Global-route overflow of 4 gcell edges, setup at SS of +47.4 ps against
+  the +50 ps aimed at, the sampled DRC windows (135 of 672), the missing
+  antenna rules and device-level LVS deck of the kit, the typical-only SRAM
+  views and the six mutant survivors stand as in release 1.0.
+
+These need the base layers and are left for the next release that rebuilds
+them:
+
+- Hold repair in shift mode. The scan-in hold at FF is +0.5 ps, timed by
+  the sign-off alone, since the flow repairs hold in functional mode.
+- Spare cells for later metal-only ECOs. The layout has none, so a logic
+  fix needs a release that places cells again.
+- The placed cell count, 56,665, 9% above the requirements' estimate of
+  about 52,000 (``signoff/pending``, key ``placed_cells``).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the ``smr`` hard macro is commit 2c55453. Run r10 checked out
 that commit into an empty folder, with an empty build, and ran ``make signoff
@@ -15,7 +206,7 @@ committed files. The record check found every main figure within 2% of
 ``runs/signoff.csv``, which r09 wrote.
 
 Delivered views
----------------
+~~~~~~~~~~~~~~~
 
 ``make views`` builds the views from the database after the ECO round into
 ``build/smr/views``. The LEF, Liberty and SDC files are also committed in
@@ -72,7 +263,7 @@ notes give the pins, clocks, resets, port budgets, supply, power and test of
 the macro.
 
 Targets
--------
+~~~~~~~
 
 Each figure is from r10, and r09 gave the same.
 
@@ -136,7 +327,7 @@ SRAM timing and power rest on typical-only views and on the stated 6 mW and
 2 mW, so those figures are estimates.
 
 Open items
-----------
+~~~~~~~~~~
 
 - Placed standard cells: 56,665, 9% above the requirements' estimate of
   about 52,000. The Design specification, Cell budget, corrects the planned

@@ -119,3 +119,12 @@ macros. The record of each run is beside this table.
      - 4
      - 0
      - 27,893, same DEF as r09
+   * - r11
+     - 1665dd2
+     - edge ECO on the r10 layout, views, full sign-off with frozen
+     - +47.4 (sign-off)
+     - 0
+     - +0.5 (sign-off, shift)
+     - 4
+     - 0
+     - 27,893, same cells and places as r09

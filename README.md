@@ -9,24 +9,38 @@ and adds the point-to-plane normal equations into 27 exact sums that a CPU
 reads over AXI4-Lite. It holds seven SRAM macros in an L-shaped outline whose
 northeast notch takes the lidar front-end.
 
-<img src="runs/r09_layout.png" alt="Routed layout of smr, run r09" width="360">
+<img src="runs/r11_layout.png" alt="Routed layout of smr after the edge ECO, run r11" width="360">
 
 ## Release
+
+**Release 1.1** is a metal-only ECO of release 1.0 that makes the abstract
+usable by the chip's top: the notch pins touch the notch edges, the LEF
+gives the L as an `OVERLAP` polygon, every signal pin can be reached past
+the obstructions, and the M9 straps end inside the die. No cell, placement
+or base layer changed, and the sign-off's `frozen` check holds the layout
+to release 1.0 (run r11, `runs/r11_edges.rst`). `make signoff` from an empty
+build gives release 1.1.
 
 **Release 1.0 is commit 2c55453.** Run r10, `make signoff THREADS=8
 SIGNOFF_ARGS=--release` from a clean checkout of that commit with an empty
 build, gave `SIGNOFF PASS smr: 30 passed` and every own script passed
-(`runs/r10_release.rst`). [doc/release.rst](doc/release.rst) lists the
-delivered views with their SHA-256 and the open items.
+(`runs/r10_release.rst`). The flow still builds its routed DEF byte for byte
+as the start of the edge ECO.
+
+[doc/release.rst](doc/release.rst) lists the changes, the delivered views
+with their SHA-256 and the open items of both releases.
 
 ## Status
 
-**Signed off.** Run r09, `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-from a clean checkout of commit 104c00a with an empty build, gave `SIGNOFF
-PASS smr: 29 passed`, and every own script passed on the database after the
-ECO round. Run r10 rebuilt the same routed DEF at the release commit and
-repeated every figure below. `runs/r08_closure.rst` records the changes
-since r03, and `runs/signoff.csv` holds the recorded figures.
+**Signed off.** Run r11, `make signoff THREADS=8` on the edge ECO at commit
+1665dd2, gave `SIGNOFF PASS smr: 31 passed`, with `frozen` passing against
+the release 1.0 layout (0 cells added, removed, resized or moved, 66 nets
+changed), and every own script passed but the floorplan check, which still
+asked for an unbroken notch blockage and was corrected at 6074474
+(`runs/r11_edges.rst`). The figures below are those of r09 and r10 (commits
+104c00a and 2c55453); r11 repeated every one of them to the stated digits,
+and `runs/signoff.csv` holds the recorded figures. `runs/r08_closure.rst`
+records the changes since r03.
 
 RTL freeze: the RTL is frozen at commit 19a0819. Later RTL changes need a
 reason from a sign-off report, a review or a failing test; the two since
@@ -48,7 +62,7 @@ then (34-bit sums, the last fill slot) removed cells that served no function
 | flops behind clock gates | at least 90% | 98.83% | r09 own check |
 | idle power / full load, standard cells at TT | at most 15% | 8.1% (1.285 of 15.807 mW) | r09 own check |
 | ingest-only power / full load | at most 30% | 11.4% (1.795 of 15.807 mW) | r09 own check |
-| static IR drop per rail | 3% | VDD 1.88%, VSS 1.93% | r09 sign-off |
+| static IR drop per rail | 3% | VDD 1.88%, VSS 1.93% (1.92% in r11) | r09 sign-off |
 | total power at TT, full load | | 75.49 mW, of it 58.62 mW in SRAMs | r09 sign-off |
 | DRC and LVS | clean | 0 judged DRC markers; LVS matched (wiring traced to the cell pins, since the kit has no device-level deck) | r09 sign-off |
 | scan | 8 chains | 8 chains of 1,309 or 1,310 flops, all flushed | r09 own check |
@@ -86,8 +100,17 @@ stated 6 mW and 2 mW, so those figures are estimates.
   the interface defines. The bench's watch of the clock gates and macros
   catches all six, but runs in the simulator only, since the sign-off's bench
   may not reach inside the design (tb/README.rst, Known survivors).
-- The point-stream pins end 0.1 um inside the notch edges, under the LEF's
-  obstruction, and the top's router must reach them there (Integration notes).
+- The kit's technology LEF defines no `OVERLAP` layer, so a top sees the L
+  only with a technology LEF that adds one, as the trial top does; without
+  it a placer takes the macro as its box (Integration notes, Checks left to
+  the top).
+- The rails of the first and last rows, with their cells' wells and the rail
+  via stacks up to M5, cross the south and north edges by at most 25 nm,
+  because the rows start at the die edge and the kit's cells are drawn
+  centred on the row boundary. A metal-only change cannot move them.
+- The layout has no spare cells, so a logic fix needs a release that places
+  cells again. Hold repair in shift mode and the placed cell count also wait
+  for such a release.
 
 ## Using it
 
@@ -100,7 +123,8 @@ takes their commands from `tools/tools.mk`.
 | `make ci` | the test command: model tests, testbench, coverage and mutants, flow through placement with its checks, equivalence, early sign-off, trial top |
 | `make place` | synthesis through detailed placement |
 | `make cell-budget` | standard cells and flops of each unit, synthesized and placed, from the two netlists |
-| `make eco` | through routing, GDS and the ECO round |
+| `make eco` | through routing, GDS and the ECO round (the routed layout of release 1.0) |
+| `make edges` | the edge ECO on it and its GDS (release 1.1) |
 | `make views` | GDS, LEF, Liberty for SS, TT and FF, netlists, SPEF, standalone SDC and scan chains in `build/smr/views`, of which the LEF, Liberty and SDC are also committed in `views/` |
 | `make signoff` | everything from a clean checkout, then `signoff run signoff/smr.toml` and the own scripts |
 | `make signoff SIGNOFF_ARGS=--record` | the same, renewing `runs/signoff.csv` |
@@ -108,7 +132,7 @@ takes their commands from `tools/tools.mk`.
 | `make path-classes` | worst setup path of each class, placed and after the ECO round |
 | `make repair-classes` | cells added after detailed placement, by class |
 | `make picture-units`, `make picture-congestion` | the placed cells coloured by unit, and the overflow edges of the global routes |
-| `make check-own-bad`, `make check-utilization-bad` | each own check on a bad input, which it must reject |
+| `make check-own-bad`, `make check-utilization-bad`, `make check-notch-blockage-bad` | each own check on a bad input, which it must reject |
 | `make trial-top` | the committed abstract and a stand-in front-end in its notch, placed and routed in a small top (`TRIAL_LEF`, `TRIAL_LIB`) |
 | `make check-trial-top-bad` | the same on the release 1.0 abstract, which it must reject |
 
