@@ -37,6 +37,21 @@ def run_main(main):
     sys.exit(code)
 
 
+def settings_box(text, name):
+    # a box of the floorplan settings, in nm
+    match = re.search(rf'^set {name} \{{([\d.\s]+)\}}', text, re.M)
+    if not match:
+        raise CheckError(f'no {name} in the settings')
+    return [round(float(value) * 1000) for value in match.group(1).split()]
+
+
+def report_misses(misses):
+    for miss in misses:
+        print(f'MISS {miss}')
+    print(f'misses {len(misses)}')
+    return FAILED if misses else 0
+
+
 def cell_kind(master):
     match = KIT_CELL.match(master)
     return (match.group(1), match.group(2)) if match else (master, None)

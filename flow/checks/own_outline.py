@@ -7,7 +7,7 @@ from pathlib import Path
 
 import klayout.db as db
 
-from check_support import FAILED, CheckError, build_dir, run_main
+from check_support import CheckError, build_dir, report_misses, run_main, settings_box
 
 # the first and last rows sit on the south and north edges, and the kit's cells draw their rails and wells
 # centred on the row boundary, so these layers may cross those two edges by half a rail and its via stack
@@ -15,13 +15,6 @@ EDGE_ROW_LAYERS = ['GATE', 'V0', 'M1', 'V1', 'M2', 'V2', 'M3', 'V3', 'M4', 'V4',
 EDGE_ROW_DEPTH = 25
 # outlines and blockages, which are not drawn on a mask
 NOT_MASKS = ['DIEAREA', 'BOUNDARY', 'COMP']
-
-
-def settings_box(text, name):
-    match = re.search(rf'^set {name} \{{([\d.\s]+)\}}', text, re.M)
-    if not match:
-        raise CheckError(f'no {name} in the settings')
-    return [round(float(value) * 1000) for value in match.group(1).split()]
 
 
 def layer_names(technology):
@@ -101,10 +94,7 @@ def main():
 
     print(f'{judged} drawn layers of {args.gds} against the L; {edge_row_shapes} shapes of the edge rows cross the '
           f'south or north edge by at most {EDGE_ROW_DEPTH} nm on the cell and rail layers')
-    for miss in misses:
-        print(f'MISS {miss}')
-    print(f'misses {len(misses)}')
-    return FAILED if misses else 0
+    return report_misses(misses)
 
 
 if __name__ == '__main__':

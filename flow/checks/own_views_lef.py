@@ -6,7 +6,7 @@ import os
 import re
 from pathlib import Path
 
-from check_support import FAILED, CheckError, build_dir, run_main
+from check_support import CheckError, build_dir, report_misses, run_main, settings_box
 
 OBSTRUCTED_LAYERS = ['M1', 'M2', 'M3', 'M4', 'M5', 'M6', 'M7']
 SUPPLY_LAYERS = ['M8', 'M9']
@@ -14,13 +14,6 @@ SUPPLY_LAYERS = ['M8', 'M9']
 OPENING_MAX = 100
 # the approach wire is drawn from this far outside the outline (nm)
 APPROACH = 1000
-
-
-def settings_box(text, name):
-    match = re.search(rf'^set {name} \{{([\d.\s]+)\}}', text, re.M)
-    if not match:
-        raise CheckError(f'no {name} in the settings')
-    return [round(float(value) * 1000) for value in match.group(1).split()]
 
 
 def read_lef(path):
@@ -331,10 +324,7 @@ def main():
     signal_count = len(set(def_pins) & set(lef_signals))
     print(f'outline L of {l_area / 1e6:.3f} um2, {signal_count} signal pins and VDD, VSS compared, '
           f'obstructions on {len(lef["obs"])} layers, {reachable} signal pins reachable from outside')
-    for miss in misses:
-        print(f'MISS {miss}')
-    print(f'misses {len(misses)}')
-    return FAILED if misses else 0
+    return report_misses(misses)
 
 
 if __name__ == '__main__':
