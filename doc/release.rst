@@ -4,6 +4,14 @@ Release notes
 Release 1.1
 -----------
 
+Release 1.1 of the ``smr`` hard macro is commit 351469e. Run r12 checked
+out that commit into an empty folder, with an empty build, and ran ``make
+signoff THREADS=8 SIGNOFF_ARGS=--release``, which ended with::
+
+   SIGNOFF PASS smr: 31 passed; not applicable: antenna, levels, faults
+
+Every own script passed and the target exited 0 (``runs/r12_release.rst``).
+
 Release 1.1 changes no logic, cell or base layer of release 1.0. It is a
 metal-only ECO on the routed layout of release 1.0, made so that the
 abstract can be placed and routed to by the chip's top as delivered. Four
@@ -48,7 +56,7 @@ Frozen against release 1.0
 
 ``signoff/smr.toml`` sets ``[frozen]`` with the routed DEF of release 1.0,
 as the flow rebuilds it, for its start. The sign-off's ``frozen`` check
-passed all 22 items in run r11: ports, netlist, logic, placement,
+passed all 22 items in runs r11 and r12: ports, netlist, logic, placement,
 base layers, clock tree, pin order, outline, and the wires, vias and fill of
 M1 to M3, M6 to M8 and V1 to V8. M4, M5 and M9 are the layers that the ECO
 needs.
@@ -118,7 +126,7 @@ Delivered views
 LEF, Liberty and SDC files are committed in ``views/``, and the sign-off's
 ``rebuilt`` check compares them with the ones built. The others are rebuilt
 from the release commit. Each SHA-256 below is that of ``make views`` at the
-release commit.
+release commit, and run r12 rebuilt every one of them from an empty build.
 
 .. list-table::
    :header-rows: 1

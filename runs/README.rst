@@ -128,3 +128,12 @@ macros. The record of each run is beside this table.
      - 4
      - 0
      - 27,893, same cells and places as r09
+   * - r12
+     - 351469e
+     - clean checkout, GDS, ECO, edge ECO, views, release sign-off
+     - +47.4 (sign-off)
+     - 0
+     - +0.5 (sign-off, shift)
+     - 4
+     - 0
+     - 27,893, same DEFs as r10 and r11

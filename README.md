@@ -13,13 +13,16 @@ northeast notch takes the lidar front-end.
 
 ## Release
 
-**Release 1.1** is a metal-only ECO of release 1.0 that makes the abstract
-usable by the chip's top: the notch pins touch the notch edges, the LEF
+**Release 1.1 is commit 351469e.** Run r12, `make signoff THREADS=8
+SIGNOFF_ARGS=--release` from a clean checkout of that commit with an empty
+build, gave `SIGNOFF PASS smr: 31 passed`, with `frozen` passing, and every
+own script passed (`runs/r12_release.rst`). The release is a metal-only ECO
+of release 1.0 that makes the abstract usable by the chip's top: the notch pins touch the notch edges, the LEF
 gives the L as an `OVERLAP` polygon, every signal pin can be reached past
 the obstructions, and the M9 straps end inside the die. No cell, placement
 or base layer changed, and the sign-off's `frozen` check holds the layout
-to release 1.0 (run r11, `runs/r11_edges.rst`). `make signoff` from an empty
-build gives release 1.1.
+to release 1.0 (runs r11 and r12, `runs/r11_edges.rst`). `make signoff`
+from an empty build gives release 1.1.
 
 **Release 1.0 is commit 2c55453.** Run r10, `make signoff THREADS=8
 SIGNOFF_ARGS=--release` from a clean checkout of that commit with an empty
@@ -38,8 +41,9 @@ the release 1.0 layout (0 cells added, removed, resized or moved, 66 nets
 changed), and every own script passed but the floorplan check, which still
 asked for an unbroken notch blockage and was corrected at 6074474
 (`runs/r11_edges.rst`). The figures below are those of r09 and r10 (commits
-104c00a and 2c55453); r11 repeated every one of them to the stated digits,
-and `runs/signoff.csv` holds the recorded figures. `runs/r08_closure.rst`
+104c00a and 2c55453); r11 and the release run r12 (commit 351469e) repeated
+every one of them to the stated digits but the VSS drop, and
+`runs/signoff.csv` holds the recorded figures. `runs/r08_closure.rst`
 records the changes since r03.
 
 RTL freeze: the RTL is frozen at commit 19a0819. Later RTL changes need a
