@@ -21,8 +21,8 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC)
 
 FLOORPLAN_STAGES := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_scan_swap 2_6_pdn
 PLACE_STAGES := 3_1_global_place 3_2_scan_stitch 3_3_detail_place
-BACKEND_STAGES := 4_1_cts 5_1_global_route 5_2_detail_route 5_3_fill 6_1_final
-BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl
+BACKEND_STAGES := 4_1_cts 4_2_shift_hold 5_1_global_route 5_2_detail_route 5_3_fill 6_1_final
+BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl $(SDC_SHIFT)
 VIEW_CORNERS := slow typical fast
 GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 SIGNOFF_DIR ?= build/signoff/smr
@@ -41,14 +41,13 @@ floorplan: $(B)/2_6_pdn.odb
 place: $(B)/3_3_detail_place.odb
 picture: $(B)/smr_placed.png
 picture-routed: $(B)/smr_routed.png
-.PHONY: cts route final gds views eco edges clocks path-classes signoff picture-units picture-congestion repair-classes
+.PHONY: cts route final gds views eco clocks path-classes signoff picture-units picture-congestion repair-classes
 cts: $(B)/4_1_cts.odb
 route: $(B)/5_3_fill.odb
 final: $(B)/6_1_final.odb
 gds: $(B)/final.gds
 views: $(B)/views/smr.lef
 eco: $(B)/eco.gds
-edges: $(B)/edges.gds
 
 # synthesis
 $(B)/synth.key: FORCE
@@ -59,9 +58,13 @@ $(B)/synth.v: $(B)/synth.key
 	$(SYNTH) > $(LOGS)/1_synth.log 2>&1 || { tail -40 $(LOGS)/1_synth.log; exit 1; }
 
 # layout stages, each from the database of the one before
+# scripts that a stage sources besides its own
+STAGE_SOURCES_2_3_pins := flow/pins.txt
+STAGE_SOURCES_3_2_scan_stitch := flow/spares.tcl
+
 define stage
 $(B)/$(1).key: $(2) FORCE
-	@$$(STAMP) $$@ $(2) flow/$(1).tcl $$(FLOW_COMMON)
+	@$$(STAMP) $$@ $(2) flow/$(1).tcl $$(STAGE_SOURCES_$(1)) $$(FLOW_COMMON)
 
 $(B)/$(1).odb: $(B)/$(1).key
 	$$(PNR) flow/$(1).tcl > $$(LOGS)/$(1).log 2>&1 || { tail -40 $$(LOGS)/$(1).log; exit 1; }
@@ -95,15 +98,15 @@ $(B)/gds.key: $(B)/6_1_final.odb FORCE
 $(B)/final.gds: $(B)/gds.key
 	$(GDS_PYTHON) flow/6_2_gds.py --def $(B)/final.def --out $@ > $(LOGS)/6_2_gds.log 2>&1 || { tail -20 $(LOGS)/6_2_gds.log; exit 1; }
 
-# hand-off views of the database after the edge eco, one session a corner
+# hand-off views of the database after the eco rounds, one session a corner
 VIEW_FILES := smr.lef smr_ss.lib smr_tt.lib smr_ff.lib smr_func.sdc smr_shift.sdc smr.v smr_supply.v smr.spef smr_scan.txt smr.gds
 
-$(B)/views.key: $(B)/8_edges.odb FORCE
-	@$(STAMP) $@ $(B)/8_edges.odb $(B)/edges.def $(B)/edges.spef flow/6_3_views.tcl flow/6_4_view_arrivals.tcl flow/6_5_view_sdc.py \
+$(B)/views.key: $(B)/7_eco.odb FORCE
+	@$(STAMP) $@ $(B)/7_eco.odb $(B)/eco.def $(B)/eco.spef flow/6_3_views.tcl flow/6_4_view_arrivals.tcl flow/6_5_view_sdc.py \
 		$(BACKEND_COMMON) $(SDC_SHIFT)
 
 # the budgets' clock arrivals come from the sign-off's timer, two sessions at a time
-$(B)/views/smr.lef: $(B)/views.key $(B)/edges.gds
+$(B)/views/smr.lef: $(B)/views.key $(B)/eco.gds
 	@rm -rf $(B)/views
 	@for corner in $(VIEW_CORNERS); do \
 		echo "$(PNR) flow/6_3_views.tcl ($$corner)"; \
@@ -125,12 +128,19 @@ $(B)/views/smr.lef: $(B)/views.key $(B)/edges.gds
 		--fast $(B)/views/arrivals_func_fast.txt --out $(B)/views/smr_func.sdc
 	$(PYTHON) flow/6_5_view_sdc.py --sdc $(SDC_SHIFT) --slow $(B)/views/arrivals_shift_slow.txt \
 		--fast $(B)/views/arrivals_shift_fast.txt --out $(B)/views/smr_shift.sdc
-	cp $(B)/edges.gds $(B)/views/smr.gds
+	cp $(B)/eco.gds $(B)/views/smr.gds
 	@for view in $(VIEW_FILES); do test -s $(B)/views/$$view || { echo "missing view $$view"; exit 1; }; done
 
-# eco round on the routed database, extracted within the round
-$(B)/7_eco.key: $(B)/6_1_final.odb FORCE
-	@$(STAMP) $@ $(B)/6_1_final.odb flow/7_eco.tcl $(BACKEND_COMMON)
+# eco rounds on the routed database, each extracted within the round: shift-mode hold first, then functional
+$(B)/7_0_shift_eco.key: $(B)/6_1_final.odb FORCE
+	@$(STAMP) $@ $(B)/6_1_final.odb flow/7_0_shift_eco.tcl $(BACKEND_COMMON) $(SDC_SHIFT)
+
+$(B)/7_0_shift_eco.odb: $(B)/7_0_shift_eco.key
+	$(PNR) flow/7_0_shift_eco.tcl > $(LOGS)/7_0_shift_eco.log 2>&1 || { tail -40 $(LOGS)/7_0_shift_eco.log; exit 1; }
+	@test -s $(B)/7_0_shift_eco.def
+
+$(B)/7_eco.key: $(B)/7_0_shift_eco.odb FORCE
+	@$(STAMP) $@ $(B)/7_0_shift_eco.odb flow/7_eco.tcl $(BACKEND_COMMON)
 
 $(B)/7_eco.odb: $(B)/7_eco.key
 	$(PNR) flow/7_eco.tcl > $(LOGS)/7_eco.log 2>&1 || { tail -40 $(LOGS)/7_eco.log; exit 1; }
@@ -139,28 +149,17 @@ $(B)/7_eco.odb: $(B)/7_eco.key
 $(B)/eco.gds: $(B)/7_eco.odb flow/6_2_gds.py
 	$(GDS_PYTHON) flow/6_2_gds.py --def $(B)/eco.def --out $@ > $(LOGS)/7_eco_gds.log 2>&1 || { tail -20 $(LOGS)/7_eco_gds.log; exit 1; }
 
-# metal-only eco on the routed database of release 1.0: notch pins onto the notch edges, straps inside the die
-$(B)/8_edges.key: $(B)/7_eco.odb FORCE
-	@$(STAMP) $@ $(B)/7_eco.odb flow/8_edges.tcl $(BACKEND_COMMON)
-
-$(B)/8_edges.odb: $(B)/8_edges.key
-	$(PNR) flow/8_edges.tcl > $(LOGS)/8_edges.log 2>&1 || { tail -40 $(LOGS)/8_edges.log; exit 1; }
-	@test -s $(B)/edges.def
-
-$(B)/edges.gds: $(B)/8_edges.odb flow/6_2_gds.py
-	$(GDS_PYTHON) flow/6_2_gds.py --def $(B)/edges.def --out $@ > $(LOGS)/8_edges_gds.log 2>&1 || { tail -20 $(LOGS)/8_edges_gds.log; exit 1; }
-
 # ir feed points, on the m9 straps of the layout that is signed off
-signoff/smr.power.toml: $(B)/8_edges.odb flow/feed_points.py
-	$(PYTHON) flow/feed_points.py --def $(B)/edges.def --out $@
+signoff/smr.power.toml: $(B)/7_eco.odb flow/feed_points.py
+	$(PYTHON) flow/feed_points.py --def $(B)/eco.def --out $@
 
 # picture
 $(B)/smr_placed.png: $(B)/3_3_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/3_3_detail_place.def PICTURE_PNG=$@ \
 		$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
-$(B)/smr_routed.png: $(B)/8_edges.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/edges.def PICTURE_PNG=$@ PICTURE_WIDTH=600 PICTURE_WIRES=1 \
+$(B)/smr_routed.png: $(B)/7_eco.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/eco.def PICTURE_PNG=$@ PICTURE_WIDTH=600 PICTURE_WIRES=1 \
 		$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1 || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
 
 # placement by unit, and the overflow edges of both global routes
@@ -168,6 +167,8 @@ KIT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap
 	fakeram7_256x256.lef fakeram7_64x256.lef)
 picture-units: $(B)/smr_units.png
 picture-congestion: $(B)/smr_congestion.png
+.PHONY: picture-spares
+picture-spares: $(B)/smr_spares.png
 
 $(B)/smr_units.png: $(B)/3_3_detail_place.odb flow/unit_map.py flow/picture_units.py
 	$(PYTHON) flow/unit_map.py --netlist $(B)/3_3_detail_place.v --out $(B)/units.txt
@@ -179,6 +180,10 @@ $(B)/smr_congestion.png: $(B)/5_1_global_route.odb flow/picture_units.py
 	$(GDS_PYTHON) flow/picture_units.py --def $(B)/5_1_global_route.def --units $(B)/no_units.txt \
 		$(addprefix --lef ,$(KIT_LEFS)) --congestion $(B)/reports/5_1_congestion.rpt \
 		--congestion $(B)/reports/5_1_congestion_repaired.rpt --png $@
+
+$(B)/smr_spares.png: $(B)/7_eco.odb flow/picture_spares.py flow/picture_units.py flow/settings.tcl
+	$(GDS_PYTHON) flow/picture_spares.py --def $(B)/eco.def --settings flow/settings.tcl \
+		$(addprefix --lef ,$(KIT_LEFS)) --png $@
 
 # cells that the layout added after detailed placement, by class
 repair-classes: $(B)/7_eco.odb flow/repair_classes.py
@@ -196,8 +201,8 @@ check-floorplan-bad:
 
 # the routed check on the layout with its standard cells taken out, which leaves utilization below the band
 # the notch blockage on M4 opened 1 um along the west edge, wider than the pins need
-check-notch-blockage-bad: $(B)/8_edges.odb
-	@$(PYTHON) tests/widen_notch_opening.py --def $(B)/edges.def --out $(B)/notch_blockage_bad.def
+check-notch-blockage-bad: $(B)/7_eco.odb
+	@$(PYTHON) tests/widen_notch_opening.py --def $(B)/eco.def --out $(B)/notch_blockage_bad.def
 	@$(PYTHON) flow/checks/floorplan.py --routed --def $(B)/notch_blockage_bad.def --settings flow/settings.tcl \
 		> $(B)/notch_blockage_bad.log 2>&1 || true
 	@grep "routing blockage over the notch" $(B)/notch_blockage_bad.log
@@ -205,8 +210,8 @@ check-notch-blockage-bad: $(B)/8_edges.odb
 		echo "the floorplan check rejects a notch blockage opened beyond the pins, as it should"; \
 	else echo "the floorplan check passed a notch blockage opened beyond the pins"; exit 1; fi
 
-check-utilization-bad: $(B)/8_edges.odb
-	@$(PYTHON) tests/thin_def.py --def $(B)/edges.def --out $(B)/utilization_bad.def
+check-utilization-bad: $(B)/7_eco.odb
+	@$(PYTHON) tests/thin_def.py --def $(B)/eco.def --out $(B)/utilization_bad.def
 	@$(PYTHON) flow/checks/floorplan.py --routed --def $(B)/utilization_bad.def --settings flow/settings.tcl \
 		> $(B)/utilization_bad.log 2>&1 || true
 	@grep "utilization over the L core" $(B)/utilization_bad.log
@@ -237,6 +242,15 @@ check-cell-budget-bad:
 	if [ $$status -eq 2 ]; then echo "the cell budget refuses tests/cases/cell_budget_bad, as it should"; \
 	else echo "the cell budget gave exit $$status on tests/cases/cell_budget_bad, where 2 is due"; exit 1; fi
 
+# spare cell groups of the routed layout, and the same layout with one group taken out
+.PHONY: spare-table check-spares-bad
+spare-table: $(B)/7_eco.odb
+	$(PYTHON) flow/spare_table.py --def $(B)/eco.def --rst doc/spare_cells.rst
+
+check-spares-bad: $(B)/7_eco.odb
+	$(PYTHON) tests/drop_spare_group.py --def $(B)/eco.def --out $(B)/spares_bad.def
+	$(call expect_rejection,$(PYTHON) flow/spare_table.py --def $(B)/spares_bad.def --rst $(B)/spares_bad.rst,the layout without spare_g21)
+
 # worst setup path of each class, placed and after the eco round
 path-classes: $(B)/3_3_detail_place.odb $(B)/7_eco.odb
 	@for stage in 3_3_detail_place 7_eco; do \
@@ -246,6 +260,16 @@ path-classes: $(B)/3_3_detail_place.odb $(B)/7_eco.odb
 		cat $(B)/reports/$${stage}_path_classes.rpt; \
 	done
 
+# worst hold of each mode at the fast corner, and that of each scan input, on the delivered layout
+# (HOLD_DEF=path takes another routed DEF with its SPEF beside it)
+.PHONY: mode-hold
+mode-hold: $(B)/7_eco.odb
+	@for mode in func shift; do \
+		HOLD_MODE=$$mode $(TIMER) flow/mode_hold.tcl > $(LOGS)/mode_hold_$$mode.log 2>&1 || \
+			{ tail -20 $(LOGS)/mode_hold_$$mode.log; exit 1; }; \
+		cat $(B)/reports/hold_$${mode}_fast.rpt; \
+	done
+
 clocks: $(B)/6_1_final.odb
 	$(PYTHON) flow/checks/clock_tree.py --report $(B)/reports/6_1_clock_arrivals.rpt
 
@@ -253,13 +277,15 @@ clocks: $(B)/6_1_final.odb
 # the own checks run whatever sign-off found, and either failing fails the target
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: $(B)/edges.gds $(B)/views/smr.lef signoff/smr.power.toml
+signoff: $(B)/eco.gds $(B)/views/smr.lef signoff/smr.power.toml
 	@status=0; \
 	echo "signoff run signoff/smr.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS)"; \
 	signoff run signoff/smr.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do echo "$(PYTHON) $$check"; $(PYTHON) $$check || status=1; done; \
-	echo "$(PYTHON) flow/checks/floorplan.py --routed --def $(B)/edges.def"; \
-	$(PYTHON) flow/checks/floorplan.py --routed --def $(B)/edges.def --settings flow/settings.tcl || status=1; \
+	echo "$(PYTHON) flow/checks/floorplan.py --routed --def $(B)/eco.def"; \
+	$(PYTHON) flow/checks/floorplan.py --routed --def $(B)/eco.def --settings flow/settings.tcl || status=1; \
+	echo "$(PYTHON) flow/spare_table.py --def $(B)/eco.def"; \
+	$(PYTHON) flow/spare_table.py --def $(B)/eco.def --rst $(B)/spare_cells.rst || status=1; \
 	exit $$status
 
 early: $(B)/3_3_detail_place.odb
@@ -302,7 +328,7 @@ own-checks: own-gating own-slvt own-scan own-xprop own-power own-views-lef own-v
 
 # each own check on its bad input
 check-own-bad: check-own-power-bad check-own-gating-bad check-own-slvt-bad check-own-scan-bad check-own-xprop-bad \
-	check-own-views-lef-bad check-own-views-timing-bad check-own-views-sdc-bad check-own-outline-bad
+	check-own-views-lef-bad check-own-views-timing-bad check-own-views-sdc-bad check-own-outline-bad check-spares-bad
 
 own-power:
 	$(PYTHON) flow/checks/own_power.py --out $(OWN_DIR)/power $(OWN_POWER_ARGS)
@@ -407,9 +433,13 @@ check-own-views-lef-bad:
 	$(call expect_rejection,$(PYTHON) flow/checks/own_views_lef.py --lef $(BAD)/smr_1_0.lef,the release 1.0 LEF)
 
 # one corner and mode keep the bad cases short
-# the stream of release 1.0, whose M9 straps end 9 nm beyond the south and north edges
+# the layout with one row put back on the south edge, whose cells draw their rails and wells across it
 check-own-outline-bad: $(B)/eco.gds
-	$(call expect_rejection,$(PYTHON) flow/checks/own_outline.py --gds $(B)/eco.gds,the release 1.0 stream)
+	@mkdir -p $(OWN_DIR)
+	$(PYTHON) tests/edge_row_back.py --def $(B)/eco.def --out $(B)/outline_bad.def
+	$(GDS_PYTHON) flow/6_2_gds.py --def $(B)/outline_bad.def --out $(OWN_DIR)/outline_bad.gds > $(LOGS)/outline_bad_gds.log 2>&1 || \
+		{ tail -20 $(LOGS)/outline_bad_gds.log; exit 1; }
+	$(call expect_rejection,$(PYTHON) flow/checks/own_outline.py --gds $(OWN_DIR)/outline_bad.gds,the layout with a row on the south edge)
 
 check-own-views-timing-bad:
 	$(PYTHON) tests/break_views.py liberty $(B)/views/smr_ss.lib $(OWN_DIR)/views_bad/smr_ss.lib

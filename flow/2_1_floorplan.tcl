@@ -34,6 +34,23 @@ foreach row [$block getRows] {
     }
 }
 
+# south and north edges
+# the kit's cells draw their rails, wells and implants centred on the row boundary, so a row that starts on the
+# die edge puts up to 25 nm of them outside the outline; the first and last rows give way by edge_rows whole
+# rows, and the core stays equal to the die, so that tracks, macros and straps keep their grid
+lassign [lmap value $die { expr {round($value * $dbu)} }] die_x0 die_y0 die_x1 die_y1
+set removed_rows 0
+set removed_area 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set keep [expr {$edge_rows * [$box dy]}]
+    if {[$box yMin] >= $die_y0 + $keep && [$box yMax] <= $die_y1 - $keep} continue
+    set removed_area [expr {$removed_area + double([$box dx]) * [$box dy]}]
+    odb::dbRow_destroy $row
+    incr removed_rows
+}
+puts [format "rows kept off the south and north edges: %d rows, %.2f um2" $removed_rows [expr {$removed_area / $dbu / $dbu}]]
+
 odb::dbBlockage_create $block $notch_x0 $notch_y0 $notch_x1 $notch_y1
 set tech [ord::get_db_tech]
 foreach layer_name $notch_layers {

@@ -1,66 +1,88 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 2_2_macros
-lassign $notch notch_x0 notch_y0
-lassign $die die_x0 die_y0 die_x1 die_y1
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
 
-# strap columns
-# the vertical pins share M5 with the supply straps, which run down to the die edge and up to the notch, so
-# each pin centre keeps the strap spacing, half a pin and one pin width of slack from every strap pair
-set strap_keep [expr {$strap_pin_spacing + 0.012 + 0.024}]
-proc strap_columns {x0 x1} {
-    global grid_m5 strap_keep
-    dict with grid_m5 {}
-    set columns {}
-    set first [expr {int(floor(($x0 - $offset) / $pitch)) - 1}]
-    for {set index $first} {$offset + $index * $pitch < $x1 + $pitch} {incr index} {
-        set left [expr {$offset + $index * $pitch - $width / 2.0 - $strap_keep}]
-        set right [expr {$offset + $index * $pitch + $width * 1.5 + $spacing + $strap_keep}]
-        if {$right > $x0 && $left < $x1} { lappend columns [list $left $right] }
+# the notch blockage of the pin layers is drawn again round the pins below
+lassign [lmap value $notch { expr {round($value * $dbu)} }] block_x0 block_y0 block_x1 block_y1
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] in [list $pin_layer_horizontal $pin_layer_vertical] && [$box xMin] == $block_x0 \
+        && [$box yMin] == $block_y0} {
+        odb::dbObstruction_destroy $obstruction
     }
-    return $columns
-}
-proc clear_of_straps {x} {
-    foreach column [strap_columns [expr {$x - 1}] [expr {$x + 1}]] {
-        lassign $column left right
-        if {$x >= $left && $x <= $right} { return [clear_of_straps [expr {0.012 + ceil(($right - 0.012) / 0.048) * 0.048}]] }
-    }
-    return $x
 }
 
-# point stream
-# the front-end abuts the notch, so its pins sit on the two notch edges next to the inner corner: half
-# climb the west edge on the horizontal layer and the rest run east along the south edge, each held
-# 0.1 um off the notch blockage to keep the spacing to it, and the south ones step past the strap columns
+# signal pins
+# the chip's top integrates the abstract of release 1.1, so every signal pin goes where that abstract has it,
+# from the table that flow/pin_table.py writes from it, and lands there to the database unit
+set file [open [file join [file dirname [info script]] pins.txt]]
+set placed 0
+foreach line [split [read $file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name direction layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "$name of the pin table is no port" }
+    if {[$bterm getIoType] ne $direction} { error "$name is [$bterm getIoType], the pin table says $direction" }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set want [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $want || [[$box getTechLayer] getName] ne $layer} {
+        error "$name placed at [$box xMin] [$box yMin] [$box xMax] [$box yMax] on [[$box getTechLayer] getName], the table has $want on $layer"
+    }
+    incr placed
+}
+close $file
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} { error "[$bterm getName] has no pin" }
+}
+puts "signal pins placed from the table: $placed"
 set notch_pins [lsort -dictionary [lmap port [get_ports $notch_ports] { get_name $port }]]
-set half [expr {([llength $notch_pins] + 1) / 2}]
-set west_edge_pins [lrange $notch_pins 0 $half-1]
-set south_edge_pins [lrange $notch_pins $half end]
 
-set y [expr {$notch_y0 + $notch_pin_offset}]
-foreach name $west_edge_pins {
-    set track_y [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]
-    place_pin -pin_name $name -layer $pin_layer_horizontal -location [list [expr {$notch_x0 - 0.2}] $track_y] \
-        -pin_size {0.2 0.024}
-    set y [expr {$y + $notch_pin_pitch}]
+# notch blockage round the pins
+# a pin on the notch edge would abut the blockage of its own layer, so on that layer alone the blockage gives
+# way round each pin by the 0.072 um that the kit's rules ask between wide metal, which a blockage counts as,
+# and a minimum-width wire: a strip of that depth along the edge is cut at the pins, the rest stays whole
+set line_end [expr {round(0.072 * $dbu)}]
+foreach {layer_name edge} [list $pin_layer_horizontal west $pin_layer_vertical south] {
+    set slots {}
+    foreach name $notch_pins {
+        set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+        set box [lindex [$bpin getBoxes] 0]
+        if {[[$box getTechLayer] getName] ne $layer_name} continue
+        if {$edge eq "west"} {
+            if {[$box xMax] != $block_x0} { error "$name does not end on the west notch edge" }
+            lappend slots [list [expr {[$box yMin] - $line_end}] [expr {[$box yMax] + $line_end}]]
+        } else {
+            if {[$box yMax] != $block_y0} { error "$name does not end on the south notch edge" }
+            lappend slots [list [expr {[$box xMin] - $line_end}] [expr {[$box xMax] + $line_end}]]
+        }
+    }
+    set slots [lsort -integer -index 0 $slots]
+    set tech_layer [$tech findLayer $layer_name]
+    set from [expr {$edge eq "west" ? $block_y0 : $block_x0}]
+    foreach slot $slots {
+        lassign $slot low high
+        if {$low > $from} {
+            if {$edge eq "west"} {
+                odb::dbObstruction_create $block $tech_layer $block_x0 $from [expr {$block_x0 + $line_end}] $low
+            } else {
+                odb::dbObstruction_create $block $tech_layer $from $block_y0 $low [expr {$block_y0 + $line_end}]
+            }
+        }
+        set from $high
+    }
+    if {$edge eq "west"} {
+        odb::dbObstruction_create $block $tech_layer $block_x0 $from [expr {$block_x0 + $line_end}] $block_y1
+        odb::dbObstruction_create $block $tech_layer [expr {$block_x0 + $line_end}] $block_y0 $block_x1 $block_y1
+    } else {
+        odb::dbObstruction_create $block $tech_layer $from $block_y0 $block_x1 [expr {$block_y0 + $line_end}]
+        odb::dbObstruction_create $block $tech_layer $block_x0 [expr {$block_y0 + $line_end}] $block_x1 $block_y1
+    }
+    puts "$layer_name notch blockage opened at [llength $slots] pins"
 }
-set x [expr {$notch_x0 + $notch_pin_offset}]
-foreach name $south_edge_pins {
-    set track_x [clear_of_straps [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]]
-    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $track_x [expr {$notch_y0 - 0.2}]] \
-        -pin_size {0.024 0.2}
-    set x [expr {$track_x + $notch_pin_pitch}]
-}
-
-# south edge
-# map, axi, interrupt, clock, reset and scan pins share the south edge west of map banks 0 and 1
-lassign $south_pins_span south_x0 south_x1
-set excluded [list -exclude left:* -exclude right:* -exclude top:* \
-    -exclude bottom:$die_x0-$south_x0 -exclude bottom:$south_x1-$die_x1]
-foreach column [strap_columns $south_x0 $south_x1] {
-    lassign $column left right
-    lappend excluded -exclude [format "bottom:%.3f-%.3f" [expr {max($left, $south_x0)}] [expr {min($right, $south_x1)}]]
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded
 
 save_stage 2_3_pins

@@ -33,10 +33,42 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# straps inside the die
+# the grid builder runs the M6 to M9 straps out to the extent of the grid, which may pass the die edge by part
+# of a rail; they are cut back to the die, so that no strap or supply pin reaches beyond the outline
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $die { expr {round($value * $dbu)} }] die_x0 die_y0 die_x1 die_y1
+proc inside_die {box} {
+    expr {[$box xMin] >= $::die_x0 && [$box yMin] >= $::die_y0 && [$box xMax] <= $::die_x1 && [$box yMax] <= $::die_y1}
+}
+set clipped 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ni {M6 M7 M8 M9} || [inside_die $box]} continue
+            set clip [list [expr {max([$box xMin], $die_x0)}] [expr {max([$box yMin], $die_y0)}] \
+                [expr {min([$box xMax], $die_x1)}] [expr {min([$box yMax], $die_y1)}]]
+            set args [list $swire [$box getTechLayer] {*}$clip [$box getWireShapeType]]
+            set direction [$box getDir]
+            odb::dbSBox_destroy $box
+            if {$direction == 1} {
+                odb::dbSBox_create {*}$args HORIZONTAL
+            } elseif {$direction == 2} {
+                odb::dbSBox_create {*}$args VERTICAL
+            } else {
+                odb::dbSBox_create {*}$args
+            }
+            incr clipped
+        }
+    }
+}
+puts "supply straps cut back to the die: $clipped"
+
 # block pins
 # pdngen also pins the ends of the rails and lower straps where they meet the die edge, so each supply pin
-# is rebuilt from its M8 and M9 shapes alone, which are the only layers the top may join
-set block [ord::get_db_block]
+# is rebuilt from its M8 and M9 shapes alone, which are the only layers the top may join, cut back to the die
+# as the straps are
 foreach net_name {VDD VSS} {
     foreach bterm [[$block findNet $net_name] getBTerms] {
         foreach old [$bterm getBPins] {
@@ -44,7 +76,8 @@ foreach net_name {VDD VSS} {
             foreach box [$old getBoxes] {
                 set layer [$box getTechLayer]
                 if {[$layer getName] ni $supply_pin_layers} continue
-                odb::dbBox_create $pin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                odb::dbBox_create $pin $layer [expr {max([$box xMin], $die_x0)}] [expr {max([$box yMin], $die_y0)}] \
+                    [expr {min([$box xMax], $die_x1)}] [expr {min([$box yMax], $die_y1)}]
             }
             $pin setPlacementStatus FIRM
             odb::dbBPin_destroy $old

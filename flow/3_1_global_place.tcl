@@ -30,6 +30,20 @@ set corner_x [expr {round($notch_x0 * $dbu)}]
 set corner_y [expr {round($notch_y0 * $dbu)}]
 [odb::dbBlockage_create $block [expr {$corner_x - $keep}] [expr {$corner_y - $keep}] $corner_x $corner_y] setSoft
 
+# notch pins
+# the pins end on the notch edges, in gcells that the notch blockage takes almost whole, so the tracks to each
+# pin are few; logic keeps clear of a strip along each edge over the span of its pins
+set keep [expr {round($notch_pin_keep * $dbu)}]
+set west_top $corner_y
+set south_end $corner_x
+foreach port [get_ports $notch_ports] {
+    set box [lindex [[lindex [[$block findBTerm [get_name $port]] getBPins] 0] getBoxes] 0]
+    if {[$box xMax] == $corner_x} { set west_top [expr {max($west_top, [$box yMax])}] }
+    if {[$box yMax] == $corner_y} { set south_end [expr {max($south_end, [$box xMax])}] }
+}
+[odb::dbBlockage_create $block [expr {$corner_x - $keep}] $corner_y $corner_x [expr {$west_top + $keep}]] setSoft
+[odb::dbBlockage_create $block $corner_x [expr {$corner_y - $keep}] [expr {$south_end + $keep}] $corner_y] setSoft
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement

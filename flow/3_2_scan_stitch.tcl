@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 3_1_global_place
+source [file join [file dirname [info script]] spares.tcl]
 set block [ord::get_db_block]
 
 # clock roots

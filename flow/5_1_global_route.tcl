@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] backend.tcl]
 
-load_corners 4_1_cts
+load_corners 4_2_shift_hold
 
 # routes
 set_global_routing_layer_adjustment $signal_layers $grt_adjustment

@@ -7,8 +7,8 @@ set sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
 # the delivered layout as the sign-off times it, one corner in the session
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [set ${corner}_libs] { read_liberty $lib }
-read_def $build/edges.def
-read_spef $build/edges.spef
+read_def $build/eco.def
+read_spef $build/eco.spef
 set ::clock_tree_built 1
 read_sdc $sdc
 

@@ -66,10 +66,71 @@ proc repair_electrical {} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# shift mode
+# the layout tool passes no clock edge through a clock gate whose test enable is held at 1, so the registers
+# behind the gates would go untimed under the shift constraints as written; the shift stages time them with
+# scan_en left free, which opens every gate and selects both data pins of each scan flop
+proc use_shift_constraints {} {
+    set ::env(SDC_FUNC) $::env(SDC_SHIFT)
+}
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 proc repair_hold {margin} {
     unset_dont_use $::hold_cells
     repair_timing -hold -hold_margin $margin
     set_dont_use $::hold_cells
+}
+
+# eco rounds
+# the state of every net's pins and every cell before a round, and after it the wires of every net whose pins
+# changed, moved or were resized are taken off and routed again, with fill put back
+proc net_state {net} {
+    lsort [lmap pin [$net getITerms] { list [[$pin getInst] getName] [[$pin getMTerm] getName] }]
+}
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+proc eco_begin {} {
+    set block [ord::get_db_block]
+    set ::nets_before {}
+    set ::cells_before {}
+    foreach net [$block getNets] { dict set ::nets_before [$net getName] [net_state $net] }
+    foreach inst [$block getInsts] { dict set ::cells_before [$inst getName] [cell_state $inst] }
+}
+proc eco_route {name} {
+    set block [ord::get_db_block]
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set net_name [$net getName]
+        set changed [expr {![dict exists $::nets_before $net_name] || [dict get $::nets_before $net_name] ne [net_state $net]}]
+        if {!$changed} {
+            foreach pin [$net getITerms] {
+                set inst_name [[$pin getInst] getName]
+                if {![dict exists $::cells_before $inst_name] || [dict get $::cells_before $inst_name] ne [cell_state [$pin getInst]]} {
+                    set changed 1
+                    break
+                }
+            }
+        }
+        if {$changed && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+    }
+    puts "nets routed again: $touched"
+
+    set_global_routing_layer_adjustment $::signal_layers $::grt_adjustment
+    route_globally $::reports/${name}_congestion.rpt
+    lassign [split $::signal_layers -] bottom_layer top_layer
+    detailed_route -output_drc $::reports/${name}_route_drc.rpt -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
+
+    filler_placement $::fill_cells
+    global_connect
+    check_placement -verbose
 }
 
 # a route without overflow writes no report and keeps the markers of the route before, so both are cleared

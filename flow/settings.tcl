@@ -21,6 +21,8 @@ set notch {167.832 127.44 279.72 233.28}
 set notch_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 # half a rail, the via pad above it and the spacing of a wide M5 strap
 set notch_clearance 0.11
+# whole rows left free along the south and north edges, whose cells would otherwise draw across them
+set edge_rows 1
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -45,19 +47,31 @@ set macro_places {
 set macro_stack_gap 2.4
 
 # pins
+# the places come from flow/pins.txt; these name the edges that the floorplan check holds each port to
 set notch_ports {pt_*}
 set south_ports {map_* s_axi_* irq clk axi_clk rst_n axi_rst_n scan_*}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set south_pins_span {20 165}
-set notch_pin_pitch 0.576
-set notch_pin_offset 6.0
-# a wide M5 strap wants 0.072 um to the next shape
-set strap_pin_spacing 0.072
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+
+# spare cells
+# a group of these kinds and counts, with a clock gate and two tie cells, at the middle of each cell of a 7 by 6
+# grid over the die but the notch; the kit has no two-input mux, so AO22x1 and an inverter stand in for one
+set spare_kinds {INVx1 2 INVx3 1 BUFx2 1 BUFx4 1 NAND2x1 2 NOR2x1 2 AOI21x1 1 AOI22x1 1 OAI21x1 1 OAI22x1 1
+    AO22x1 1 XOR2x1 1 SDFHx1 2}
+set spare_vt R
+set spare_gate ICGx1
+set spare_tie TIELOx1
+set spare_tie_pin L
+set spare_tie_high TIEHIx1
+set spare_tie_high_pin H
+set spare_grid {7 6}
+# distance that a group point keeps from the outline and from each memory's halo and pin strip
+set spare_keep 4.0
 
 # scan
 set scan_flop_from DFFHQNx1_ASAP7_75t_
@@ -93,5 +107,7 @@ set place_density 0.62
 set macro_pin_keep 4.0
 # side of the square at the notch's inner corner that global placement leaves free
 set notch_corner_keep 5.0
+# width of the strip along each notch edge, over its pins, that global placement leaves free
+set notch_pin_keep 2.0
 set threads 8
 if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }

@@ -5,16 +5,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/smr/synth.v"
-def = "build/smr/edges.def"
-gds = "build/smr/edges.gds"
-
-# the edge eco is metal-only: against the routed layout of release 1.0, which the flow still builds, it
-# changes the notch pins and their wires on M4 and M5 and the ends of the M9 straps, and nothing else
-[frozen]
-start = "build/smr/eco.def"
-keep = ["ports", "netlist", "logic", "placement", "base_layers", "clock_tree", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M6", "M7", "M8", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "the notch pins move onto the notch edges on their own layers and tracks, and the M9 straps end at the die edge"
+def = "build/smr/eco.def"
+gds = "build/smr/eco.gds"
 
 [[mode]]
 name = "func"

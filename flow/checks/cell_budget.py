@@ -29,11 +29,15 @@ ANONYMOUS = re.compile(r'^_\d+_$')
 TOP = 'smr (top level)'
 SHARED = 'shared between units'
 OTHER = 'other'
+SPARE = 'spare cells'
+SPARE_NAME = re.compile(r'^spare_')
 
 
 def unit_of_name(name):
     if ANONYMOUS.match(name):
         return None
+    if SPARE_NAME.match(name):
+        return SPARE
     for row, pattern in FLOW_ROWS:
         if pattern.match(name):
             return row
@@ -139,12 +143,13 @@ class Budget:
                 self.unit[name] = unit
                 continue
             self._cone(name, self._fanout, forward)
-            sinks = forward[name] - {'port'} - self.flow_rows
+            # spare cells are no unit's, so logic that reaches them keeps the unit it has without them
+            sinks = forward[name] - {'port', SPARE} - self.flow_rows
             if len(sinks) == 1:
                 self.unit[name] = sinks.pop()
                 continue
             self._cone(name, self._fanin, backward)
-            sources = backward[name] - {'port'} - self.flow_rows
+            sources = backward[name] - {'port', SPARE} - self.flow_rows
             # logic that several units read, such as the inverters behind a unit's output registers,
             # stays with the unit that drives it
             if len(sources) == 1:
@@ -165,7 +170,7 @@ def table_rows(synthesized, placed, interval):
     synthesized_counts = synthesized.counts()
     placed_counts = placed.counts()
     flow_rows = [row for row, _ in FLOW_ROWS]
-    units = sorted((set(synthesized_counts) | set(placed_counts)) - set(flow_rows) - {TOP, SHARED, OTHER})
+    units = sorted((set(synthesized_counts) | set(placed_counts)) - set(flow_rows) - {TOP, SHARED, OTHER, SPARE})
     multipliers = PLAN_MULTIPLIERS.get(interval, {})
     rows = []
     for unit in units + [TOP, SHARED] + flow_rows + [OTHER]:
@@ -173,8 +178,16 @@ def table_rows(synthesized, placed, interval):
             continue
         rows.append((unit, str(multipliers[unit]) if unit in multipliers else '',
                      synthesized_counts[unit], placed_counts[unit], synthesized.flops[unit]))
-    rows.append(('total', str(sum(multipliers.values())) if multipliers else '',
-                 sum(synthesized_counts.values()), sum(placed_counts.values()), sum(synthesized.flops.values())))
+    planned = str(sum(multipliers.values())) if multipliers else ''
+    functional = (sum(count for unit, count in synthesized_counts.items() if unit != SPARE),
+                  sum(count for unit, count in placed_counts.items() if unit != SPARE),
+                  sum(count for unit, count in synthesized.flops.items() if unit != SPARE))
+    # the synthesized netlist holds no spare cells, so their flops are counted in the placed one
+    spares = (synthesized_counts[SPARE], placed_counts[SPARE], placed.flops[SPARE])
+    if any(spares):
+        rows.append(('functional', planned, *functional))
+        rows.append((SPARE, '', *spares))
+    rows.append(('total', planned, *(value + spare for value, spare in zip(functional, spares))))
     rows.append(('plan estimate at interval 2', str(sum(PLAN_MULTIPLIERS[2].values())),
                  PLAN_SYNTHESIZED, PLAN_PLACED, PLAN_FLOPS))
     return rows
@@ -221,6 +234,8 @@ def main():
     rows = table_rows(synthesized, placed, args.interval)
     print(f'synthesized {args.synth}, placed {args.placed}, issue interval {args.interval}')
     sys.stdout.write(write_text(rows))
+    if any(row[0] == SPARE for row in rows):
+        print('flops of the spare cells are counted in the placed netlist, since the synthesized one has none')
     print(f'macros {synthesized.macros} synthesized, {placed.macros} placed; '
           f'taps and other physical cells left out: {placed.physical} placed')
     if args.rst:

@@ -69,11 +69,11 @@ def build_dir():
 
 def final_database():
     # the latest layout that the build holds: after the edge eco or the eco round, after routing, or placed
-    for name in ('edges.def', 'eco.def', 'final.def', '3_3_detail_place.def'):
+    for name in ('eco.def', 'final.def', '3_3_detail_place.def'):
         path = build_dir() / name
         if path.exists():
             return path
-    raise CheckError(f'no edges.def, eco.def, final.def or 3_3_detail_place.def in {build_dir()}')
+    raise CheckError(f'no eco.def, final.def or 3_3_detail_place.def in {build_dir()}')
 
 
 def command_template(name):

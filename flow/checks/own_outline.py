@@ -9,10 +9,6 @@ import klayout.db as db
 
 from check_support import CheckError, build_dir, report_misses, run_main, settings_box
 
-# the first and last rows sit on the south and north edges, and the kit's cells draw their rails and wells
-# centred on the row boundary, so these layers may cross those two edges by half a rail and its via stack
-EDGE_ROW_LAYERS = ['GATE', 'V0', 'M1', 'V1', 'M2', 'V2', 'M3', 'V3', 'M4', 'V4', 'M5']
-EDGE_ROW_DEPTH = 25
 # outlines and blockages, which are not drawn on a mask
 NOT_MASKS = ['DIEAREA', 'BOUNDARY', 'COMP']
 
@@ -27,7 +23,7 @@ def layer_names(technology):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--gds', default=str(build_dir() / 'edges.gds'))
+    parser.add_argument('--gds', default=str(build_dir() / 'eco.gds'))
     parser.add_argument('--settings', default='flow/settings.tcl')
     parser.add_argument('--technology', default=str(Path(os.environ.get('PLATFORM_DIR', '/opt/orfs/flow/platforms/asap7'))
                                                     / 'KLayout' / 'asap7.lyt'))
@@ -53,16 +49,10 @@ def main():
     points = [(die[0], die[1]), (die[2], die[1]), (die[2], notch[1]), (notch[0], notch[1]), (notch[0], die[3]),
               (die[0], die[3])]
     outline = db.Region(db.Polygon([db.Point(x * scale, y * scale) for x, y in points]))
-    depth = EDGE_ROW_DEPTH * scale
-    edge_rows = db.Region()
-    edge_rows.insert(db.Box(die[0] * scale, die[1] * scale - depth, die[2] * scale, die[1] * scale))
-    edge_rows.insert(db.Box(die[0] * scale, die[3] * scale, notch[0] * scale, die[3] * scale + depth))
-
     store = db.DeepShapeStore()
     store.threads = int(os.environ.get('THREADS', '4'))
     misses = []
     judged = 0
-    edge_row_shapes = 0
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         name = names.get((info.layer, info.datatype))
@@ -83,17 +73,12 @@ def main():
         outside = db.Region(shapes, store) - outline
         if not outside.count():
             continue
-        allowed = '/' in name or name.split('.')[0] in EDGE_ROW_LAYERS
-        rest = outside - edge_rows if allowed else outside
-        edge_row_shapes += (outside - rest).count()
-        if rest.count():
-            box = rest.bbox()
-            misses.append(f'{name} ({info.layer}/{info.datatype}): {rest.count()} shapes outside the L, within '
-                          f'{box.left / scale / 1000:.3f} {box.bottom / scale / 1000:.3f} '
-                          f'{box.right / scale / 1000:.3f} {box.top / scale / 1000:.3f} um')
+        box = outside.bbox()
+        misses.append(f'{name} ({info.layer}/{info.datatype}): {outside.count()} shapes outside the L, within '
+                      f'{box.left / scale / 1000:.3f} {box.bottom / scale / 1000:.3f} '
+                      f'{box.right / scale / 1000:.3f} {box.top / scale / 1000:.3f} um')
 
-    print(f'{judged} drawn layers of {args.gds} against the L; {edge_row_shapes} shapes of the edge rows cross the '
-          f'south or north edge by at most {EDGE_ROW_DEPTH} nm on the cell and rail layers')
+    print(f'{judged} drawn layers of {args.gds} against the L')
     return report_misses(misses)
 
 

@@ -360,7 +360,7 @@ def main():
     parser = argparse.ArgumentParser(description='standard-cell power at TT for the bench workloads')
     parser.add_argument('--def', dest='def_file', help='database of the layout, as DEF (default: the final one)')
     parser.add_argument('--netlist', help='netlist written from that database (default: written here)')
-    parser.add_argument('--spef', help='parasitics (default: the SPEF beside edges.def, eco.def or final.def, else estimated from the '
+    parser.add_argument('--spef', help='parasitics (default: the SPEF beside eco.def or final.def, else estimated from the '
                         'placement)')
     parser.add_argument('--sdc', default='constraints/func.sdc')
     parser.add_argument('--sim', help='command template of the gate-level simulator (default: $SIM_GATE_RUN)')
@@ -397,7 +397,7 @@ def main():
         if not args.def_file:
             args.def_file = final_database()
             spef = args.def_file.with_suffix('.spef')
-            if args.def_file.name in ('edges.def', 'eco.def', 'final.def') and spef.exists() and not args.spef:
+            if args.def_file.name in ('eco.def', 'final.def') and spef.exists() and not args.spef:
                 args.spef = spef
         args.netlist = args.netlist or netlist_of(args.def_file, out)
         for path in (args.def_file, args.netlist) + ((args.spef,) if args.spef else ()):

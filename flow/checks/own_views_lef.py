@@ -209,7 +209,7 @@ def clip(box, die):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--lef', default=str(build_dir() / 'views/smr.lef'))
-    parser.add_argument('--def', dest='def_file', default=str(build_dir() / 'edges.def'))
+    parser.add_argument('--def', dest='def_file', default=str(build_dir() / 'eco.def'))
     parser.add_argument('--settings', default='flow/settings.tcl')
     parser.add_argument('--tech-lef', help="the kit's technology LEF (default: the one the settings name)")
     args = parser.parse_args()

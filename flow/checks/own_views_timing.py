@@ -139,7 +139,7 @@ def main():
     parser.add_argument('--views', default=str(build_dir() / 'views'))
     parser.add_argument('--liberty-dir', help='Liberty views to judge, default the views folder')
     parser.add_argument('--sdc-dir', help='standalone constraints to judge, default the views folder')
-    parser.add_argument('--def', dest='def_file', default=str(build_dir() / 'edges.def'))
+    parser.add_argument('--def', dest='def_file', default=str(build_dir() / 'eco.def'))
     parser.add_argument('--corners', default='slow,typical,fast')
     parser.add_argument('--modes', default='func,shift')
     parser.add_argument('--parts', default='liberty,constraints')
