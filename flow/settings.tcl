@@ -59,8 +59,9 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # spare cells
-# a group of these kinds and counts, with a clock gate and two tie cells, at the middle of each cell of a 7 by 6
-# grid over the die but the notch; the kit has no two-input mux, so AO22x1 and an inverter stand in for one
+# a group of these kinds and counts, with a clock gate, its enable gate and two tie cells, at the middle of each
+# cell of a 7 by 6 grid over the die but the notch; the kit has no two-input mux, so AO22x1 and an inverter stand
+# in for one
 set spare_kinds {INVx1 2 INVx3 1 BUFx2 1 BUFx4 1 NAND2x1 2 NOR2x1 2 AOI21x1 1 AOI22x1 1 OAI21x1 1 OAI22x1 1
     AO22x1 1 XOR2x1 1 SDFHx1 2}
 set spare_vt R
@@ -69,6 +70,7 @@ set spare_tie TIELOx1
 set spare_tie_pin L
 set spare_tie_high TIEHIx1
 set spare_tie_high_pin H
+set spare_enable_gate OR2x2
 set spare_grid {7 6}
 # distance that a group point keeps from the outline and from each memory's halo and pin strip
 set spare_keep 4.0

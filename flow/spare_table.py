@@ -17,7 +17,7 @@ from check_support import (FLOP_CELLS, PHYSICAL_CELLS, ROOT, CheckError, build_d
 from flowfiles import numbers, read_settings, words  # noqa: E402
 from unit_map import master_sizes  # noqa: E402
 
-SPARE = re.compile(r'^(spare_g\d+)_(?:(icg|tie|tiehi)|([a-z0-9]+)_(\d+))$')
+SPARE = re.compile(r'^(spare_g\d+)_(?:(icg|tie|tiehi|enable_or)|([a-z0-9]+)_(\d+))$')
 STATEMENT_END = re.compile(r'(?<=\s);(?=\s)')
 NUMBER = re.compile(r'^-?\d+$')
 POINT = re.compile(r'\( (?:-?\d+|\*) (?:-?\d+|\*)(?: -?\d+)? \)|\( -?\d+ -?\d+ -?\d+ -?\d+ \)')
@@ -220,7 +220,7 @@ def cell_leakage(body, path, cell):
 def spare_settings(path):
     settings = read_settings(path)
     for name in ('spare_kinds', 'spare_grid', 'spare_gate', 'spare_tie', 'spare_tie_pin', 'spare_tie_high',
-                 'spare_tie_high_pin', 'die', 'notch'):
+                 'spare_tie_high_pin', 'spare_enable_gate', 'die', 'notch'):
         if name not in settings:
             raise CheckError(f'{path}: no {name}')
     kinds = words(settings['spare_kinds'])
@@ -233,6 +233,8 @@ def spare_settings(path):
     due[gate] = 1
     due[tie] = 1
     due[tie_high] = 1
+    enable_gate = settings['spare_enable_gate'].strip()
+    due[enable_gate] = 1
 
     # groups stand at the middles of the grid's cells, but over the notch
     columns, rows = (int(value) for value in numbers(settings['spare_grid']))
@@ -246,7 +248,7 @@ def spare_settings(path):
             if not (x > notch[0] and y > notch[1]):
                 groups.append(f'spare_g{column}{row}')
     ties = {tie: settings['spare_tie_pin'].strip(), tie_high: settings['spare_tie_high_pin'].strip()}
-    return due, (columns, rows), groups, gate, ties
+    return due, (columns, rows), groups, (gate, enable_gate), ties
 
 
 def centre(design, sizes, name):
@@ -293,7 +295,7 @@ def main():
             raise CheckError(f'missing LEF {lef}')
     if not Path(args.settings).exists():
         raise CheckError(f'missing settings {args.settings}')
-    due, grid, expected_groups, gate, ties = spare_settings(args.settings)
+    due, grid, expected_groups, (gate, enable_gate), ties = spare_settings(args.settings)
     (tie, tie_pin), (tie_high, tie_high_pin) = ties.items()
     sizes = master_sizes(lefs)
     directions = read_pin_directions(lefs)
@@ -343,17 +345,21 @@ def main():
         high = design.connections.get((f'{group}_tiehi', tie_high_pin))
         if high is None:
             misses.append(f'{group}_tiehi: {tie_high_pin} drives no net')
-        # the first spare flop, with D tied high, drives the enable of the group's clock gate
-        enable = design.connections.get((f'{group}_sdfhx1_0', 'QN'))
+        # the clock gate is enabled while either spare flop holds a 0
+        enable = design.connections.get((f'{group}_enable_or', 'Y'))
         if enable is None or design.connections.get((f'{group}_icg', 'ENA')) != enable:
-            misses.append(f'{group}_icg: ENA is not on the QN net of {group}_sdfhx1_0')
+            misses.append(f'{group}_icg: ENA is not driven by {group}_enable_or')
+        flops = sorted(name for name in names if FLOP_CELLS.match(cell_kind(design.components[name][0])[0]))
+        states = sorted(filter(None, (design.connections.get((f'{group}_enable_or', pin)) for pin in ('A', 'B'))))
+        if states != sorted(filter(None, (design.connections.get((flop, 'QN')) for flop in flops))) or len(states) != 2:
+            misses.append(f'{group}_enable_or: its inputs are not the QN nets of the two spare flops')
         for name in sorted(names):
             master = design.components[name][0]
             kind = cell_kind(master)[0]
             pins = directions.get(master)
             if pins is None:
                 raise CheckError(f'no LEF pins for {master}')
-            if kind in (tie, tie_high, gate):
+            if kind in (tie, tie_high, gate, enable_gate):
                 continue
             if FLOP_CELLS.match(kind):
                 checked = ['D']
@@ -363,7 +369,7 @@ def main():
                     net = design.connections.get((name, pin))
                     if net is not None:
                         misses.append(f'{name}: output {pin} drives net {net}')
-            tied = high if name == f'{group}_sdfhx1_0' else low
+            tied = high if FLOP_CELLS.match(kind) else low
             for pin in checked:
                 net = design.connections.get((name, pin))
                 if tied is not None and net != tied:
@@ -427,10 +433,9 @@ def main():
              textwrap.fill(f'The layout holds {cell_total} spare cells in {len(groups)} groups. The groups stand on '
                            f'a grid of {columns} columns by {rows_count} rows over the die, with none over the notch, '
                            'and a group whose point falls on a memory is moved to the nearest free point. Every gate '
-                           'input and the D input of the second flop are tied low, and the D input of the first flop '
-                           'is tied high, by the tie cells of the group. The first flop drives the enable of the '
-                           'group\'s clock gate, and every gate output is open. The centre of a group is the mean of '
-                           'the centres of its cells.',
+                           'input is tied low and the D input of each flop is tied high by the tie cells of the group. '
+                           'The two flops enable the group\'s clock gate through an OR2 while either holds a 0, and '
+                           'every gate output is open. The centre of a group is the mean of the centres of its cells.',
                            WIDTH), '']
     rows = []
     for group in sorted(groups):

@@ -97,10 +97,15 @@ foreach point $points {
     $gated setSigType CLOCK
     [$gate findITerm CLK] connect $clock_net
     # a constant enable would leave the spare flops with no clock in either mode's timing, and the chain
-    # inputs after them unconstrained; the first spare flop drives the enable instead, and with its D tied
-    # high it closes the gate at the first clock edge after reset or shift, and the gate stays closed
+    # inputs after them unconstrained; the gate is enabled instead while either spare flop holds a 0, and
+    # with both D inputs tied high the first clock edge closes it for good, so the flops' next state is 1
+    # whatever they hold
     set enable [odb::dbNet_create $block ${group}_enable]
+    set either [odb::dbInst_create $block [spare_master $spare_enable_gate] ${group}_enable_or]
+    [$either findITerm Y] connect $enable
     [$gate findITerm ENA] connect $enable
+    lappend cells $either
+    set flop_inputs [lmap pin {A B} { $either findITerm $pin }]
     [$gate findITerm SE] connect $scan_en_net
     [$gate findITerm GCLK] connect $gated
     lappend cells $gate
@@ -111,12 +116,10 @@ foreach point $points {
             set inst [odb::dbInst_create $block [spare_master $kind] $name]
             if {[string match ${scan_flop_to}* [[$inst getMaster] getName]]} {
                 # the stitch stage connects SI and SE and takes QN into the chain
-                if {$index == 0} {
-                    [$inst findITerm D] connect $high
-                    [$inst findITerm QN] connect $enable
-                } else {
-                    [$inst findITerm D] connect $low
-                }
+                set state [odb::dbNet_create $block ${name}_qn]
+                [$inst findITerm QN] connect $state
+                [lindex $flop_inputs $index] connect $state
+                [$inst findITerm D] connect $high
                 [$inst findITerm CLK] connect $gated
             } else {
                 foreach term [$inst getITerms] {
@@ -130,6 +133,7 @@ foreach point $points {
 
     $low setDoNotTouch 1
     $high setDoNotTouch 1
+    $either setDoNotTouch 1
 
     # the cells stand in a block of rows round the point; detailed placement makes them legal
     set width 0
