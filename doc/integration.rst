@@ -4,11 +4,11 @@ Integration notes
 ``smr`` is delivered as a flat hard macro with its GDS, LEF, Liberty views for
 the SS, TT and FF corners, gate-level netlist, SPEF and SDC. One instance sits
 in the localization processor with the lidar front-end in its northeast
-notch. The delivered layout is that of release 1.1, which is the layout of
-release 1.0 (run r09, which differs from run r08 only in its M9 straps and
-their vias) after a metal-only ECO at the notch pins and the strap ends
-(see ECO stage). Every figure below names the run it was taken from. What
-the ports do is defined in Interface.
+notch. The delivered layout is that of release 2.0, a new placement and
+routing of the frozen RTL under the abstract of release 1.1, with spare cells
+for metal-only fixes (see Spare cells and Release 2.0 at the top). Every
+figure below names the run it was taken from. What the ports do is defined
+in Interface.
 
 Outline and pins
 ----------------
@@ -190,14 +190,11 @@ stand closer than 0.168 um, their openings merge. M8 and M9 carry no
 obstruction, and the ``VDD`` and ``VSS`` pins are the M8 and M9 straps,
 which end at the die edge.
 
-The drawn layout has no shape outside the L, with one exception that the
-abstract does not show. The first and last rows of cells lie on the south
-and north edges, and the kit's cells draw their M1 rails, wells and base
-layers centred on the row boundary. Those shapes and the via stacks on the
-two edge rails, up to M5, cross the south edge and the north edge west of
-the notch by at most 25 nm (``flow/checks/own_outline.py``, release 1.1).
-A top must keep other shapes at least that far, plus its spacing, from
-these two edges.
+The drawn layout has no shape outside the L. The rows stand back 0.27 um
+from the south and north edges, so the rails, wells and implants of the
+outermost cells, which the kit draws centred on the row boundary, end at
+least 0.24 um inside the die (``flow/checks/own_outline.py``, r13). In
+release 1.1 they crossed those two edges by up to 25 nm.
 
 The reserved bits ``pt_data[61:60]`` and ``map_data[126:108]`` are not read
 by the block and have no timing arc, but they must still be driven.
@@ -233,11 +230,12 @@ and 8 ps), so a top that keeps the limit needs no further margin. In scan
 shift both ports carry one 100 MHz scan clock of the same phase.
 
 Each clock has its own tree inside the macro, and the two trees are balanced
-to each other. The mean arrivals below are those of the sign-off of run r08.
+to each other. The mean arrivals below are those of the sign-off of run r13.
 The insertion and skew of the flops come from ``flow/checks/clock_tree.py``
-on the same layout, which reads the SS and FF corners only.
+(``make clocks``), which reads the clock arrivals of the final stage of the
+same run at the SS and FF corners only.
 
-.. list-table:: Clock insertion, run r08
+.. list-table:: Clock insertion, run r13
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -248,39 +246,39 @@ on the same layout, which reads the SS and FF corners only.
      - Flop skew (ps)
    * - ``clk``
      - SS
-     - 370.2
-     - 366.7
-     - 51.3
+     - 359.6
+     - 355.6
+     - 46.3
    * - ``clk``
      - TT
-     - 271.6
+     - 264.4
      -
      -
    * - ``clk``
      - FF
-     - 215.6
-     - 212.6
-     - 24.8
+     - 210.4
+     - 206.7
+     - 22.8
    * - ``axi_clk``
      - SS
      - 382.6
-     - 380.6
+     - 381.2
      - 3.4
    * - ``axi_clk``
      - TT
-     - 280.1
+     - 279.9
      -
      -
    * - ``axi_clk``
      - FF
-     - 220.4
-     - 219.2
-     - 3.4
+     - 220.1
+     - 219.3
+     - 3.8
 
-The mean arrivals of the two trees differ by 12.4 ps at SS and 4.8 ps at FF.
+The mean arrivals of the two trees differ by 22.9 ps at SS and 9.8 ps at FF.
 That difference lies inside the macro and is timed there, so it does not
 count against the 20 ps at the ports. Every register at a port is clocked
-within 12.9 ps of the mean arrival of its clock (r08 sign-off). The Liberty
+within 17.5 ps of the mean arrival of its clock (r13 sign-off). The Liberty
 views give the shortest and longest insertion of each clock port as its
 ``min_clock_tree_path`` and ``max_clock_tree_path``, for the top's own tree.
 
@@ -315,9 +313,9 @@ port, through one gate and without a clock edge. This is the only
 combinational path through the macro. The constraints bound it at 1,500 ps
 in functional mode, of which the 900 ps output delay of the AXI port is
 outside the block, and at 2,600 ps in shift, against the 2,000 ps output
-delay there. Its delay in the Liberty views of run r08 is:
+delay there. Its delay in the Liberty views of run r13 is:
 
-.. list-table:: ``axi_rst_n`` to the AXI valids, late tables, run r08 (ps)
+.. list-table:: ``axi_rst_n`` to the AXI valids, late tables, run r13 (ps)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -327,20 +325,20 @@ delay there. Its delay in the Liberty views of run r08 is:
      - ``s_axi_rvalid`` rise
      - ``s_axi_rvalid`` fall
    * - SS
-     - 86.57
-     - 89.32
-     - 85.95
-     - 88.77
+     - 88.99
+     - 91.37
+     - 88.70
+     - 91.15
    * - TT
-     - 61.00
-     - 62.16
-     - 60.57
-     - 61.75
+     - 62.70
+     - 63.74
+     - 62.51
+     - 63.57
    * - FF
-     - 46.12
-     - 46.83
-     - 45.76
-     - 46.49
+     - 47.42
+     - 48.11
+     - 47.28
+     - 47.98
 
 Each value is the table entry at 20 ps input transition and 5.76 fF output
 load. These are the index points nearest the edge of the BUFx4 driver of the
@@ -419,13 +417,13 @@ timed with the Liberty views at its real transition and load.
 The standalone SDC files in ``views/`` source nothing and hold each budget as
 a number. The arrival at the register nearest the mean is added to every
 input delay and taken from every output delay, the late arrival at SS for
-maximum delays and the early arrival at FF for minimum delays. For example,
-the point-stream inputs get 350 + 395.580 = 745.580 ps maximum and
-197.561 ps minimum. The bound of ``axi_rst_n`` to the valids is lowered by
-the late ``axi_clk`` arrival (1,500 - 405.646 = 1,094.354 ps in functional
-mode).
+maximum delays and the early arrival at FF for minimum delays. In run r13,
+for example, the point-stream inputs get 350 + 382.270 = 732.270 ps maximum
+and 192.124 ps minimum. The bound of ``axi_rst_n`` to the valids is lowered
+by the late ``axi_clk`` arrival (1,500 - 406.522 = 1,093.478 ps in
+functional mode).
 
-.. list-table:: Arrivals in the standalone SDC, run r08 (ps)
+.. list-table:: Arrivals in the standalone SDC, run r13 (ps)
    :header-rows: 1
    :widths: 16 16 34 34
 
@@ -435,26 +433,26 @@ mode).
      - Early at FF, for minimum delays
    * - functional
      - ``clk``
-     - 395.580
-     - 197.561
+     - 382.270
+     - 192.124
    * - functional
      - ``axi_clk``
-     - 405.646
-     - 205.692
+     - 406.522
+     - 205.934
    * - shift
      - ``clk``
-     - 392.586
-     - 203.887
+     - 383.808
+     - 195.343
    * - shift
      - ``axi_clk``
-     - 403.598
-     - 207.132
+     - 404.014
+     - 208.978
 
-The sign-off of run r08 gives these margins at the ports, beyond the
+The sign-off of run r13 gives these margins at the ports, beyond the
 budgets above. Input paths are not listed apart, and have at least the
 worst setup and hold of the whole block in their mode and corner.
 
-.. list-table:: Worst slack at the ports, r08 sign-off
+.. list-table:: Worst slack at the ports, r13 sign-off
    :header-rows: 1
    :widths: 30 14 56
 
@@ -462,22 +460,23 @@ worst setup and hold of the whole block in their mode and corner.
      - Slack (ps)
      - Path
    * - setup of the block, functional, SS
-     - +47.3
-     - inside ``u_transform``, so every input has at least this
+     - +53.3
+     - from ``u_probe`` to ``u_jacobian``, so every input has at least this
    * - hold of the block, functional, FF
-     - +4.4
-     - inside the block, so every input has at least this
+     - +4.1
+     - ``s_axi_wdata[27]`` to a flop of ``u_axi``, so every input has at
+       least this
    * - output setup, functional, SS
-     - +151.2
-     - to ``scan_out[7]``
+     - +156.9
+     - to ``map_ready``
    * - output hold, functional, FF
-     - +61.7
-     - to ``s_axi_bresp[0]``
+     - +59.0
+     - to ``s_axi_bresp[1]``
    * - input hold, shift, FF
-     - +0.5
-     - ``scan_in[3]`` to a flop of map bank 1
-   * - ``axi_rst_n`` to ``s_axi_bvalid``, shift, SS
-     - +477.6
+     - +3.9
+     - ``scan_in[5]`` to a flop of ``u_accum``
+   * - ``axi_rst_n`` to ``s_axi_rvalid``, shift, SS
+     - +475.2
      - the combinational path of Resets
 
 The hold margin at ``scan_in`` in shift is the smallest of the block, so the
@@ -494,7 +493,7 @@ The supplies are one ``VDD`` and one ``VSS``. Their pins are the M8 and M9
 straps of the macro's grid, which the top joins from above or at the edges.
 No other layer of the grid is a pin.
 
-.. list-table:: Supply straps, from ``flow/settings.tcl`` and the LEF of run r09
+.. list-table:: Supply straps, from ``flow/settings.tcl`` and the LEF of release 2.0
    :header-rows: 1
    :widths: 10 14 12 14 16 16 18
 
@@ -527,9 +526,8 @@ further on by its ``VDD`` strap. The twelve M9 pairs span the whole width,
 so that a bump column at either edge finds a strap of its rail. Straps
 beside the notch stop 1 um short of it. A top grid on M8 or M9 that
 continues these straps, or drops onto them with vias from above, must use
-the same pitch at these offsets from the macro's origin. The M9 straps reach 9 nm beyond the south and north
-edges of the die in the layout, and the pins stop at the edge, so the top
-must keep that much M9 spacing outside the outline.
+the same pitch at these offsets from the macro's origin. The straps and the
+pins end at the die edge.
 
 IR drop
 ~~~~~~~
@@ -541,11 +539,11 @@ rails' grids are offset by 25 um in both directions. Each bump is taken as a
 points, at the pad's centre and 8 um either side. Bumps over the notch feed
 nothing. ``flow/feed_points.py`` writes the points from the routed layout
 into ``signoff/smr.power.toml``, which holds 26 bumps for ``VDD`` and 21 for
-``VSS`` in run r09. The current is that of the sign-off's power figure at
+``VSS`` in run r13. The current is that of the sign-off's power figure at
 TT, with 6 mW for each 256x256 SRAM and 2 mW for the pose table (see Power
 consumption).
 
-.. list-table:: Static IR drop inside the macro at 0.7 V, r09 sign-off
+.. list-table:: Static IR drop inside the macro at 0.7 V, r13 sign-off
    :header-rows: 1
    :widths: 10 12 12 36 30
 
@@ -560,10 +558,10 @@ consumption).
      - map bank 1 at (262.865, 41.904)
      - 1.12% (7.8 mV)
    * - ``VSS``
-     - 1.93
-     - 13.5
+     - 1.92
+     - 13.4
      - map bank 1 at (262.865, 41.904)
-     - 1.07% (7.5 mV)
+     - 1.08% (7.6 mV)
 
 The chip's budget is a static drop of 3% of the supply on each rail. The
 macro's drop counts from its M9 straps under the bumps, so the top may
@@ -571,19 +569,20 @@ spend only the rest, the last column, on everything above those straps:
 package, bumps and its own grid down to the macro.
 
 Both rails drop most at map bank 1 in the southeast corner, the largest
-load furthest from the bumps of the notch's edge. In run r08, whose M9 pairs
-ended 22 um short of the east edge, the ``VSS`` bump column at x = 277.4 um
-found no strap and ``VSS`` dropped 2.94%. A bump grid coarser than the
-assumed one, or one placed differently on the block, changes the feed of the
-analysis, which must then be run again with the top's real bumps.
+load furthest from the bumps of the notch's edge. In run r08, which preceded
+release 1.0, the M9 pairs ended 22 um short of the east edge, so the ``VSS``
+bump column at x = 277.4 um found no strap and ``VSS`` dropped 2.94%. A bump
+grid coarser than the assumed one, or one placed differently on the block,
+changes the feed of the analysis, which must then be run again with the
+top's real bumps.
 
 Power consumption
 ~~~~~~~~~~~~~~~~~
 
-The power of the routed macro at TT, from the own power check of the r08
+The power of the routed macro at TT, from the own power check of the r13
 sign-off build, with the testbench's activity in three windows:
 
-.. list-table:: Power at TT, run r08
+.. list-table:: Power at TT, run r13
    :header-rows: 1
    :widths: 18 20 16 14 16 16
 
@@ -595,20 +594,20 @@ sign-off build, with the testbench's activity in three windows:
      - Cells, share of full load
    * - idle
      - 19,520 to 24,520
-     - 1.285
-     - 0.959
+     - 1.344
+     - 1.017
      - 19.732
-     - 8.1% (at most 15%)
+     - 8.5% (at most 15%)
    * - ingest-only
      - 18,177 to 33,569
-     - 1.795
-     - 1.163
+     - 1.867
+     - 1.238
      - 19.733
-     - 11.4% (at most 30%)
+     - 11.8% (at most 30%)
    * - full load
      - 39,244 to 54,519
-     - 15.807
-     - 3.035
+     - 15.846
+     - 3.102
      - 19.751
      -
 
@@ -622,18 +621,22 @@ full-load window holds four iterations back to back. The standard cells are
 measured with that activity on the extracted layout, and the SRAM column is
 the power of the SRAMs' typical-only Liberty views.
 
-Every register is known in these windows. What stays unknown is the SRAM
-read data after a cycle without chip enable, and the logic that the data
-reaches before a register (12.7% of the net time in idle and ingest-only,
-6.3% at full load). A real SRAM holds its output, so the switching from one
-read to a read after such a cycle is not counted, and the standard-cell
-figures are low by that part.
+Every functional register is known in these windows. What stays unknown is
+the SRAM read data after a cycle without chip enable, and the logic that the
+data reaches before a register (12.7% of the net time in idle and
+ingest-only, 6.4% at full load). A real SRAM holds its output, so the
+switching from one read to a read after such a cycle is not counted, and
+the standard-cell figures are low by that part. The 66 spare flops stay
+unknown as well, because the enable of their clock gate starts unknown in
+the simulation, where silicon closes the gate at the first clock edge. The
+693 spare cells leak 97 nW at TT (Spare cell groups), which the table
+includes.
 
 The sign-off's power check runs the same full-load window and adds the
 stated 6 mW for each 256x256 SRAM and 2 mW for the pose table to the SRAMs'
-Liberty power. It gives 75.49 mW in all, of it 58.62 mW in the SRAMs and
-16.87 mW in the standard cells (r08 sign-off). That is about 108 mA at
-0.7 V, the current of the IR analysis above.
+Liberty power. It gives 75.495 mW in all, of it 58.618 mW in the SRAMs and
+16.877 mW in the standard cells (r13 sign-off). At the 0.7 V supply that is
+75.495 mW / 0.7 V = 108 mA, the current of the IR analysis above.
 
 Test
 ----
@@ -642,12 +645,12 @@ Scan uses eight chains from ``scan_in[k]`` to ``scan_out[k]``. In functional
 operation ``scan_en`` is 0, ``scan_in`` is ignored and ``scan_out`` is
 driven by the last flop of each chain. For shift, ``scan_en`` is held at 1 and both
 clock ports carry the 100 MHz scan clock. Every clock gate takes
-``scan_en`` on its test enable (``SE`` of the 147 ``ICGx1`` gates), so every
-gate is open in shift. All 10,475 flops of run r08 are ``SDFHx1`` scan
-flops, which shift from ``SI`` to the inverted output ``QN``, so the data
-inverts from flop to flop.
+``scan_en`` on its test enable (``SE`` of the 180 ``ICGx1`` gates), so every
+gate is open in shift. All 10,541 flops of run r13, 66 of them spare flops,
+are ``SDFHx1`` scan flops, which shift from ``SI`` to the inverted output
+``QN``, so the data inverts from flop to flop.
 
-.. list-table:: Scan chains, from ``smr_scan.txt`` of run r08
+.. list-table:: Scan chains, from ``smr_scan.txt`` of run r13
    :header-rows: 1
    :widths: 12 22 22 14 30
 
@@ -659,42 +662,42 @@ inverts from flop to flop.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,309
+     - 1,317
      - ``scan_lockup_0`` after flop 97
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,309
+     - 1,318
      -
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1,310
+     - 1,317
      -
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1,309
+     - 1,318
      -
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1,309
+     - 1,318
      -
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 1,310
+     - 1,317
      -
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 1,309
+     - 1,318
      -
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 1,310
+     - 1,318
      -
 
 Chain 0 starts with the 97 ``axi_clk`` flops and passes to the ``clk`` flops
@@ -735,71 +738,107 @@ The L in the top's tools
    takes the macro as its box and must judge the front-end's placement in
    the notch against the ``outline`` property instead.
 
-Edge rows
-   The rails of the first and last rows and the via stacks on them cross the
-   south and north edges by at most 25 nm (see Outline and pins), which the
-   top's floorplan must allow for.
-
 ``scan_en``
    Its settling before shift and capture is not timed by the macro (see
    Test).
 
-ECO stage
----------
+Release 2.0 at the top
+----------------------
 
-Release 1.1 adds a metal-only stage, ``flow/8_edges.tcl`` (``make
-edges``), on the database after the timing ECO round below, which stays as
-it was for release 1.0 and still builds the same ``eco.def``. The stage
-moves each of the 66 notch pins outward along its track until it touches the
-notch edge, on the same layer and at the same size, and extends the net's
-wire on that layer from the inner end of the old pin shape to the middle of
-the new one. The reserved bits ``pt_data[61:60]`` have no wire and only
-their pins move. The block's own notch blockage on M4 and M5 gives way
-around each pin by 0.072 um, on that layer only. The M9 straps and the M9
-shapes of the ``VDD`` and ``VSS`` pins, which the grid builder ends 9 nm
-beyond the south and north edges, are cut at the die edge. The stage then
-checks that no cell was added, removed, moved or resized, and that no
-supply shape, pin or cell lies outside the L apart from the rails of the
-edge rows, and writes ``8_edges.odb``, ``edges.def``, ``edges.v`` and, from
-a fresh extraction, ``edges.spef``. The GDS, the views and the IR feed
-points are made from ``edges.def``, and the sign-off holds the stage to the
-release 1.0 database with its ``[frozen]`` check (Release notes, Release
-1.1).
+A top that integrated release 1.1 takes release 2.0 with new timing views
+and changes nothing else. The LEF differs from that of release 1.1 in its
+first line alone, which names the database it was written from, so the
+size, the ``OVERLAP`` polygon, every signal pin, the ``VDD`` and ``VSS``
+pins and the obstructions are as they were, and the top's floorplan, pin
+access and bumps stay valid. The Liberty views and the standalone SDC are
+new, because the placement, the clock trees and the routing are new, and the
+top must time the block again with them (see Timing models). The GDS, the
+netlists, the SPEF and the scan-chain list are new as well.
 
-A timing ECO is the round of ``flow/7_eco.tcl`` on the routed database, run
-by ``make eco`` after the final stage. It extracts the layout and reports the
-timing before the round, records the pins of every net and the master,
-place and orientation of every cell, and removes the fillers. It then
-repairs slew, capacitance and fanout, repairs setup with a margin and hold
-with its own uncertainty, and legalizes the placement. The wires of every
-net whose pins changed, or whose cells were moved or resized, are taken off,
-and global and detailed routing route those nets again. The fillers are put
-back, and the round writes ``eco.def``, ``eco.v`` and, from a fresh
-extraction, ``eco.spef`` with the timing after the round. The edge stage
-above then starts from this database.
+.. list-table:: What release 2.0 changes for the top
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Change
+   * - ``smr.lef``
+     - first line only
+   * - ``smr_ss.lib``, ``smr_tt.lib``, ``smr_ff.lib``
+     - new arcs, leakage and pin loads from the new layout
+   * - ``smr_func.sdc``, ``smr_shift.sdc``
+     - new clock arrivals of the budgets' reference registers
+   * - ``smr.gds``
+     - new layout, with no shape outside the L
+   * - ``smr.v``, ``smr_supply.v``, ``smr.spef``
+     - new netlist with the spare cells
+   * - ``smr_scan.txt``
+     - 66 spare flops in the chains, which are now 1,317 or 1,318 flops
+       long, and a new order
+
+The longer chains are the one change that the chip's test must follow: its
+patterns shift 1,318 bits a chain in place of 1,310. Inside the block the
+M5 straps now end 0.369 um inside the south edge and 0.423 um inside the
+north edge, on the pads of the outermost rail vias, where they ended 23 nm
+outside both edges in release 1.1. M5 is covered by the obstructions, so the
+abstract does not show it.
+
+Spare cells
+-----------
+
+The layout carries 693 spare cells in 33 groups, for a fix in the metal
+layers alone (Design specification, Spare cells). Each group holds
+inverters, buffers, NAND2, NOR2, AOI, OAI, an AO22 that makes a mux with one
+inverter, an XOR2, two scan flops, a clock gate with its enable gate and two tie
+cells. Every
+standard cell lies within 40 um of a group. Their inputs are tied, their
+outputs are open, and the spare flops are on the scan chains with their
+clock gate closed in functional operation. The top needs to do nothing for
+them. They are in the netlist and the Liberty leakage (97 nW at TT), but
+no functional port or arc reaches them. The groups and their places are
+listed in Spare cell groups.
+
+ECO stages
+----------
+
+Two ECO rounds run on the routed database after the final stage (``make
+eco``). The first, ``flow/7_0_shift_eco.tcl``, repairs hold in shift mode,
+and the second, ``flow/7_eco.tcl``, repairs the functional mode. Each
+extracts the layout and reports the timing before the round, records the
+pins of every net and the master, place and orientation of every cell, and
+removes the fillers. The shift round repairs hold alone, with the shift
+constraints and ``scan_en`` left free. The functional round repairs slew,
+capacitance and fanout, setup with a margin and hold. Both keep 3 ps of hold
+in hand as extra uncertainty, and both legalize the placement. The wires of
+every net whose pins changed, or whose cells were moved or resized, are
+taken off, and global and detailed routing route those nets again. The
+fillers are put back. The functional round writes ``eco.def``, ``eco.v``
+and, from a fresh extraction, ``eco.spef`` with the timing after the round,
+and the GDS, the views and the IR feed points are made from ``eco.def``.
 
 A functional ECO has no automatic patch. The RTL is changed first, and the
 routed database is then changed to match by a script of database commands
-that adds or resizes cells and connects and disconnects their pins. The
-nets it touches are routed again in the same way as in the timing round.
-Because ``make eco`` rebuilds the round from the final stage, the script
+that wires spare cells in, or adds or resizes cells, and connects and
+disconnects their pins. A fix that uses spare cells alone changes no base
+layer. The nets it touches are routed again as in the rounds above.
+Because ``make eco`` rebuilds the rounds from the final stage, the script
 must run as a stage of its own in the Makefile, or the next ``make eco``
 would lose the change.
 
-After either ECO the netlist of the new database must be proved equivalent
-to the RTL. ``make equiv`` proves the placed netlist against the RTL, and
-after an ECO the same run is due on ``eco.v`` against the RTL as it then
-stands. The Makefile has no target for that run yet, so it is made by hand
-with ``eco.v`` in place of the placed netlist. After a functional ECO the synthesized netlist that the sign-off
-compares against (``build/smr/synth.v``) must also come from the new RTL. The
-sign-off's equivalence and RTL checks then compare the ECO database with
-both. Any ECO changes the layout, so the views are rebuilt and committed
-again (see Views).
+After either kind of ECO the netlist of the new database must be proved
+equivalent to the RTL. ``make equiv`` proves the placed netlist against the
+RTL, and after an ECO the same run is due on ``eco.v`` against the RTL as it
+then stands. The Makefile has no target for that run yet, so it is made by
+hand with ``eco.v`` in place of the placed netlist. After a functional ECO
+the synthesized netlist that the sign-off compares against
+(``build/smr/synth.v``) must also come from the new RTL. The sign-off's
+equivalence and RTL checks then compare the ECO database with both. Any ECO
+changes the layout, so the views are rebuilt and committed again (see
+Views).
 
 Views
 -----
 
-``make views`` writes the views from the database after the edge ECO into
+``make views`` writes the views from the database after the ECO rounds into
 ``build/smr/views``. The LEF, the Liberty files and the two SDC files are
 also committed in ``views/``, and the sign-off compares them with the ones
 just built. All six follow the layout, so they must be rebuilt and committed
@@ -870,11 +909,11 @@ of ``map_data`` and ``pt_data``, which the block does not read. The setup
 and hold arcs hold the derated paths inside the block, but the delay arcs
 carry no OCV derate, so the top applies its own 5% to them as to any cell.
 The arcs contain the block's clock tree, which reaches the register nearest
-the mean arrival of ``clk`` 337.9 to 395.6 ps after the port at SS and 197.6
-to 227.6 ps after it at FF (r08), with the port driven by the BUFx4 of the
+the mean arrival of ``clk`` 329.1 to 382.3 ps after the port at SS and 192.1
+to 221.1 ps after it at FF (r13), with the port driven by the BUFx4 of the
 constraints, and the top's tree must allow for that. The area is that of
 the L (53,410.856 um2), and the leakage, of the standard cells and the
-SRAMs, is 1.208 mW at SS, 0.932 mW at TT and 0.919 mW at FF (r08).
+SRAMs, is 1.205 mW at SS, 0.931 mW at TT and 0.919 mW at FF (r13).
 
 Constraints
 ~~~~~~~~~~~
@@ -882,8 +921,8 @@ Constraints
 The committed constraints count the port budgets from the register nearest
 the mean clock arrival, which the sign-off's helper finds on the layout. The
 standalone files time setup at SS and hold at FF exactly as the committed
-ones do. At other corners the tree's latency differs, by up to 173 ps
-between SS and FF at the late arrival of ``axi_clk`` (r08), which makes
+ones do. At other corners the tree's latency differs, by up to 174 ps
+between SS and FF at the late arrival of ``axi_clk`` (r13), which makes
 input budgets pessimistic and output budgets optimistic there, so setup at
 FF and hold at SS must be judged with the committed constraints.
 

@@ -575,6 +575,17 @@ lidar front-end and is blocked on every layer from M1 to M9. Rows that would
 enter the notch, or whose top rail comes within 0.11 um of it, end one site
 short of its west edge.
 
+The kit's cells draw their M1 rails, wells and implants centred on the row
+boundary, so a row that starts on the die edge puts up to 25 nm of them, and
+of the rail via stacks up to M5, outside the outline. The rows therefore
+stand back one whole row (0.27 um) from the south and north edges, as they
+already stand back from the notch, while the core stays equal to the die so
+that the tracks, the macro grid and the straps keep their places. The rails,
+taps and fill follow the rows. The two rows held 120.8 um2 of sites, about
+85 um2 of it outside the memories, which is 0.16% of the L. No row reaches
+beyond the west or east edge, and the stream of the layout has no drawn
+shape outside the L (Verification, Sign-off).
+
 .. code-block:: text
 
    233.28 +------------------------------+
@@ -604,17 +615,23 @@ tracks at the macro pins and row boundaries), with a 2 um halo.
 Global placement keeps logic out of a 4 um strip along each macro's pin
 edge, so that the escapes of its 523 pins find free tracks, and out of a
 5 um square at the inner corner of the notch, whose routing cells lose most
-of their tracks to the notch blockage. Both keep-outs are soft, so repair
-buffers and taps may still stand there.
+of their tracks to the notch blockage. It also keeps logic out of a 2 um
+strip along each notch edge over the span of its pins. The notch pins end on
+the notch edges, in gcells that the notch blockage takes almost whole, and
+in the first layout of release 2.0 the cells beside them left 10 gcell edges
+over capacity at the west notch pins (Integration notes, Outline and pins).
+The keep-outs are soft, so repair buffers and taps may still stand there.
 
+The signal pins are placed from ``flow/pins.txt``, which
+``flow/pin_table.py`` writes from the abstract of release 1.1, because the
+chip's top integrates that abstract and a new layout must not move a pin.
 The point-stream pins are on the two notch edges, 6 um from its inner
-corner, on M4 up the west edge and on M5 along the south edge. Every other
-signal pin is on M5 on the south edge between x = 20 and 165 um, west of
-banks 0 and 1, and steps past the M5 strap columns. The pin stage places the
-notch pins 0.1 um short of the notch, clear of the notch blockage, and the
-edge ECO after the ECO round moves them onto the notch edges, where the
-front-end meets them, and opens the blockage round them by 0.072 um
-(Integration notes, ECO stage).
+corner, on M4 up the west edge and on M5 along the south edge, each with its
+outer end on the edge. Every other signal pin is on M5 on the south edge
+between x = 20 and 165 um, west of banks 0 and 1, clear of the M5 strap
+columns. The pin stage opens the notch blockage of M4 and M5 round each
+notch pin by 0.072 um, the spacing that the kit asks between wide metal and
+a minimum-width wire.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -666,14 +683,20 @@ um macro grid (105.84 um). The L covers 53,411 um2 and its bounding box
      -
      - 52.2% of 53,411
 
+Cell budget
+~~~~~~~~~~~
+
 The requirements estimate about 52,000 placed standard cells, taps, fill
 and decap aside. Trial synthesis (r01) gave 61,979 cells at an issue
 interval of 2 and 56,400 at 3, and the interval of 3 was kept as the one
 nearer the estimate. In r03 synthesis gave 55,251 cells, detailed placement
 58,847 (13% over) and the routed design 69,308. After the two changes below,
-r08 synthesizes 53,206 cells, places 56,665 and routes 61,860.
+r08 synthesizes 53,206 cells, places 56,665 and routes 61,860. The layout of
+release 2.0 (r13) places 56,782 functional cells and 693 spare cells and
+routes 62,443, spares included.
 
-The planned size of the block is therefore 57,000 placed standard cells. The
+The planned size of the block is therefore 57,000 placed functional cells, with
+the spare cells apart. The
 architecture's 42,000 synthesized cells at an interval of 2 assumed fewer
 flops (9,000 against 10,475) and less logic around the shared multipliers
 than synthesis builds. At the interval of 3, 53,206 cells come out of
@@ -683,8 +706,9 @@ requirements' figure, and the block is 9% over it (Open items in the
 README).
 
 The table counts the standard cells and flops of each unit after synthesis
-and after detailed placement, for the build of commit a1dc749 at an issue
-interval of 3. ``make cell-budget`` writes it from the two netlists with
+and after detailed placement, for run r13 at an issue interval of 3. The
+spare cells are counted apart from the functional cells, with their 66
+flops. ``make cell-budget`` writes it from the two netlists with
 ``flow/checks/cell_budget.py``. Synthesis leaves most combinational cells
 without a name, so each is counted with the unit whose flops, clock gates or
 macros it feeds, or with the unit that drives it where it feeds several
@@ -694,7 +718,7 @@ which holds the three multipliers of de-skew. The multipliers are those of
 Iteration, and the last row is the architecture plan's estimate at an
 interval of 2 beside the budget.
 
-.. generated by flow/checks/cell_budget.py from commit a1dc749, ISSUE_INTERVAL=3
+.. generated by flow/checks/cell_budget.py from run r13 at commit a1cb67d
 
 .. list-table::
    :header-rows: 1
@@ -708,12 +732,12 @@ interval of 2 beside the budget.
    * - ``u_accum``
      - 9
      - 6,908
-     - 6,887
+     - 6,889
      - 1,481
    * - ``u_axi``
      -
      - 238
-     - 236
+     - 237
      - 95
    * - ``u_axi_reset_sync``
      -
@@ -723,12 +747,12 @@ interval of 2 beside the budget.
    * - ``u_core_reset_sync``
      -
      - 4
-     - 4
+     - 3
      - 2
    * - ``u_deskew``
      - 3
      - 9,468
-     - 9,425
+     - 9,432
      - 1,466
    * - ``u_inflight``
      -
@@ -738,37 +762,37 @@ interval of 2 beside the budget.
    * - ``u_issue``
      -
      - 1,146
-     - 1,145
+     - 1,143
      - 374
    * - ``u_jacobian``
      - 5
      - 6,339
-     - 6,288
+     - 6,289
      - 403
    * - ``u_map_bank0``
      -
      - 4,098
-     - 4,078
+     - 4,082
      - 1,043
    * - ``u_map_bank1``
      -
      - 4,070
-     - 4,052
+     - 4,043
      - 1,043
    * - ``u_map_bank2``
      -
      - 4,097
-     - 4,057
+     - 4,053
      - 1,043
    * - ``u_map_bank3``
      -
      - 4,060
-     - 4,033
+     - 4,046
      - 1,043
    * - ``u_map_mgr``
      -
      - 534
-     - 517
+     - 493
      - 239
    * - ``u_point_buffer0``
      -
@@ -783,17 +807,17 @@ interval of 2 beside the budget.
    * - ``u_pose_table``
      -
      - 552
-     - 552
+     - 551
      - 256
    * - ``u_probe``
      -
      - 2,119
-     - 2,107
+     - 2,111
      - 166
    * - ``u_regs``
      -
      - 2,014
-     - 2,009
+     - 2,010
      - 606
    * - ``u_transform``
      - 5
@@ -813,23 +837,33 @@ interval of 2 beside the budget.
    * - shared between units
      -
      - 34
-     - 32
+     - 31
      - 0
    * - timing and slew repair
      -
      - 0
-     - 4,040
+     - 3,886
      - 0
    * - scan
      -
      - 0
      - 1
      - 0
+   * - functional
+     - 22
+     - 53,206
+     - 56,782
+     - 10,475
+   * - spare cells
+     -
+     - 0
+     - 693
+     - 66
    * - total
      - 22
      - 53,206
-     - 56,945
-     - 10,475
+     - 57,475
+     - 10,541
    * - plan estimate at interval 2
      - 29
      - 42,000
@@ -885,6 +919,106 @@ tried and left out:
 
 Neither of the two units whose resets were dropped became smaller, so the
 resets of data registers cost little in this synthesis.
+
+Spare cells
+~~~~~~~~~~~
+
+A logic fix after release is meant to change the metal layers alone, so the
+layout carries spare cells that such a change can wire in. They are added
+after global placement, when the logic has found its places and the free
+space beside it is known, and before the scan chains are stitched, so that
+the spare flops join the chains. There are 33 groups of 21 cells, 693 cells
+in all, which is 1.2% of the placed cells, with 88.5 um2 of area and 97 nW
+of leakage at TT (Spare cell groups).
+
+.. list-table:: Cells of each group
+   :header-rows: 1
+   :widths: 18 30 10 42
+
+   * - Kind
+     - Cells
+     - Count
+     - Use
+   * - inverter
+     - INVx1, INVx3
+     - 2, 1
+     - a polarity change, the x3 for a longer net
+   * - buffer
+     - BUFx2, BUFx4
+     - 1, 1
+     - a signal taken further, or a slow net
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - 2, 2
+     - a term added to an enable or a select
+   * - AOI, OAI
+     - AOI21x1, AOI22x1, OAI21x1, OAI22x1
+     - 1 each
+     - an and-or term in one stage
+   * - two-input mux
+     - AO22x1 with one INVx1
+     - 1
+     - a select, since the kit has no mux cell
+   * - XOR2
+     - XOR2x1
+     - 1
+     - a compare, a parity bit or a controlled inversion
+   * - scan flop
+     - SDFHx1
+     - 2
+     - a state bit or a pipeline stage
+   * - clock gate
+     - ICGx1, OR2x2
+     - 1, 1
+     - the clock of the group's flops, and its enable
+   * - tie cells
+     - TIELOx1, TIEHIx1
+     - 1, 1
+     - the ties of the inputs of the group
+
+The cells are RVT, for low leakage, at drive strengths of x1 to x4. The
+groups stand at the
+middles of the cells of a 7 by 6 grid over the die, 39.96 by 38.88 um, with
+none in the nine grid cells over the notch. A point that falls on a memory,
+its 2 um halo or its 4 um pin strip, or within 4 um of the outline, moves to
+the nearest free point, so the channels between the memories each take two
+groups. Every standard cell lies within 40 um of a group's centre, which
+``flow/spare_table.py`` checks on the routed layout. A spare is thus at most
+about 40 um of wire from the logic that a fix touches.
+
+Every gate input is tied low by the group's TIELOx1, and every gate output
+is left open. The gates and tie
+cells are marked dont_touch, which keeps them from the resizer and from
+removal. The flops and the clock gate are left free, because the clock tree
+builder stops on a dont_touch sink, and the routed layout shows each of them
+at its planned size. The spare flops take their clock from the group's clock
+gate, whose test enable is ``scan_en``. Its functional enable is the OR of
+the two flops' inverted outputs, and both flops have their D input tied high
+by the group's TIEHIx1. Whatever they hold after power-up or a shift, the
+first clock edge loads two 1s and closes the gate, which then stays closed,
+so the next state of each spare flop is 1 in every state. The spare flops
+therefore shift with their chain, hold still in functional operation and add
+no functional clock power but that of the gate's clock pin. Two simpler
+enables were tried on the routed layout and failed the sign-off. With the
+enable tied low, the timers see no clock at the spare flops, so the chain
+inputs after them were unconstrained in both modes (44 endpoints,
+``constrained``), and the equivalence check left the next state of 44 of
+the 66 flops undecided, since a closed gate holds whatever they held. With
+the enable from the first flop alone, 26 second flops stayed undecided, for
+the same reason. Every flop, spares included, is on one
+of the eight chains and is clocked from a clock gate, as the own scan and
+gating checks require.
+The names give the group by its grid column and row and then the kind, as
+in ``spare_g03_nand2x1_1``, ``spare_g03_icg`` and ``spare_g03_tie``.
+
+The spare flops are timed in both modes like any flop behind a clock gate,
+and their scan inputs in shift mode (Hold repair in shift mode).
+
+A fix takes its cells from the nearest group. The used inputs are cut from
+the tie net and wired, and the outputs are wired to their loads. A spare
+flop that is taken into use keeps its place in the chain, and its D input
+leaves the tie net, and its clock moves from the spare gate to the clock of
+the logic that it joins.
 
 Cells added after detailed placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -982,6 +1116,75 @@ gated branches, which stitching by location does not avoid.
 
 Standard-cell area grew 9.7% from the scan-mapped netlist to the routed
 design in r08 (14.9% in r03).
+
+Hold repair in shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired at FF in both modes. The functional constraints hold
+``scan_en`` at 0, and the shift constraints hold it at 1. Under the second,
+the layout tool's timer passes no clock edge through a clock gate whose test
+enable is 1, so it would leave every register behind a gate untimed, which
+is almost every register. The shift-mode repair therefore reads the shift
+constraints with ``scan_en`` left free, which opens every gate and times
+both data pins of each scan flop. The committed shift constraints keep their
+case analysis, and the sign-off times shift mode with them.
+
+.. list-table:: Hold repair of each mode, run r13
+   :header-rows: 1
+   :widths: 30 12 30 14 14
+
+   * - Stage
+     - Mode
+     - Margin
+     - Misses found
+     - Cells added
+   * - clock tree (``4_1_cts``)
+     - func
+     - -0.01 ps
+     - 627
+     - 1,377
+   * - after the tree (``4_2_shift_hold``)
+     - shift
+     - -0.01 ps
+     - 0
+     - 0
+   * - global route (``5_1_global_route``)
+     - func
+     - -0.01 ps
+     - 12
+     - 334
+   * - eco round (``7_0_shift_eco``)
+     - shift
+     - -0.01 ps, 11 ps uncertainty
+     - 7
+     - 7
+   * - eco round (``7_eco``)
+     - func
+     - -0.01 ps, 11 ps uncertainty
+     - 0
+     - 0
+
+The margins are the same in both modes, for the same reasons. Repair just
+under zero mends misses alone, and the eco rounds keep 3 ps in hand, as
+hold uncertainty of 11 ps in place of the constraints' 8 ps, for the gap
+between the flow's extraction and the sign-off's. The shift round runs
+before the functional one, so that the functional round can take back any
+setup that the shift round's cells cost. Each round reads its own
+constraints in a session of its own, because the layout tool does not time
+a second mode read into a running session as it times a fresh one.
+
+In the layout tool's timer the functional repair leaves the scan inputs of
+the flops untimed, since ``scan_en`` at 0 selects the data input. In run r13
+the shift repair after the tree found no miss, and the shift eco round found
+7, the worst at -2.5 ps in the flow's extraction, each mended by one delay
+cell. In an earlier layout of this release, whose spare flops had no clock
+in functional mode, the shift repair after the tree found 15 misses, most at
+the scan inputs of spare flops, the worst at ``spare_g03_sdfhx1_1/SI``
+(-21.1 ps). The sign-off gives +4.1 ps of hold at FF in both modes
+(r13), where release 1.1 had +4.4 ps functional and +0.5 ps in shift.
+``make mode-hold`` reports each scan input's hold in shift with the flow's
+extraction: the worst is +10.6 ps at ``scan_in[5]``, where release 1.1 had
++3.9 ps at ``scan_in[3]`` in the same report.
 
 Clock trees
 -----------
@@ -1169,9 +1372,11 @@ M6 straps (0.288 um at 5.4 um) over the core and over every macro, M7 straps
 ``VDD`` and ``VSS`` pins. The M8 pairs run at a 25 um pitch from y = 4 um.
 The M9 pairs run at a 24.9 um pitch from x = 1.3 um, so that twelve pairs
 span the whole width and a bump column at either edge finds a strap of its
-rail. The grid builder ends the M9 straps 9 nm beyond the south and north
-edges, on the edge rows' rails, and the edge ECO cuts them at the die edge.
-No signal uses M8 or M9.
+rail. The grid builder runs the M9 straps 9 nm beyond the south and north
+edges, and the grid stage cuts the M6 to M9 straps and the supply pins back
+to the die edge. The M5 straps end on the pads of the rail via stacks of the
+outermost rows, 0.369 um inside the south edge and 0.423 um inside the north
+edge. No signal uses M8 or M9.
 
 The IR check feeds the grid as the chip's bumps would, not over whole
 straps. Each rail has bumps on a 50 um grid centred on the block, and the
@@ -1193,7 +1398,8 @@ Scan
 Flops are mapped to DFFHQNx1 by synthesis and swapped to SDFHx1 after the
 floorplan. After global placement they are stitched into eight chains along
 a serpentine of horizontal bands 10.8 um high, the ``axi_clk`` flops first,
-so the chains are balanced to within one flop (1,364 or 1,365 flops in r03).
+so the chains are balanced to within one flop (1,364 or 1,365 flops in r03,
+and 1,317 or 1,318 in r13 with the 66 spare flops).
 The one chain that passes from ``axi_clk`` to ``clk`` flops has a DLLx1
 lockup latch at the change. No chain ends on a synchronizer's first stage.
 SDFHx1 has only an inverted output, so the chains invert from flop to flop.

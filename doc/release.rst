@@ -1,6 +1,229 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of the ``smr`` hard macro is the commit that brings these notes.
+Run r13 built its layout from a clean clone of commit a1cb67d, whose flow it
+shares, and its sign-off ended with::
+
+   SIGNOFF PASS smr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every own script passed (``runs/r13_respin.rst``). The release run from a
+clean checkout of the release commit is ``runs/r14_release.rst``.
+
+Release 2.0 is a new placement and routing of the frozen RTL under the
+abstract of release 1.1, so that a top which integrated release 1.1 takes it
+with new timing views alone (Integration notes, Release 2.0 at the top).
+Four items of release 1.1 needed the base layers:
+
+- The first and last rows started at the die edge, so their rails, wells,
+  implants and rail via stacks crossed the south and north edges by up to
+  25 nm.
+- The layout had no spare cells, so a logic fix needed a new layout.
+- Hold was repaired in functional mode only, and the scan inputs held by
+  +0.5 ps at FF in shift mode, timed only by the sign-off.
+- Global routing ended with 4 gcell edges over capacity, and setup at SS was
+  +47.4 ps against the +50 ps aimed at.
+
+What changed
+~~~~~~~~~~~~
+
+- The rows stand back one row (0.27 um) from the south and north edges,
+  with the core left equal to the die, and the rails, taps and fill follow
+  them. The stand-back takes 120.8 um2 of rows, about 85 um2 of it outside
+  the memories. The stream has no drawn shape outside the L, and the
+  outline check lost its edge-row exception (Design specification,
+  Floorplan).
+- The pin stage places every signal pin from the table of the release 1.1
+  abstract, with the notch pins on the notch edges, and opens the notch
+  blockage round them. The grid stage cuts the M6 to M9 straps and the
+  supply pins back to the die. The edge ECO stage and the ``[frozen]``
+  configuration of release 1.1 are gone.
+- 693 spare cells in 33 groups, 1.2% of the placed cells, with every
+  standard cell within 40 um of a group's centre (Design specification,
+  Spare cells, and Spare cell groups).
+- Hold is repaired in shift mode at FF after the clock tree and in an eco
+  round before the functional one, with the shift constraints and
+  ``scan_en`` free (Design specification, Hold repair in shift mode).
+- Global placement keeps logic out of a 2 um strip along each notch edge
+  over its pins. The first layout of this release, without it, had 10
+  gcell edges over capacity beside the west notch pins, in gcells that the
+  notch blockage takes almost whole. Both global routes now end with none.
+
+The LEF is that of release 1.1 but for its first line, which names the
+database it was written from. The M5 straps, which the LEF covers with its
+obstructions, now end on the outermost rail vias, 0.369 um inside the south
+edge and 0.423 um inside the north edge, where they ended 23 nm outside both
+edges before. No other strap moved.
+
+Release 1.1 and 2.0 compared
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 figures are from run r12, release 2.0 figures from run r13,
+which the release run r14 repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Figure
+     - 1.1 (r12)
+     - 2.0 (r13)
+     - Cause of the move
+   * - setup at SS
+     - +47.4 ps
+     - +53.3 ps
+     - new placement; the worst path is now ``u_probe`` to
+       ``u_jacobian``, and the transform path of 1.1 gained 12.7 ps, 3.1 ps
+       of it in clock skew
+   * - hold at FF, functional
+     - +4.4 ps
+     - +4.1 ps
+     - an AXI write-data input, held to the eco round's 3 ps in hand less
+       the extraction gap
+   * - hold at FF, shift
+     - +0.5 ps (``scan_in[3]``)
+     - +3.9 ps
+     - hold repair in shift mode; the scan inputs are no longer the worst
+   * - scan shift setup at SS
+     - +477 ps
+     - +475 ps
+     - new placement
+   * - standard cells: synthesized / placed / routed
+     - 53,206 / 56,665 / 61,860
+     - 53,206 / 56,782 + 693 spare / 62,443
+     - 693 spare cells; 117 more functional cells from placement repair,
+       and more hold cells after the tree (1,377 against 981)
+   * - cell area (sign-off)
+     - 9,407.1 um2
+     - 9,511.0 um2
+     - 88.5 um2 of spare cells and the added hold cells
+   * - utilization over the L
+     - 52.2%
+     - 52.4%
+     - the same cells over the same L
+   * - total power at TT, full load
+     - 75.489 mW
+     - 75.495 mW
+     - longer wires (+0.8%) and the added cells
+   * - standard-cell power at TT, idle / ingest-only / full load
+     - 1.285 / 1.795 / 15.807 mW
+     - 1.344 / 1.867 / 15.846 mW
+     - the rise is in the clock network (idle 0.959 to 1.017 mW), where
+       the 33 spare clock gates add clock pins and tree buffers on the
+       ungated tree; full load also has more hold cells
+   * - idle / ingest-only of full load
+     - 8.1% / 11.4%
+     - 8.5% / 11.8%
+     - the same clock power on a full load that barely moved
+   * - leakage at TT (sign-off)
+     - 0.938 mW
+     - 0.938 mW
+     - the spares add 97 nW
+   * - static IR drop, VDD / VSS
+     - 1.8836% / 1.9239%
+     - 1.8814% / 1.9211%
+     - same grid and feed points; the worst point is still at map bank 1
+   * - flops behind clock gates
+     - 98.83%
+     - 98.83%
+     - 66 spare flops, each behind its group's gate
+   * - SLVT share
+     - 0%
+     - 0%
+     -
+   * - scan chains
+     - 8 of 1,309 or 1,310 flops
+     - 8 of 1,317 or 1,318 flops
+     - the 66 spare flops
+   * - global-route overflow
+     - 4 gcell edges
+     - 0
+     - keep-out along the notch pins; bank 0's edges gone with the new
+       placement
+   * - DRC
+     - 0 judged markers
+     - 0 judged markers (135 of 672 windows)
+     -
+   * - drawn shapes outside the L
+     - edge rows up to 25 nm
+     - none
+     - rows stand back one row
+   * - wire length
+     - 568,532 um
+     - 573,060 um
+     - new routing
+
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make views`` builds the views from the database after the two eco rounds.
+The LEF, Liberty and SDC files are committed in ``views/``, and the
+sign-off's ``rebuilt`` check compares them with the ones built. Each SHA-256
+below is that of the views of run r13, which the release commit builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - View
+     - Path
+     - SHA-256
+   * - GDS, with the kit's cells merged
+     - ``build/smr/views/smr.gds``
+     - ``fbf3c7557041aa0faa1bd5dc45fbb8932e4ae0e2643d90b1513b0d96e688a867``
+   * - LEF abstract of the L
+     - ``views/smr.lef``
+     - ``a2a2a3d8fedd0427876a47d5379102ebf8722c05d1d5d599c50784c25ed39210``
+   * - Liberty at SS
+     - ``views/smr_ss.lib``
+     - ``06ee06e24c0d499b0db84c1d446fee443905f3625abcac391253adc6c7beb784``
+   * - Liberty at TT
+     - ``views/smr_tt.lib``
+     - ``9063ebdb676ab6b44b9f1226a733e7a18e6402599043635543c7b5a1b5b03860``
+   * - Liberty at FF
+     - ``views/smr_ff.lib``
+     - ``29cb725197e1769d267694ff7bae37828f179512260b41fe66b19c1ffc489328``
+   * - netlist
+     - ``build/smr/views/smr.v``
+     - ``156d475c5d9f9831e38d4cfcdd5ac7164d4c6e7069e9e85e7b660d6b632053c2``
+   * - netlist with supply pins
+     - ``build/smr/views/smr_supply.v``
+     - ``a5b676a0c3627108691f4919274818f5a1c96c88bd2bf61625f9ed19b2814181``
+   * - SPEF (the kit's one RC corner)
+     - ``build/smr/views/smr.spef``
+     - ``2f26dc5b60c667d68fac1d26603b7dece0d2b3e5501aa9ca1d40f1971694ccc9``
+   * - SDC, functional mode
+     - ``views/smr_func.sdc``
+     - ``808bc89934b58f41bf7e9e536ac419d036e563a32b48e424c5bd1c78746b3d6f``
+   * - SDC, shift mode
+     - ``views/smr_shift.sdc``
+     - ``dde156bb668c23d9a4924f3bbbe8c38af920ac3a581afb0a12d11a1ea51669cb``
+   * - scan chains
+     - ``build/smr/views/smr_scan.txt``
+     - ``174760ad2cbcca6fb4a83095d25e5c2bdce9a87d8426f4be86761a0847175af9``
+
+Open items
+~~~~~~~~~~
+
+Release 2.0 closes the edge rows, the spare cells, hold repair in shift
+mode, the global-route overflow and the setup aim of release 1.1. These
+stay open:
+
+- The placed cell count, 56,782 functional cells and 693 spare cells, is
+  9% above the requirements' estimate of about 52,000 without the spares
+  (``signoff/pending``, key ``placed_cells``).
+- The kit's technology LEF defines no ``OVERLAP`` layer, so a top reads the
+  L only with a technology LEF that adds one, as the trial top does.
+- The sampled DRC windows (135 of 672), the missing antenna rules and
+  device-level LVS deck of the kit, the typical-only SRAM views and the six
+  mutant survivors stand as in release 1.1.
+- The kit has no two-input mux cell, so a spare mux is an AO22 with one of
+  the group's inverters on its select.
+
 Release 1.1
 -----------
 

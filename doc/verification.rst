@@ -71,10 +71,8 @@ timing in both modes at SS, TT and FF with extracted parasitics, the
 layout checks, power, IR drop, DRC and LVS. Only its verdict SIGNOFF PASS
 signs the design off. Items that are not met yet stand in ``signoff/pending``
 with their figures. ``make signoff`` builds the layout from the RTL through
-the ECO round and the edge ECO, runs the command, and then runs the
-project's own scripts on the database after the edge ECO, whatever the
-command found. The command's ``frozen`` check compares that database with
-the one after the ECO round, which is the routed layout of release 1.0.
+the two ECO rounds, runs the command, and then runs the project's own
+scripts on the database after the ECO rounds, whatever the command found.
 
 The project's own scripts cover what the command does not measure. Each is
 shown to fail on a bad input: ``make check-own-bad`` runs the power, gating,
@@ -83,9 +81,11 @@ shift on a netlist with one chain cut by ``tests/break_scan_chain.py``, and
 the view checks on copies of the views that ``tests/break_views.py`` breaks
 (a pin of the LEF moved by one track, the arcs of ``pt_valid`` taken out of
 the SS Liberty, an input budget of the standalone SDC 20 ps late), the LEF
-check also on the release 1.0 abstract, and the outline check on the stream
-of the ECO round, whose M9 straps cross the die edge. CI runs the floorplan
-and log checks on theirs, and the trial top on the release 1.0 abstract.
+check also on the release 1.0 abstract, and the outline check on the layout
+with one row put back on the south edge by ``tests/edge_row_back.py``.
+``make check-spares-bad`` runs the spare-cell check on the layout with one
+group taken out by ``tests/drop_spare_group.py``. CI runs the floorplan and
+log checks on theirs, and the trial top on the release 1.0 abstract.
 
 .. list-table::
    :header-rows: 1
@@ -120,9 +120,14 @@ and log checks on theirs, and the trial top on the release 1.0 abstract.
        obstructions (0.072 um, since the technology LEF times them as wide
        metal) and to the other pins
    * - outline
-     - no drawn shape of the stream outside the L, apart from the cells,
-       rails and rail vias up to M5 of the edge rows, which may cross the
-       south and north edges by 25 nm
+     - no drawn shape of the stream outside the L, on any layer
+   * - spare cells
+     - every group of the grid present with every kind and count, gate
+       inputs and flop D on the group's tie net, gate outputs open, every
+       standard cell within 40 um of a group's centre
+   * - hold in each mode
+     - worst hold at FF of each mode and of each scan input, on the
+       delivered layout (``make mode-hold``, a report, not a check)
    * - view timing
      - slack of a few ports of each interface, in both modes, from the
        Liberty and from the routed layout with its SPEF, within 5 ps at SS,
@@ -168,7 +173,8 @@ sits under its pin. The top reads a copy of the kit's technology LEF with an
 has none (Integration notes, Checks left to the top). The script checks the placement, routes the signal nets
 on M2 to M7, and fails on an illegal placement, a detailed-routing
 violation, a wiring fault or an unrouted macro pin. The committed abstract
-of release 1.1 passes, with 332 nets routed and no violation. The release
+of release 2.0, which is that of release 1.1 but for its first line, passes,
+with 332 nets routed and no violation. The release
 1.0 abstract fails: its L is only a property, so the stand-in overlaps the
 macro's box, and the routes leave 128 shorts where they cross the 0.1 um of
 obstruction in front of the notch pins and along the shared edges. It prints one line a step and a closing

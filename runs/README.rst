@@ -137,3 +137,12 @@ macros. The record of each run is beside this table.
      - 4
      - 0
      - 27,893, same DEFs as r10 and r11
+   * - r13
+     - a1cb67d
+     - clean checkout, new floorplan rows, spare cells, shift-mode hold repair, views, full sign-off with record
+     - +53.3 (sign-off)
+     - 0
+     - +3.9 (sign-off, shift)
+     - 0
+     - 0
+     - 27,997 with 693 spare cells

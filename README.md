@@ -9,42 +9,38 @@ and adds the point-to-plane normal equations into 27 exact sums that a CPU
 reads over AXI4-Lite. It holds seven SRAM macros in an L-shaped outline whose
 northeast notch takes the lidar front-end.
 
-<img src="runs/r11_layout.png" alt="Routed layout of smr after the edge ECO, run r11" width="360">
+<img src="runs/r13_layout.png" alt="Routed layout of smr, release 2.0, run r13" width="360">
 
 ## Release
 
-**Release 1.1 is commit 351469e.** Run r12, `make signoff THREADS=8
-SIGNOFF_ARGS=--release` from a clean checkout of that commit with an empty
-build, gave `SIGNOFF PASS smr: 31 passed`, with `frozen` passing, and every
-own script passed (`runs/r12_release.rst`). The release is a metal-only ECO
-of release 1.0 that makes the abstract usable by the chip's top: the notch pins touch the notch edges, the LEF
-gives the L as an `OVERLAP` polygon, every signal pin can be reached past
-the obstructions, and the M9 straps end inside the die. No cell, placement
-or base layer changed, and the sign-off's `frozen` check holds the layout
-to release 1.0 (runs r11 and r12, `runs/r11_edges.rst`). `make signoff`
-from an empty build gives release 1.1.
+**Release 2.0** is the commit that brings its release notes. It is a new placement and routing of
+the frozen RTL under the abstract of release 1.1: every drawn shape lies
+inside the L, the layout carries 693 spare cells for metal-only fixes, hold
+is repaired in shift mode as in functional mode, and global routing ends
+with no overflow. The LEF differs from that of release 1.1 in its first
+line alone, so a top that integrated release 1.1 takes release 2.0 with new
+timing views (Integration notes, Release 2.0 at the top). Run r13 signed
+off its layout (below), and the release run from a clean checkout of the
+release commit is recorded in `runs/r14_release.rst`.
 
-**Release 1.0 is commit 2c55453.** Run r10, `make signoff THREADS=8
-SIGNOFF_ARGS=--release` from a clean checkout of that commit with an empty
-build, gave `SIGNOFF PASS smr: 30 passed` and every own script passed
-(`runs/r10_release.rst`). The flow still builds its routed DEF byte for byte
-as the start of the edge ECO.
+**Release 1.1 is commit 351469e** (run r12, `runs/r12_release.rst`), the
+metal-only edge ECO of release 1.0 that put the notch pins on the notch
+edges and gave the L as an `OVERLAP` polygon. **Release 1.0 is commit
+2c55453** (run r10, `runs/r10_release.rst`). Each still builds from its own
+commit: clone the repository into an empty folder, `git checkout 351469e`
+(or `2c55453`), link an empty `build/`, and run `make signoff THREADS=8`,
+which rebuilds that release's layout and views from the RTL.
 
 [doc/release.rst](doc/release.rst) lists the changes, the delivered views
-with their SHA-256 and the open items of both releases.
+with their SHA-256 and the open items of each release.
 
 ## Status
 
-**Signed off.** Run r11, `make signoff THREADS=8` on the edge ECO at commit
-1665dd2, gave `SIGNOFF PASS smr: 31 passed`, with `frozen` passing against
-the release 1.0 layout (0 cells added, removed, resized or moved, 66 nets
-changed), and every own script passed but the floorplan check, which still
-asked for an unbroken notch blockage and was corrected at 6074474
-(`runs/r11_edges.rst`). The figures below are those of r09 and r10 (commits
-104c00a and 2c55453); r11 and the release run r12 (commit 351469e) repeated
-every one of them to the stated digits but the VSS drop, and
-`runs/signoff.csv` holds the recorded figures. `runs/r08_closure.rst`
-records the changes since r03.
+**Signed off.** Run r13, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on
+a clean clone of commit a1cb67d with the views of its own build committed,
+gave `SIGNOFF PASS smr: 29 passed; not applicable: frozen, antenna, levels,
+faults, record` and renewed `runs/signoff.csv`, and every own script passed
+(`runs/r13_respin.rst`). The figures below are those of r13.
 
 RTL freeze: the RTL is frozen at commit 19a0819. Later RTL changes need a
 reason from a sign-off report, a review or a failing test; the two since
@@ -53,48 +49,40 @@ then (34-bit sums, the last fill slot) removed cells that served no function
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | +47.4 ps | r09 sign-off |
-| hold at FF, 8 ps uncertainty | >= 0 | +4.4 ps functional, +0.5 ps in shift (`scan_in[3]`) | r09 sign-off |
-| scan shift at SS, worst setup | 100 MHz | +477 ps | r09 sign-off |
-| one 1,024-point iteration, half-full map | 4,000 cycles at an issue interval of 3 | 3,109 cycles | r09 sign-off bench |
+| core clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | +53.3 ps (+50 aimed at) | r13 sign-off |
+| hold at FF, 8 ps uncertainty | >= 0 | +4.1 ps functional, +3.9 ps in shift | r13 sign-off |
+| scan shift at SS, worst setup | 100 MHz | +475 ps | r13 sign-off |
+| one 1,024-point iteration, half-full map | 4,000 cycles at an issue interval of 3 | 3,109 cycles | r13 sign-off bench |
 | latency, point-buffer read to accumulator | 20 cycles at most | 20 cycles | testbench assertion |
-| placed standard cells | about 52,000 (planned 57,000, Design specification, Cell budget) | 53,206 synthesized, 56,665 placed, 61,860 routed | r09 |
-| utilization over the L core, routed | 52 to 54% | 52.2% of 53,411 um2 | r09 floorplan check |
-| die area (bounding box of the L) | at most 66,600 um2 | 65,253 um2 (279.72 x 233.28 um) | r09 sign-off |
-| signal layers | M1 to M7 | M2 to M7 used | r09 sign-off |
-| SLVT share of cells | at most 25% | 0% | r09 own check |
-| flops behind clock gates | at least 90% | 98.83% | r09 own check |
-| idle power / full load, standard cells at TT | at most 15% | 8.1% (1.285 of 15.807 mW) | r09 own check |
-| ingest-only power / full load | at most 30% | 11.4% (1.795 of 15.807 mW) | r09 own check |
-| static IR drop per rail | 3% | VDD 1.88%, VSS 1.93% (1.92% in r11) | r09 sign-off |
-| total power at TT, full load | | 75.49 mW, of it 58.62 mW in SRAMs | r09 sign-off |
-| DRC and LVS | clean | 0 judged DRC markers; LVS matched (wiring traced to the cell pins, since the kit has no device-level deck) | r09 sign-off |
-| scan | 8 chains | 8 chains of 1,309 or 1,310 flops, all flushed | r09 own check |
-| global-route overflow before detailed routing | 0 | 4 gcell edges (18 in r03) | r09 |
-| routed over placed standard cells | about 10% | +9.2% (+17.8% in r03) | r09 |
+| placed standard cells | about 52,000 (planned 57,000, Design specification, Cell budget) | 53,206 synthesized, 56,782 placed and 693 spare, 62,443 routed with the spares | r13 |
+| utilization over the L core, routed | 52 to 54% | 52.4% of 53,411 um2 | r13 floorplan check |
+| die area (bounding box of the L) | at most 66,600 um2 | 65,253 um2 (279.72 x 233.28 um) | r13 sign-off |
+| signal layers | M1 to M7 | M2 to M7 used | r13 sign-off |
+| SLVT share of cells | at most 25% | 0% | r13 own check |
+| flops behind clock gates | at least 90% | 98.83% | r13 own check |
+| idle power / full load, standard cells at TT | at most 15% | 8.5% (1.344 of 15.846 mW) | r13 own check |
+| ingest-only power / full load | at most 30% | 11.8% (1.867 of 15.846 mW) | r13 own check |
+| static IR drop per rail | 3% | VDD 1.88%, VSS 1.92% | r13 sign-off |
+| total power at TT, full load | | 75.49 mW, of it 58.62 mW in SRAMs | r13 sign-off |
+| DRC and LVS | clean | 0 judged DRC markers; LVS matched (wiring traced to the cell pins, since the kit has no device-level deck) | r13 sign-off |
+| drawn shapes outside the L | none | none | r13 own check |
+| scan | 8 chains | 8 chains of 1,317 or 1,318 flops, spare flops included, all flushed | r13 own check |
+| spare cells | about 1% of placed cells, every cell near a group | 693 in 33 groups (1.2%), every standard cell within 34.6 um of a group | r13 spare check |
+| global-route overflow before detailed routing | 0 | 0 gcell edges (4 in release 1.1) | r13 |
+| routed over placed standard cells | about 10% | +8.6% | r13 |
 
 SRAM timing and power rest on typical-only views, and the SRAM power on the
-stated 6 mW and 2 mW, so those figures are estimates.
+stated 6 mW and 2 mW, so those figures are estimates. The release notes
+compare every figure with release 1.1 and give the cause of each move.
 
 ## Open items
 
-- The placed cell count, 56,665, is 9% above the requirements' estimate of
-  about 52,000 at the chosen issue interval of 3 (run r01 chose the interval
-  nearer the estimate). The Design specification, Cell budget, gives the
-  count by unit and corrects the planned size to 57,000 placed cells. It
-  stands in `signoff/pending`, the project's list of open items.
-- Global routing before detailed routing ends with 4 gcell edges one track
-  over their derated capacity (18 in r03). Two lie over map bank 0, where
-  bank 1's pin wires cross it on M6, one at bank 0's pin edge and one beside
-  point buffer 1; the detailed router finishes with no violation. Three
-  attempts are in `runs/r08_closure.rst`, and the item stands in
-  `signoff/pending`.
-- Setup at SS is +47.4 ps, short of the +50 ps aimed at for the closure. The
-  worst path is a multiplier of the transform behind two clock gates, where
-  the clock derate on 395 ps of insertion takes most of the margin
-  (`runs/r08_closure.rst`).
-- Hold of the scan-in ports in shift mode at FF is +0.5 ps. The flow repairs
-  hold in functional mode only, so only the sign-off times it.
+- The placed cell count, 56,782 functional cells, is 9% above the
+  requirements' estimate of about 52,000 at the chosen issue interval of 3
+  (run r01 chose the interval nearer the estimate), and the 693 spare cells
+  come on top. The Design specification, Cell budget, gives the count by
+  unit and corrects the planned size to 57,000 functional cells. It stands
+  in `signoff/pending`, the project's list of open items.
 - The DRC deck of the sign-off command runs on 135 of the die's 672 windows,
   as the command draws them, so not every window has been judged.
 - The IR feed points assume a 50 um bump grid with 16 um pads for each rail,
@@ -108,13 +96,12 @@ stated 6 mW and 2 mW, so those figures are estimates.
   only with a technology LEF that adds one, as the trial top does; without
   it a placer takes the macro as its box (Integration notes, Checks left to
   the top).
-- The rails of the first and last rows, with their cells' wells and the rail
-  via stacks up to M5, cross the south and north edges by at most 25 nm,
-  because the rows start at the die edge and the kit's cells are drawn
-  centred on the row boundary. A metal-only change cannot move them.
-- The layout has no spare cells, so a logic fix needs a release that places
-  cells again. Hold repair in shift mode and the placed cell count also wait
-  for such a release.
+- The kit has no two-input mux cell, so a spare mux is an AO22 with one of
+  its group's inverters on the select (Design specification, Spare cells).
+- The setup margin rests on a new placement: the worst path is now between
+  units (`u_probe` to `u_jacobian`, +53.3 ps), and the transform multiplier
+  behind two clock gates, whose branch still has about 387 ps of insertion,
+  is the fourth at +60.0 ps.
 
 ## Using it
 
@@ -125,18 +112,19 @@ takes their commands from `tools/tools.mk`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, testbench, coverage and mutants, flow through placement with its checks, equivalence, early sign-off, trial top |
-| `make place` | synthesis through detailed placement |
-| `make cell-budget` | standard cells and flops of each unit, synthesized and placed, from the two netlists |
-| `make eco` | through routing, GDS and the ECO round (the routed layout of release 1.0) |
-| `make edges` | the edge ECO on it and its GDS (release 1.1) |
+| `make place` | synthesis through detailed placement, spare cells and scan chains included |
+| `make cell-budget` | standard cells and flops of each unit and the spare cells, synthesized and placed, from the two netlists |
+| `make eco` | through routing, GDS and the two ECO rounds (shift-mode hold, then functional) |
 | `make views` | GDS, LEF, Liberty for SS, TT and FF, netlists, SPEF, standalone SDC and scan chains in `build/smr/views`, of which the LEF, Liberty and SDC are also committed in `views/` |
 | `make signoff` | everything from a clean checkout, then `signoff run signoff/smr.toml` and the own scripts |
 | `make signoff SIGNOFF_ARGS=--record` | the same, renewing `runs/signoff.csv` |
+| `make spare-table` | the spare cell groups of the routed layout, checked, into `doc/spare_cells.rst` |
+| `make mode-hold` | worst hold at FF of each mode and of each scan input, on the routed layout |
 | `make clocks` | insertion delay and skew of flops, SRAMs and clock gates of each clock at SS and FF |
-| `make path-classes` | worst setup path of each class, placed and after the ECO round |
+| `make path-classes` | worst setup and hold path of each class, placed and after the ECO rounds |
 | `make repair-classes` | cells added after detailed placement, by class |
-| `make picture-units`, `make picture-congestion` | the placed cells coloured by unit, and the overflow edges of the global routes |
-| `make check-own-bad`, `make check-utilization-bad`, `make check-notch-blockage-bad` | each own check on a bad input, which it must reject |
+| `make picture-units`, `make picture-congestion`, `make picture-spares` | the placed cells coloured by unit, the overflow edges of the global routes, and the spare groups over the layout |
+| `make check-own-bad`, `make check-utilization-bad`, `make check-notch-blockage-bad` | each own check on a bad input, which it must reject (the spare check among them) |
 | `make trial-top` | the committed abstract and a stand-in front-end in its notch, placed and routed in a small top (`TRIAL_LEF`, `TRIAL_LIB`) |
 | `make check-trial-top-bad` | the same on the release 1.0 abstract, which it must reject |
 
