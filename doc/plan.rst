@@ -982,7 +982,9 @@ middles of the cells of a 7 by 6 grid over the die, 39.96 by 38.88 um, with
 none in the nine grid cells over the notch. A point that falls on a memory,
 its 2 um halo or its 4 um pin strip, or within 4 um of the outline, moves to
 the nearest free point, so the channels between the memories each take two
-groups. Every standard cell lies within 40 um of a group's centre, which
+groups. The grid is regular, so five groups (``spare_g00``, ``g01``,
+``g10``, ``g11`` and ``g62``) stand where placement left no logic, in the
+southwest corner and at the east end below the notch. Every standard cell lies within 40 um of a group's centre, which
 ``flow/spare_table.py`` checks on the routed layout. A spare is thus at most
 about 40 um of wire from the logic that a fix touches.
 
@@ -1180,11 +1182,14 @@ the shift repair after the tree found no miss, and the shift eco round found
 cell. In an earlier layout of this release, whose spare flops had no clock
 in functional mode, the shift repair after the tree found 15 misses, most at
 the scan inputs of spare flops, the worst at ``spare_g03_sdfhx1_1/SI``
-(-21.1 ps). The sign-off gives +4.1 ps of hold at FF in both modes
-(r13), where release 1.1 had +4.4 ps functional and +0.5 ps in shift.
+(-21.1 ps). The sign-off gives +4.1 ps of hold at FF in functional mode
+and +3.9 ps in shift, at ``scan_in[5]`` (r13), where release 1.1 had
++4.4 ps and +0.5 ps at ``scan_in[3]``.
 ``make mode-hold`` reports each scan input's hold in shift with the flow's
 extraction: the worst is +10.6 ps at ``scan_in[5]``, where release 1.1 had
-+3.9 ps at ``scan_in[3]`` in the same report.
++3.9 ps at ``scan_in[3]`` in the same report. The report reads the scan
+inputs about 7 ps better than the sign-off, so it ranks them and does not
+replace the sign-off's figure.
 
 Clock trees
 -----------

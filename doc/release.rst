@@ -4,14 +4,16 @@ Release notes
 Release 2.0
 -----------
 
-Release 2.0 of the ``smr`` hard macro is the commit that brings these notes.
-Run r13 built its layout from a clean clone of commit a1cb67d, whose flow it
-shares, and its sign-off ended with::
+Release 2.0 of the ``smr`` hard macro is commit 83b405b. Run r14 checked out
+that commit into an empty folder, with an empty build, and ran ``make
+signoff THREADS=8 SIGNOFF_ARGS=--release``, which ended with::
 
-   SIGNOFF PASS smr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS smr: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Every own script passed (``runs/r13_respin.rst``). The release run from a
-clean checkout of the release commit is ``runs/r14_release.rst``.
+Every own script passed and the target exited 0 (``runs/r14_release.rst``).
+Run r13 had built the same layout from a clean clone of commit a1cb67d,
+whose flow the release commit shares, and renewed ``runs/signoff.csv``
+(``runs/r13_respin.rst``).
 
 Release 2.0 is a new placement and routing of the frozen RTL under the
 abstract of release 1.1, so that a top which integrated release 1.1 takes it
@@ -85,8 +87,9 @@ which the release run r14 repeated.
        the extraction gap
    * - hold at FF, shift
      - +0.5 ps (``scan_in[3]``)
-     - +3.9 ps
-     - hold repair in shift mode; the scan inputs are no longer the worst
+     - +3.9 ps (``scan_in[5]``)
+     - hold repair in shift mode, with 3 ps kept in hand in its eco round;
+       a scan input is still the worst
    * - scan shift setup at SS
      - +477 ps
      - +475 ps
@@ -163,7 +166,8 @@ Delivered views
 ``make views`` builds the views from the database after the two eco rounds.
 The LEF, Liberty and SDC files are committed in ``views/``, and the
 sign-off's ``rebuilt`` check compares them with the ones built. Each SHA-256
-below is that of the views of run r13, which the release commit builds.
+below is that of the views of run r13, and run r14 rebuilt every one of them
+from an empty build at the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +227,11 @@ stay open:
   mutant survivors stand as in release 1.1.
 - The kit has no two-input mux cell, so a spare mux is an AO22 with one of
   the group's inverters on its select.
+- In the four-state simulations of the power check the spare flops stay
+  unknown, since their clock gate's enable starts unknown.
+- The flow's hold report reads the scan inputs in shift about 7 ps better
+  than the sign-off, which alone gives the figure (+3.9 ps at
+  ``scan_in[5]``).
 
 Release 1.1
 -----------

@@ -146,3 +146,12 @@ macros. The record of each run is beside this table.
      - 0
      - 0
      - 27,997 with 693 spare cells
+   * - r14
+     - 83b405b
+     - clean checkout, release sign-off
+     - +53.3 (sign-off)
+     - 0
+     - +3.9 (sign-off, shift)
+     - 0
+     - 0
+     - 27,997, same DEF as r13

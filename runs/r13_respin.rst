@@ -115,7 +115,7 @@ Hold in both modes
      - +4.1 ps
    * - worst hold at FF, shift, sign-off
      - +0.5 ps (``scan_in[3]``)
-     - +3.9 ps
+     - +3.9 ps (``scan_in[5]``)
    * - worst scan input hold in shift, ``make mode-hold``
      - +3.9 ps (``scan_in[3]``)
      - +10.6 ps (``scan_in[5]``)
@@ -126,9 +126,11 @@ Hold in both modes
      - none (no shift repair)
      - 0 after the tree, 7 in the eco round
 
-The worst hold of both modes is now an AXI write-data input port, where the
-eco round's 3 ps in hand meets the gap between the flow's extraction and the
-sign-off's.
+The worst functional hold is an AXI write-data input port and the worst
+shift hold a scan input, ``scan_in[5]``, where each eco round's 3 ps in
+hand meets the gap between the flow's timing and the sign-off's. For the
+scan inputs that gap is wide: ``make mode-hold`` gives ``scan_in[5]``
++10.6 ps, and the sign-off +3.9 ps.
 
 Figures
 -------

@@ -13,15 +13,18 @@ northeast notch takes the lidar front-end.
 
 ## Release
 
-**Release 2.0** is the commit that brings its release notes. It is a new placement and routing of
+**Release 2.0 is commit 83b405b.** It is a new placement and routing of
 the frozen RTL under the abstract of release 1.1: every drawn shape lies
 inside the L, the layout carries 693 spare cells for metal-only fixes, hold
 is repaired in shift mode as in functional mode, and global routing ends
 with no overflow. The LEF differs from that of release 1.1 in its first
 line alone, so a top that integrated release 1.1 takes release 2.0 with new
-timing views (Integration notes, Release 2.0 at the top). Run r13 signed
-off its layout (below), and the release run from a clean checkout of the
-release commit is recorded in `runs/r14_release.rst`.
+timing views (Integration notes, Release 2.0 at the top). Run r14, `make
+signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout of that
+commit with an empty build, gave `SIGNOFF PASS smr: 30 passed; not
+applicable: frozen, antenna, levels, faults`, and every own script passed
+(`runs/r14_release.rst`). It rebuilt the routed DEF of r13 byte for byte and
+every view with the SHA-256 of the release notes.
 
 **Release 1.1 is commit 351469e** (run r12, `runs/r12_release.rst`), the
 metal-only edge ECO of release 1.0 that put the notch pins on the notch
@@ -40,7 +43,8 @@ with their SHA-256 and the open items of each release.
 a clean clone of commit a1cb67d with the views of its own build committed,
 gave `SIGNOFF PASS smr: 29 passed; not applicable: frozen, antenna, levels,
 faults, record` and renewed `runs/signoff.csv`, and every own script passed
-(`runs/r13_respin.rst`). The figures below are those of r13.
+(`runs/r13_respin.rst`). The figures below are those of r13, and the
+release run r14 repeated every one of them (`runs/r14_release.rst`).
 
 RTL freeze: the RTL is frozen at commit 19a0819. Later RTL changes need a
 reason from a sign-off report, a review or a failing test; the two since
@@ -50,7 +54,7 @@ then (34-bit sums, the last fill slot) removed cells that served no function
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | core clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | +53.3 ps (+50 aimed at) | r13 sign-off |
-| hold at FF, 8 ps uncertainty | >= 0 | +4.1 ps functional, +3.9 ps in shift | r13 sign-off |
+| hold at FF, 8 ps uncertainty | >= 0 | +4.1 ps functional, +3.9 ps in shift (`scan_in[5]`) | r13 sign-off |
 | scan shift at SS, worst setup | 100 MHz | +475 ps | r13 sign-off |
 | one 1,024-point iteration, half-full map | 4,000 cycles at an issue interval of 3 | 3,109 cycles | r13 sign-off bench |
 | latency, point-buffer read to accumulator | 20 cycles at most | 20 cycles | testbench assertion |
@@ -98,6 +102,13 @@ compare every figure with release 1.1 and give the cause of each move.
   the top).
 - The kit has no two-input mux cell, so a spare mux is an AO22 with one of
   its group's inverters on the select (Design specification, Spare cells).
+- In the four-state simulations of the power check the 66 spare flops stay
+  unknown, since their clock gate's enable starts unknown, where silicon
+  closes the gate at the first clock edge. Their nets count as unknown net
+  time, within the 12.7% of idle.
+- `make mode-hold` reads the scan inputs' hold in shift about 7 ps better
+  than the sign-off (+10.6 against +3.9 ps at `scan_in[5]`), so only the
+  sign-off's figure counts.
 - The setup margin rests on a new placement: the worst path is now between
   units (`u_probe` to `u_jacobian`, +53.3 ps), and the transform multiplier
   behind two clock gates, whose branch still has about 387 ps of insertion,
