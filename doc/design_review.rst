@@ -36,8 +36,9 @@ First review
      - Each bank has its own probe and hit queues, the probe unit joins by
        point tag in point order, and issue checks every bank's credits.
      - ``spill_bank`` (spills in bank 0 only, sums checked against the
-       model), tag assertion in the join, placed timing with no path
-       between banks
+       model), ``match_gate`` (the gate decided from each bank's hit at the
+       join, with surfels in every bank and probe at each bound), tag
+       assertion in the join, placed timing with no path between banks
    * - R3
      - A synchronous reset while de-skew is clock gated leaves the fill
        pointer and sub-step count as they were, so the next point lands in

@@ -275,7 +275,7 @@ bits, with 0 above.
    * - 0x000
      - ``ID``
      - RO
-     - 0x534D_5201
+     - 0x534D_5202
    * - 0x004
      - ``CTRL``
      - WO
@@ -324,6 +324,11 @@ bits, with 0 above.
      - RO
      - bits 15:0, ``clk`` cycles of the last iteration, from the edge at which
        it started to the edge at which ``ITER_DONE`` was set
+   * - 0x02C
+     - ``MATCH_GATE``
+     - RW
+     - bits 1:0 ``GATE``, the distance bound on the nearest surfel for the
+       next iteration (Matching)
    * - 0x040 to 0x05C
      - ``POSE_DATA0`` to ``POSE_DATA7``
      - RW
@@ -352,7 +357,7 @@ bits, with 0 above.
    * - 0x1D8
      - ``MATCHED``
      - RO
-     - bits 10:0, points of the iteration that found a surfel
+     - bits 10:0, matched points of the iteration
 
 Sums 0 to 20 are the Hessian terms H00, H01, H02, H03, H04, H05, H11, H12,
 H13, H14, H15, H22, H23, H24, H25, H33, H34, H35, H44, H45, H55, and sums 21
@@ -361,6 +366,9 @@ to 26 the gradient terms G0 to G5.
 A pose table entry has the same layout as the staging words: R00 to R22 in
 bits 16j+15:16j for j = 0 to 8, then tx, ty and tz in bits 163:144, 183:164
 and 203:184. Bits 255:204 are ignored.
+
+Offset 0x02C answered SLVERR up to release 2.0 and is mapped from release
+2.1, so software reads ``ID`` to tell whether ``MATCH_GATE`` exists.
 
 Control
 -------
@@ -373,12 +381,14 @@ the CPU has written every entry of the pose table for the next sweep.
 ``START`` is accepted when the map clear after reset has finished, no
 iteration is running or waiting, and ``BUFFER_HELD`` is 1. Otherwise it is
 refused and sets ``COMMAND_REJECTED``. An accepted ``START`` copies
-``NEXT_R*`` and ``NEXT_T*`` into the current pose, clears the 27 sums and
-``MATCHED``, and sets ``START_PENDING``. The iteration begins once a map
-command in progress has completed (``ITER_BUSY``), reads the
-``SWEEP_POINTS`` points of the iteration buffer in order, and ends by
-setting ``ITER_DONE``. Writes to ``NEXT_*`` during an iteration take effect
-at the next ``START``. An iteration over 0 points ends at once.
+``NEXT_R*`` and ``NEXT_T*`` into the current pose and ``GATE`` into the
+current gate, clears the 27 sums and ``MATCHED``, and sets
+``START_PENDING``. The iteration begins once a map command in progress has
+completed (``ITER_BUSY``), reads the ``SWEEP_POINTS`` points of the
+iteration buffer in order, and ends by setting ``ITER_DONE``. Writes to
+``NEXT_*`` and ``MATCH_GATE`` during an iteration take effect at the next
+``START``, so every point of one iteration meets the same gate. An
+iteration over 0 points ends at once.
 
 ``RELEASE`` frees the iteration buffer (``BUFFER_HELD`` to 0), which lets a
 pending swap go ahead. It is refused during an iteration or while ``START`` is
@@ -391,6 +401,32 @@ moment, and the two halves of one sum can then come from different points.
 ``ERROR`` bits are sticky. Setting any of them sets ``IRQ_STATUS.ERROR``.
 ``irq`` is the registered OR of ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit by bit,
 so it follows a change of either one cycle of ``clk`` later.
+
+Matching
+--------
+
+A point is matched when its nearest surfel is taken. The current gate
+decides which nearest surfels are taken, from the L1 distance by which the
+nearest surfel was chosen (Design specification, Nearest surfel).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - ``GATE``
+     - Nearest surfel taken
+   * - 0
+     - always (reset value)
+   * - 1
+     - if its distance is below 512 (0.5 m)
+   * - 2
+     - if its distance is below 256 (0.25 m)
+   * - 3
+     - if its distance is below 128 (0.125 m)
+
+A surfel at exactly the bound is not taken. A point whose nearest surfel is
+not taken is unmatched, like a point with no surfel in its eight voxels. It
+adds nothing to the sums and is not counted in ``MATCHED``.
 
 Where requests meet
 -------------------
@@ -413,7 +449,7 @@ Where requests meet
    * - ``START`` during an iteration, while pending, before the map clear
        has finished, or with no buffer held
      - refused, ``COMMAND_REJECTED``
-   * - ``NEXT_*`` write during an iteration
+   * - ``NEXT_*`` or ``MATCH_GATE`` write during an iteration
      - takes effect at the next ``START``
    * - result read during an iteration
      - partial value, order free

@@ -18,7 +18,7 @@ Reference model gives the file formats.
 Testbench
 ---------
 
-The testbench has twelve runs, each selected by ``+test=NAME``. Every run
+The testbench has thirteen runs, each selected by ``+test=NAME``. Every run
 compares sums and counts bit-exactly with the model's case and checks the
 handshake and reset rules of Interface at every edge. The chapter Testbench
 lists what each run checks. The review findings map onto runs as the table
@@ -46,6 +46,9 @@ in Design review shows.
      - nearest-surfel choices on y distances near 512 units in every bank,
        and an upper bound on the iteration's cycles from the model's
        reissue count
+   * - ``match_gate``
+     - each ``GATE`` on nearest surfels at and beside each bound, a
+       ``MATCH_GATE`` write during an iteration, reset value and field
    * - ``reset_core``, ``reset_axi``
      - each reset alone in mid-traffic and in idle, and an access in the
        first cycle after it ends
