@@ -286,6 +286,7 @@ signoff: $(B)/eco.gds $(B)/views/smr.lef signoff/smr.power.toml
 	$(PYTHON) flow/checks/floorplan.py --routed --def $(B)/eco.def --settings flow/settings.tcl || status=1; \
 	echo "$(PYTHON) flow/spare_table.py --def $(B)/eco.def"; \
 	$(PYTHON) flow/spare_table.py --def $(B)/eco.def --rst $(B)/spare_cells.rst || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 early: $(B)/3_3_detail_place.odb
@@ -451,3 +452,123 @@ check-own-views-sdc-bad:
 	$(call expect_rejection,$(PYTHON) flow/checks/own_views_timing.py --sdc-dir $(OWN_DIR)/views_bad --corners slow --modes func \
 		--parts constraints --out $(OWN_DIR)/views_sdc_bad,the standalone SDC with a budget 20 ps late)
 include flow/trial/trial.mk
+
+# release 2.1: the correspondence gate as a metal-only change on the spare cells of the 2.0 layout
+# (the patched copy's own synthesis and bench runs are calls of this makefile, which leave this part out)
+ifneq ($(ECO_INNER),1)
+# the patches in eco/ apply to a copy of the 2.0 sources, which stay as they are
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BENCH_TESTS := $(BENCH_TESTS) match_gate
+VIEWS_ECO := $(B)/views_eco
+
+.PHONY: eco-source eco-synth eco-layout eco-views eco-bench-random eco-bench-watch eco-model eco-function eco-spare-table \
+	check-spares-used-bad signoff-eco
+eco-source: $(ECO_DIR)/design.json
+eco-synth: $(ECO_DIR)/smr/synth.v
+eco-layout: $(B)/match_gate.gds
+eco-views: $(VIEWS_ECO)/smr.lef
+
+$(ECO_DIR)/source.key: FORCE
+	@mkdir -p $(ECO_DIR)
+	@$(STAMP) $@ $(sort $(wildcard rtl/* tb/* model/* sim/*)) design.json $(ECO_PATCHES) flow/eco_design.py
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/source.key
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model sim design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do echo "patch -p1 < $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	$(PYTHON) flow/eco_design.py --source $(ECO_SRC) --out $@
+
+# the patched rtl's synthesis, with the 2.0 script and settings
+$(ECO_DIR)/smr/synth.v: $(ECO_DIR)/design.json FORCE
+	@$(MAKE) --no-print-directory ECO_INNER=1 BUILD_DIR=$(ECO_DIR)/smr RTL_DIR=$(ECO_SRC)/rtl $@
+
+# the patch, its route with every other net held, and the 2.1 layout
+ECO_STAGE_FILES := flow/eco_patch.py flow/eco_netlist.py flow/def_splice.py flow/8_1_match_gate.tcl \
+	flow/8_2_match_gate_route.tcl flow/8_3_match_gate_final.tcl $(BACKEND_COMMON)
+
+$(B)/match_gate.key: $(B)/7_eco.odb $(ECO_DIR)/smr/synth.v FORCE
+	@$(STAMP) $@ $(B)/eco.v $(B)/eco.def $(B)/synth.v $(ECO_DIR)/smr/synth.v $(ECO_STAGE_FILES)
+
+$(B)/8_match_gate.odb: $(B)/match_gate.key
+	$(PYTHON) flow/eco_patch.py --platform $(PLATFORM_DIR) --netlist $(B)/eco.v --def $(B)/eco.def \
+		--base-synth $(B)/synth.v --synth $(ECO_DIR)/smr/synth.v --tcl $(B)/match_gate_patch.tcl \
+		--table $(B)/spares_used.csv > $(LOGS)/8_0_match_gate_patch.log 2>&1 || { tail -20 $(LOGS)/8_0_match_gate_patch.log; exit 1; }
+	ECO_PATCH=$(B)/match_gate_patch.tcl $(PNR) flow/8_1_match_gate.tcl > $(LOGS)/8_1_match_gate.log 2>&1 || { tail -40 $(LOGS)/8_1_match_gate.log; exit 1; }
+	$(PNR) flow/8_2_match_gate_route.tcl > $(LOGS)/8_2_match_gate_route.log 2>&1 || { tail -40 $(LOGS)/8_2_match_gate_route.log; exit 1; }
+	$(PYTHON) flow/def_splice.py --base $(B)/8_1_match_gate.def --routed $(B)/8_2_match_gate_route.def \
+		--nets $(B)/match_gate_nets.txt --out $(B)/match_gate.def
+	$(PNR) flow/8_3_match_gate_final.tcl > $(LOGS)/8_3_match_gate.log 2>&1 || { tail -40 $(LOGS)/8_3_match_gate.log; exit 1; }
+	@test -s $(B)/match_gate.spef
+
+$(B)/match_gate.gds: $(B)/8_match_gate.odb flow/6_2_gds.py
+	$(GDS_PYTHON) flow/6_2_gds.py --def $(B)/match_gate.def --out $@ > $(LOGS)/8_4_match_gate_gds.log 2>&1 || { tail -20 $(LOGS)/8_4_match_gate_gds.log; exit 1; }
+
+# the 2.1 views, written as those of 2.0
+$(VIEWS_ECO)/smr.lef: $(B)/match_gate.gds flow/6_3_views.tcl flow/6_4_view_arrivals.tcl flow/6_5_view_sdc.py
+	@rm -rf $(VIEWS_ECO) && mkdir -p $(B)/views_eco_work
+	@for corner in $(VIEW_CORNERS); do \
+		echo "$(PNR) flow/6_3_views.tcl ($$corner, 2.1)"; \
+		VIEW_CORNER=$$corner VIEW_DB=$(B)/8_match_gate.odb VIEW_SPEF=$(B)/match_gate.spef VIEW_DIR=$(VIEWS_ECO) \
+			VIEW_WORK=$(B)/views_eco_work $(PNR) flow/6_3_views.tcl > $(LOGS)/8_5_views_$$corner.log 2>&1 || \
+			{ tail -20 $(LOGS)/8_5_views_$$corner.log; exit 1; }; \
+	done
+	@for mode in func shift; do \
+		for corner in slow fast; do \
+			VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DEF=$(B)/match_gate.def VIEW_SPEF=$(B)/match_gate.spef \
+				VIEW_DIR=$(VIEWS_ECO) $(TIMER) flow/6_4_view_arrivals.tcl > $(LOGS)/8_5_arrivals_$${mode}_$$corner.log 2>&1 & \
+		done; \
+		wait; \
+		for corner in slow fast; do \
+			test -s $(VIEWS_ECO)/arrivals_$${mode}_$$corner.txt || { tail -20 $(LOGS)/8_5_arrivals_$${mode}_$$corner.log; exit 1; }; \
+		done; \
+	done
+	$(PYTHON) flow/6_5_view_sdc.py --sdc $(SDC_FUNC) --slow $(VIEWS_ECO)/arrivals_func_slow.txt --fast $(VIEWS_ECO)/arrivals_func_fast.txt \
+		--layout $(B)/match_gate.def --out $(VIEWS_ECO)/smr_func.sdc
+	$(PYTHON) flow/6_5_view_sdc.py --sdc $(SDC_SHIFT) --slow $(VIEWS_ECO)/arrivals_shift_slow.txt --fast $(VIEWS_ECO)/arrivals_shift_fast.txt \
+		--layout $(B)/match_gate.def --out $(VIEWS_ECO)/smr_shift.sdc
+	cp $(B)/match_gate.gds $(VIEWS_ECO)/smr.gds
+	@for view in $(VIEW_FILES); do test -s $(VIEWS_ECO)/$$view || { echo "missing view $$view"; exit 1; }; done
+
+# the patched testbench from random starts and with the watch, and the patched model's tests
+ECO_BENCH = ECO_INNER=1 BENCH_FILES="$(sort $(wildcard sim/*.sv)) $$(ls $(ECO_SRC)/rtl/*.sv) $(ECO_SRC)/tb/smr_tb.sv" \
+	RTL_DIR=$(ECO_SRC)/rtl BENCH_TESTS="$(ECO_BENCH_TESTS)" BENCH_OUT=$(ECO_DIR)/bench
+eco-bench-random: $(ECO_DIR)/design.json
+	@$(MAKE) --no-print-directory $(ECO_BENCH) bench-random
+eco-bench-watch: $(ECO_DIR)/design.json
+	@$(MAKE) --no-print-directory $(ECO_BENCH) bench-watch
+eco-model: $(ECO_DIR)/design.json
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# the patched design's testbench, coverage and mutants, as the sign-off runs them
+eco-function: $(ECO_DIR)/design.json
+	signoff run signoff/smr_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
+
+# the spare check on the 2.1 layout, with the table of the spares that the patch uses, which must be the one
+# committed
+eco-spare-table: $(B)/8_match_gate.odb
+	@cmp -s $(B)/spares_used.csv eco/spares_used.csv || { echo "eco/spares_used.csv differs from the built $(B)/spares_used.csv"; exit 1; }
+	$(PYTHON) flow/spare_table.py --def $(B)/match_gate.def --used eco/spares_used.csv --rst $(B)/spare_cells_eco.rst
+
+# a used spare that the table leaves out must fail the spare check
+check-spares-used-bad: $(B)/8_match_gate.odb
+	@mkdir -p $(ECO_DIR)/bad
+	@grep -v 'spare_g[0-9]*_oai22x1_0' eco/spares_used.csv > $(ECO_DIR)/bad/spares_used.csv
+	@if cmp -s eco/spares_used.csv $(ECO_DIR)/bad/spares_used.csv; then echo "no used OAI22 in the table"; exit 2; fi
+	@status=0; $(PYTHON) flow/spare_table.py --def $(B)/match_gate.def --used $(ECO_DIR)/bad/spares_used.csv \
+		--rst $(ECO_DIR)/bad/spare_cells.rst > $(ECO_DIR)/bad/spare_check.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "the spare check rejects a used spare that the table leaves out, as it should"; \
+	else echo "the spare check gave exit $$status on the shortened table, where 1 is due"; cat $(ECO_DIR)/bad/spare_check.log; exit 1; fi
+
+# sign-off of release 2.1, and the own scripts on its layout
+ECO_OWN = FINAL_DEF=$(B)/match_gate.def FINAL_GDS=$(B)/match_gate.gds VIEWS_DIR=$(VIEWS_ECO) \
+	BENCH_TB=$(ECO_SRC)/tb/smr_tb.sv RTL_LIST=$(ECO_DIR)/files.f
+signoff-eco: $(B)/match_gate.gds $(VIEWS_ECO)/smr.lef $(ECO_DIR)/design.json
+	@status=0; \
+	echo "signoff run signoff/smr_eco.toml -j $(THREADS) --out build/signoff/smr_eco $(SIGNOFF_ARGS)"; \
+	signoff run signoff/smr_eco.toml -j $(THREADS) --out build/signoff/smr_eco $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS); do echo "$(ECO_OWN) $(PYTHON) $$check"; $(ECO_OWN) $(PYTHON) $$check || status=1; done; \
+	$(MAKE) --no-print-directory eco-spare-table check-spares-used-bad || status=1; \
+	exit $$status
+endif

@@ -21,6 +21,10 @@ STEPS = [
     ("equiv", [MAKE, "--no-print-directory", "equiv"]),
     ("equiv-bad", [MAKE, "--no-print-directory", "check-equiv-bad"]),
     ("early", [MAKE, "--no-print-directory", "early"]),
+    ("eco-model", [MAKE, "--no-print-directory", "eco-model"]),
+    ("eco-function", [MAKE, "--no-print-directory", "eco-function"]),
+    ("eco-random-start", [MAKE, "--no-print-directory", "eco-bench-random"]),
+    ("eco-watch", [MAKE, "--no-print-directory", "eco-bench-watch"]),
     ("trial-top", [MAKE, "--no-print-directory", "trial-top"]),
     ("trial-top-bad", [MAKE, "--no-print-directory", "check-trial-top-bad"]),
 ]

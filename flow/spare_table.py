@@ -275,6 +275,25 @@ def rst_table(header, rows, widths):
     return lines
 
 
+def read_used(path):
+    """Connections of each used spare, from the table that the change's script writes."""
+    import csv
+    used = {}
+    with open(path, newline='') as handle:
+        for row in csv.DictReader(line for line in handle if not line.startswith('#')):
+            if not row['group']:
+                continue
+            pins = {}
+            for token in row['connections'].split():
+                if '=' in token:
+                    pin, net = token.split('=', 1)
+                    pins[pin] = net
+            if not pins:
+                raise CheckError(f'{path}: no connections for {row["cell"]}')
+            used[row['cell']] = pins
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--def', dest='def_path', default=str(build_dir() / 'eco.def'))
@@ -283,6 +302,7 @@ def main():
                         help='cell and memory LEFs; the kit RVT and LVT cells and both memories if none is given')
     parser.add_argument('--liberty-dir', default=str(platform_dir() / 'lib' / 'NLDM'))
     parser.add_argument('--rst', default=str(ROOT / 'doc/spare_cells.rst'))
+    parser.add_argument('--used', help='table of the spares that a metal-only change uses, with their connections')
     parser.add_argument('--max-distance', type=float, default=40.0,
                         help='farthest a standard cell may be from a group centre, in um')
     args = parser.parse_args()
@@ -337,6 +357,13 @@ def main():
         for kind in sorted(set(present) - set(due)):
             misses.append(f'{group}: {present[kind]} {kind}, which is no spare kind')
 
+    # spares in use, each on exactly the connections that its table gives
+    used = {}
+    if args.used:
+        used = read_used(args.used)
+        for name in sorted(set(used) - set(design.components)):
+            misses.append(f'{name}: listed as used, and not in the layout')
+
     # connections
     for group, names in sorted(groups.items()):
         low = design.connections.get((f'{group}_tie', tie_pin))
@@ -347,7 +374,9 @@ def main():
             misses.append(f'{group}_tiehi: {tie_high_pin} drives no net')
         # the clock gate is enabled while either spare flop holds a 0
         enable = design.connections.get((f'{group}_enable_or', 'Y'))
-        if enable is None or design.connections.get((f'{group}_icg', 'ENA')) != enable:
+        if f'{group}_icg' in used:
+            pass
+        elif enable is None or design.connections.get((f'{group}_icg', 'ENA')) != enable:
             misses.append(f'{group}_icg: ENA is not driven by {group}_enable_or')
         flops = sorted(name for name in names if FLOP_CELLS.match(cell_kind(design.components[name][0])[0]))
         states = sorted(filter(None, (design.connections.get((f'{group}_enable_or', pin)) for pin in ('A', 'B'))))
@@ -359,6 +388,12 @@ def main():
             pins = directions.get(master)
             if pins is None:
                 raise CheckError(f'no LEF pins for {master}')
+            if name in used:
+                for pin, net in sorted(used[name].items()):
+                    if design.connections.get((name, pin)) != net:
+                        misses.append(f'{name}: {pin} is on {design.connections.get((name, pin)) or "no net"}, '
+                                      f'where the table of used spares gives {net}')
+                continue
             if kind in (tie, tie_high, gate, enable_gate):
                 continue
             if FLOP_CELLS.match(kind):
@@ -415,6 +450,12 @@ def main():
     condition = ', '.join(f'{voltage:g} V and {temperature:g} C' for voltage, temperature in sorted(conditions))
 
     print(f'{args.def_path}: {len(groups)} spare groups of {len(expected_groups)} due, {cell_total} spare cells')
+    if args.used:
+        kinds = Counter(cell_kind(design.components[name][0])[0] for names in groups.values() for name in names)
+        taken = Counter(cell_kind(design.components[name][0])[0] for name in used if name in design.components)
+        print(f'spares used by the change: {sum(taken.values())}, left: {sum(kinds.values()) - sum(taken.values())}')
+        for kind in sorted(kinds):
+            print(f'  {kind:24s} used {taken[kind]:3d}  left {kinds[kind] - taken[kind]:4d}')
     for master, count, area, power in totals:
         print(f'  {master:24s} {count:5d} {area:9.3f} um2 {power:9.2f} nW')
     print(f'  {"total":24s} {cell_total:5d} {area_total:9.3f} um2 {leakage_total:9.2f} nW (TT, {condition})')

@@ -67,8 +67,15 @@ def build_dir():
     return ROOT / os.environ.get('BUILD_DIR', 'build/smr')
 
 
+def views_dir():
+    return ROOT / os.environ['VIEWS_DIR'] if os.environ.get('VIEWS_DIR') else build_dir() / 'views'
+
+
 def final_database():
-    # the latest layout that the build holds: after the edge eco or the eco round, after routing, or placed
+    # the layout named by FINAL_DEF, such as a later release's change, else the latest that the build holds:
+    # after the eco round, after routing, or placed
+    if os.environ.get('FINAL_DEF'):
+        return ROOT / os.environ['FINAL_DEF']
     for name in ('eco.def', 'final.def', '3_3_detail_place.def'):
         path = build_dir() / name
         if path.exists():

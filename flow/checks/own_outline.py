@@ -7,7 +7,7 @@ from pathlib import Path
 
 import klayout.db as db
 
-from check_support import CheckError, build_dir, report_misses, run_main, settings_box
+from check_support import ROOT, CheckError, build_dir, report_misses, run_main, settings_box
 
 # outlines and blockages, which are not drawn on a mask
 NOT_MASKS = ['DIEAREA', 'BOUNDARY', 'COMP']
@@ -23,7 +23,8 @@ def layer_names(technology):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--gds', default=str(build_dir() / 'eco.gds'))
+    parser.add_argument('--gds', default=str(ROOT / os.environ['FINAL_GDS']) if os.environ.get('FINAL_GDS')
+                        else str(build_dir() / 'eco.gds'))
     parser.add_argument('--settings', default='flow/settings.tcl')
     parser.add_argument('--technology', default=str(Path(os.environ.get('PLATFORM_DIR', '/opt/orfs/flow/platforms/asap7'))
                                                     / 'KLayout' / 'asap7.lyt'))

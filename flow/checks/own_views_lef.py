@@ -6,7 +6,7 @@ import os
 import re
 from pathlib import Path
 
-from check_support import CheckError, build_dir, report_misses, run_main, settings_box
+from check_support import CheckError, build_dir, final_database, views_dir, report_misses, run_main, settings_box
 
 OBSTRUCTED_LAYERS = ['M1', 'M2', 'M3', 'M4', 'M5', 'M6', 'M7']
 SUPPLY_LAYERS = ['M8', 'M9']
@@ -208,8 +208,8 @@ def clip(box, die):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--lef', default=str(build_dir() / 'views/smr.lef'))
-    parser.add_argument('--def', dest='def_file', default=str(build_dir() / 'eco.def'))
+    parser.add_argument('--lef', default=str(views_dir() / 'smr.lef'))
+    parser.add_argument('--def', dest='def_file', default=str(final_database()))
     parser.add_argument('--settings', default='flow/settings.tcl')
     parser.add_argument('--tech-lef', help="the kit's technology LEF (default: the one the settings name)")
     args = parser.parse_args()

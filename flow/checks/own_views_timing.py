@@ -7,7 +7,7 @@ import subprocess
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from check_support import FAILED, ROOT, CheckError, build_dir, openroad_command, platform_dir, run_main
+from check_support import FAILED, ROOT, CheckError, build_dir, final_database, views_dir, openroad_command, platform_dir, run_main
 
 # the model merges the paths behind a port into one arc and interpolates its tables between slew and
 # load points; the tolerance is the hold margin that the eco round keeps, so that a model error within
@@ -136,10 +136,10 @@ def compare(title, pairs, tolerance, report, untimed_pass=False):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--views', default=str(build_dir() / 'views'))
+    parser.add_argument('--views', default=str(views_dir()))
     parser.add_argument('--liberty-dir', help='Liberty views to judge, default the views folder')
     parser.add_argument('--sdc-dir', help='standalone constraints to judge, default the views folder')
-    parser.add_argument('--def', dest='def_file', default=str(build_dir() / 'eco.def'))
+    parser.add_argument('--def', dest='def_file', default=str(final_database()))
     parser.add_argument('--corners', default='slow,typical,fast')
     parser.add_argument('--modes', default='func,shift')
     parser.add_argument('--parts', default='liberty,constraints')

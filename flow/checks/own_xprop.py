@@ -1,4 +1,5 @@
 import argparse
+import os
 from pathlib import Path
 
 from check_support import (FAILED, ROOT, CheckError, build_dir, command_template, final_database, macro_models,
@@ -37,7 +38,7 @@ def main():
     parser.add_argument('--out')
     args = parser.parse_args()
     if not args.rtl and not args.netlist:
-        args.rtl = 'rtl/files.f'
+        args.rtl = os.environ.get('RTL_LIST', 'rtl/files.f')
         args.netlist = netlist_of(final_database(), build_dir() / 'own')
     if args.rtl:
         args.sim_rtl = args.sim_rtl or command_template('SIM_RTL_RUN')
