@@ -464,7 +464,7 @@ ECO_BENCH_TESTS := $(BENCH_TESTS) match_gate
 VIEWS_ECO := $(B)/views_eco
 
 .PHONY: eco-source eco-synth eco-layout eco-views eco-bench-random eco-bench-watch eco-model eco-function eco-spare-table \
-	check-spares-used-bad signoff-eco
+	check-spares-used-bad signoff-eco picture-spares-eco
 eco-source: $(ECO_DIR)/design.json
 eco-synth: $(ECO_DIR)/smr/synth.v
 eco-layout: $(B)/match_gate.gds
@@ -472,11 +472,11 @@ eco-views: $(VIEWS_ECO)/smr.lef
 
 $(ECO_DIR)/source.key: FORCE
 	@mkdir -p $(ECO_DIR)
-	@$(STAMP) $@ $(sort $(wildcard rtl/* tb/* model/* sim/*)) design.json $(ECO_PATCHES) flow/eco_design.py
+	@$(STAMP) $@ $(sort $(wildcard rtl/* tb/* model/* sim/*) $(shell find tests/cases -type f)) design.json $(ECO_PATCHES) flow/eco_design.py
 
 $(ECO_DIR)/design.json: $(ECO_DIR)/source.key
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tb model sim design.json $(ECO_SRC)/
+	@mkdir -p $(ECO_SRC)/tests && cp -r rtl tb model sim design.json $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/
 	@for patch in $(ECO_PATCHES); do echo "patch -p1 < $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	$(PYTHON) flow/eco_design.py --source $(ECO_SRC) --out $@
 
@@ -540,6 +540,12 @@ eco-bench-watch: $(ECO_DIR)/design.json
 	@$(MAKE) --no-print-directory $(ECO_BENCH) bench-watch
 eco-model: $(ECO_DIR)/design.json
 	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# the spare groups of the 2.1 layout, with the spares that the change uses marked
+picture-spares-eco: $(B)/smr_spares_eco.png
+$(B)/smr_spares_eco.png: $(B)/8_match_gate.odb flow/picture_spares.py flow/picture_units.py eco/spares_used.csv
+	$(GDS_PYTHON) flow/picture_spares.py --def $(B)/match_gate.def --settings flow/settings.tcl \
+		$(addprefix --lef ,$(KIT_LEFS)) --used eco/spares_used.csv --png $@
 
 # the patched design's testbench, coverage and mutants, as the sign-off runs them
 eco-function: $(ECO_DIR)/design.json

@@ -348,7 +348,9 @@ def build(patch):
 
     # decode flag, clocked with the decode registers
     decode_clock = patch.pin_net("u_regs.refused", "CLK").name
-    gate_word = patch.flop("gate_word", "u_regs.gate_word$_DFF_P_", gate_address, decode_clock)
+    # the flag's inverted output, buffered, since the spare flop is too weak for its five loads
+    gate_word = patch.gate("BUF", "gate_word_n", A=patch.flop("gate_word", "u_regs.gate_word$_DFF_P_", gate_address,
+                                                          decode_clock))
 
     # the register, written through its own clock gate by an access with a full strobe
     strobe = MASK

@@ -16,6 +16,7 @@ from picture_units import FUNCTIONS, master_sizes, read_def  # noqa: E402
 CELL_COLOUR = 0xd0d0d0
 MACRO_COLOUR = 0x606060
 SPARE_COLOUR = 0xe00000
+USED_COLOUR = 0x00a000
 CENTRE_COLOUR = 0x0000c0
 TEXT_COLOUR = 0x000000
 GROUP = re.compile(r'^(spare_g\d+)_')
@@ -29,6 +30,7 @@ def main():
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--png', default='build/smr/smr_spares.png')
     parser.add_argument('--width', type=int, default=1200)
+    parser.add_argument('--used', help='table of the spares that a change uses, drawn in their own colour')
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -62,6 +64,12 @@ def main():
                (die_x0, die_y1), (die_x0, die_y0)]
     top.shapes(outline_layer).insert(db.Path([db.Point(x, y) for x, y in corners], units // 2))
 
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            used = {line.split(',')[1] for line in handle if line.startswith('g')}
+    used_layer = layout.layer(6, 0)
+
     groups = {}
     for name, master, x, y, orient in components:
         if PHYSICAL.match(master):
@@ -82,7 +90,7 @@ def main():
             text.valign = db.Text.VAlignCenter
             top.shapes(text_layer).insert(text)
         elif group:
-            top.shapes(spare_layer).insert(box)
+            top.shapes(used_layer if name in used else spare_layer).insert(box)
             groups.setdefault(group.group(1), []).append(box.center())
         else:
             top.shapes(cell_layer).insert(box)
@@ -113,6 +121,8 @@ def main():
     # legend in the notch
     entries = [(cell_layer, 'standard cells'), (macro_layer, 'memories'), (spare_layer, 'spare cells'),
                (centre_layer, 'group centre')]
+    if used:
+        entries.insert(3, (used_layer, 'spare cells used'))
     for index, (layer, label) in enumerate(entries):
         x = notch_x0 + 15 * units
         y = die_y1 - (index + 2) * 12 * units
@@ -133,7 +143,7 @@ def main():
     view.set_config('text-font', '1')
     index = view.show_layout(layout, False)
     for layer, colour in [(cell_layer, CELL_COLOUR), (macro_layer, MACRO_COLOUR), (spare_layer, SPARE_COLOUR),
-                          (centre_layer, CENTRE_COLOUR), (outline_layer, TEXT_COLOUR), (text_layer, TEXT_COLOUR)]:
+                          (used_layer, USED_COLOUR), (centre_layer, CENTRE_COLOUR), (outline_layer, TEXT_COLOUR), (text_layer, TEXT_COLOUR)]:
         properties = lay.LayerProperties()
         properties.source_layer_index = layer
         properties.source_cellview = index

@@ -12,7 +12,8 @@ gds = "build/smr/match_gate.gds"
 start = "build/smr/eco.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
-reason = "release 2.1 changes the metal masks alone: spare cells of the 2.0 layout are rewired, and the top's supply layers stay as they are"
+except = ["spare_g30_sdfhx1_1"]
+reason = "release 2.1 changes the metal masks alone: spare cells of the 2.0 layout are rewired, and the top's supply layers stay as they are. The one exception is the spare flop that holds the gate word's decode: the only used flop of its group, it takes the clock of the decode registers that it joins, while its group's clock gate keeps the enable from both spare flops"
 
 [[goal]]
 figure = "cells_added"
@@ -32,7 +33,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 124
+max = 126
 
 [[mode]]
 name = "func"

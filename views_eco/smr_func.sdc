@@ -42,39 +42,39 @@ set_load 5 [all_outputs]
 # is added to each input delay and taken from each output delay: the late one at SS for
 # maximum delays and the early one at FF for minimum delays
 set_propagated_clock [all_clocks]
-# clk at SS: u_deskew.u_transform.g_three.mul_a[2][5]$_DFF_P_/CLK 329.513 early, 382.086 late
-# clk at FF: u_deskew.u_transform.g_three.product[0][30]$_DFF_P_/CLK 192.258 early, 221.099 late
-# axi_clk at SS: u_axi.req_wstrb[0]$_DFF_P_/CLK 357.354 early, 406.724 late
-# axi_clk at FF: u_axi.req_wstrb[2]$_DFF_P_/CLK 206.070 early, 232.992 late
+# clk at SS: u_map_bank0.read_offsets[7]$_DFFE_PP_/CLK 327.461 early, 384.064 late
+# clk at FF: u_map_bank2.g_entry[2].word[72]$_DFF_P_/CLK 192.252 early, 221.074 late
+# axi_clk at SS: u_axi.req_valid$_DFFE_PP_/CLK 361.729 early, 407.204 late
+# axi_clk at FF: u_axi.s_axi_rdata[27]$_DFFE_PP_/CLK 207.271 early, 234.382 late
 
 # point stream
-set_input_delay -clock clk -max 732.086 [get_ports {pt_valid pt_data[*]}]
-set_input_delay -clock clk -min 192.258 [get_ports {pt_valid pt_data[*]}]
-set_output_delay -clock clk -max -32.086 [get_ports pt_ready]
-set_output_delay -clock clk -min -192.258 [get_ports pt_ready]
+set_input_delay -clock clk -max 734.064 [get_ports {pt_valid pt_data[*]}]
+set_input_delay -clock clk -min 192.252 [get_ports {pt_valid pt_data[*]}]
+set_output_delay -clock clk -max -34.064 [get_ports pt_ready]
+set_output_delay -clock clk -min -192.252 [get_ports pt_ready]
 
 # map stream
-set_input_delay -clock clk -max 882.086 [get_ports {map_valid map_data[*]}]
-set_input_delay -clock clk -min 192.258 [get_ports {map_valid map_data[*]}]
-set_output_delay -clock clk -max 117.914 [get_ports map_ready]
-set_output_delay -clock clk -min -192.258 [get_ports map_ready]
+set_input_delay -clock clk -max 884.064 [get_ports {map_valid map_data[*]}]
+set_input_delay -clock clk -min 192.252 [get_ports {map_valid map_data[*]}]
+set_output_delay -clock clk -max 115.936 [get_ports map_ready]
+set_output_delay -clock clk -min -192.252 [get_ports map_ready]
 
 # interrupt
-set_output_delay -clock clk -max 117.914 [get_ports irq]
-set_output_delay -clock clk -min -192.258 [get_ports irq]
+set_output_delay -clock clk -max 115.936 [get_ports irq]
+set_output_delay -clock clk -min -192.252 [get_ports irq]
 
 # axi4-lite
-set_input_delay -clock axi_clk -max 1306.724 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
-set_input_delay -clock axi_clk -min 206.070 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
-set_output_delay -clock axi_clk -max 493.276 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_output_delay -clock axi_clk -min -206.070 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay -clock axi_clk -max 1307.204 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set_input_delay -clock axi_clk -min 207.271 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set_output_delay -clock axi_clk -max 492.796 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_output_delay -clock axi_clk -min -207.271 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
 
 # scan ports
 # the chains do not move in functional operation; the ports get core budgets so that no port is left untimed
-set_input_delay -clock clk -max 882.086 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 192.258 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 117.914 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -192.258 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 884.064 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 192.252 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 115.936 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -192.252 [get_ports {scan_out[*]}]
 
 # resets
 # rst_n and axi_rst_n are asynchronous at the ports and enter reset synchronizers, so they get a bound of
@@ -86,4 +86,4 @@ set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 # axi_rst_n also gates s_axi_bvalid and s_axi_rvalid through one gate, so that both fall while the port is low;
 # the path has no clock at its start, and the bound leaves 600 ps inside the block after the 900 ps that the
 # output delay takes outside it
-set_max_delay 1093.276 -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
+set_max_delay 1092.796 -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]

@@ -39,32 +39,32 @@ set_load 5 [all_outputs]
 # is added to each input delay and taken from each output delay: the late one at SS for
 # maximum delays and the early one at FF for minimum delays
 set_propagated_clock [all_clocks]
-# clk at SS: u_regs.irq_status[4]$_DFF_P_/CLK 336.047 early, 383.840 late
-# clk at FF: u_deskew.state[0]$_DFFE_PP_/CLK 195.372 early, 222.430 late
-# axi_clk at SS: u_axi.bvalid$_DFFE_PP_/CLK 359.381 early, 404.626 late
-# axi_clk at FF: u_axi.s_axi_rresp[0]$_DFFE_PP_/CLK 209.277 early, 234.860 late
+# clk at SS: u_regs.irq_status[4]$_DFF_P_/CLK 336.071 early, 383.866 late
+# clk at FF: u_deskew.state[0]$_DFFE_PP_/CLK 195.368 early, 222.424 late
+# axi_clk at SS: u_axi.bvalid$_DFFE_PP_/CLK 361.876 early, 407.238 late
+# axi_clk at FF: u_axi.s_axi_rresp[0]$_DFFE_PP_/CLK 210.583 early, 236.305 late
 
 # scan ports
-set_input_delay -clock clk -max 2383.840 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 195.372 [get_ports {scan_in[*]}]
-set_input_delay -clock axi_clk -max 2404.626 -add_delay [get_ports {scan_in[*]}]
-set_input_delay -clock axi_clk -min 209.277 -add_delay [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 1616.160 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -195.372 [get_ports {scan_out[*]}]
-set_output_delay -clock axi_clk -max 1595.374 -add_delay [get_ports {scan_out[*]}]
-set_output_delay -clock axi_clk -min -209.277 -add_delay [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 2383.866 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 195.368 [get_ports {scan_in[*]}]
+set_input_delay -clock axi_clk -max 2407.238 -add_delay [get_ports {scan_in[*]}]
+set_input_delay -clock axi_clk -min 210.583 -add_delay [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 1616.134 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -195.368 [get_ports {scan_out[*]}]
+set_output_delay -clock axi_clk -max 1592.762 -add_delay [get_ports {scan_out[*]}]
+set_output_delay -clock axi_clk -min -210.583 -add_delay [get_ports {scan_out[*]}]
 
 # functional ports
 # the other ports keep quiet in shift, and get the scan budget so that every port is still timed
-set_input_delay -clock clk -max 2383.840 [get_ports {pt_valid pt_data[*] map_valid map_data[*]}]
-set_input_delay -clock clk -min 195.372 [get_ports {pt_valid pt_data[*] map_valid map_data[*]}]
-set_output_delay -clock clk -max 1616.160 [get_ports {pt_ready map_ready irq}]
-set_output_delay -clock clk -min -195.372 [get_ports {pt_ready map_ready irq}]
+set_input_delay -clock clk -max 2383.866 [get_ports {pt_valid pt_data[*] map_valid map_data[*]}]
+set_input_delay -clock clk -min 195.368 [get_ports {pt_valid pt_data[*] map_valid map_data[*]}]
+set_output_delay -clock clk -max 1616.134 [get_ports {pt_ready map_ready irq}]
+set_output_delay -clock clk -min -195.368 [get_ports {pt_ready map_ready irq}]
 
-set_input_delay -clock axi_clk -max 2404.626 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
-set_input_delay -clock axi_clk -min 209.277 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
-set_output_delay -clock axi_clk -max 1595.374 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_output_delay -clock axi_clk -min -209.277 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay -clock axi_clk -max 2407.238 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set_input_delay -clock axi_clk -min 210.583 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set_output_delay -clock axi_clk -max 1592.762 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_output_delay -clock axi_clk -min -210.583 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
 
 # resets
 # rst_n and axi_rst_n are asynchronous at the ports and enter reset synchronizers, so they get a bound of
@@ -76,4 +76,4 @@ set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 # axi_rst_n also gates s_axi_bvalid and s_axi_rvalid through one gate, so that both fall while the port is low.
 # The path has no clock at its start, and the bound is counted against the 2000 ps output delay of shift, so it
 # leaves the same 600 ps inside the block as the functional bound does after its 900 ps outside.
-set_max_delay 2195.374 -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
+set_max_delay 2192.762 -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
