@@ -4,9 +4,11 @@ Integration notes
 ``smr`` is delivered as a flat hard macro with its GDS, LEF, Liberty views for
 the SS, TT and FF corners, gate-level netlist, SPEF and SDC. One instance sits
 in the localization processor with the lidar front-end in its northeast
-notch. The delivered layout is that of release 2.0, a new placement and
-routing of the frozen RTL under the abstract of release 1.1, with spare cells
-for metal-only fixes (see Spare cells and Release 2.0 at the top). Every
+notch. The delivered layout is that of release 2.1, a metal-only change of
+release 2.0 that adds the correspondence gate on spare cells (see Release
+2.1 at the top). Release 2.0 was a new placement and routing of the frozen
+RTL under the abstract of release 1.1, with spare cells for metal-only fixes
+(see Spare cells and Release 2.0 at the top). Every
 figure below names the run it was taken from. What the ports do is defined
 in Interface.
 
@@ -741,6 +743,44 @@ The L in the top's tools
 ``scan_en``
    Its settling before shift and capture is not timed by the macro (see
    Test).
+
+Release 2.1 at the top
+----------------------
+
+Release 2.1 keeps the base layers of release 2.0, so a chip that carries
+release 2.0 takes it with new metal masks alone. Its views stand in
+``views_eco/``, beside those of release 2.0 in ``views/``. The LEF equals
+that of release 2.0 but for its first line, so the top's floorplan, pin
+access and bumps stay valid.
+
+.. list-table:: What release 2.1 changes for the top
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Change
+   * - ``smr.lef``
+     - first line only
+   * - ``smr_ss.lib``, ``smr_tt.lib``, ``smr_ff.lib``
+     - arcs, leakage and pin loads of the rewired layout, to be timed again
+   * - ``smr_func.sdc``, ``smr_shift.sdc``
+     - clock arrivals of the budgets' reference registers, as written from the
+       2.1 layout
+   * - ``smr.gds``
+     - the wiring of 126 nets on M1 to M7 and their vias; M8, M9, V7, V8
+       and every base layer as in release 2.0
+   * - ``smr.v``, ``smr_supply.v``, ``smr.spef``
+     - 60 spare cells wired in
+   * - ``smr_scan.txt``
+     - the same flops in the same order; the header names the 2.1 database
+
+For the software the block has one new register and a new ID (Interface,
+Registers). ``ID`` reads 0x534D_5202, so software can tell whether
+``MATCH_GATE`` (0x02C) exists, and 0x02C now answers as a mapped register
+where it answered SLVERR up to release 2.0. ``MATCH_GATE`` resets to 0,
+which takes every nearest surfel as release 2.0 did, so software that never
+writes it sees release 2.0's sums. A write takes effect at the next accepted
+``START``.
 
 Release 2.0 at the top
 ----------------------

@@ -244,6 +244,15 @@ probes A and B (A on a tie), and the nearest of the four banks is kept (the
 lower bank on a tie). A point with no surfel in any of its eight voxels is
 unmatched. It adds nothing to the sums and sets no status bit.
 
+From release 2.1 the nearest surfel is also gated by its distance
+(Interface, ``MATCH_GATE``). With ``GATE`` at 1, 2 or 3 the surfel is taken
+only if its distance is below 512, 256 or 128, and a point whose surfel is
+not taken is unmatched. The probe unit decides this bank by bank at the
+join, a cycle before the result register, because the nearest surfel lies
+below a bound exactly when some found surfel does. A bank's surfel passes
+when distance bits 11 to 9 are 0 (any gate), bit 8 is 0 (``GATE`` 2 or 3)
+and bit 7 is 0 (``GATE`` 3). The point's latency is unchanged.
+
 Jacobian and sums
 ~~~~~~~~~~~~~~~~~
 
@@ -693,7 +702,9 @@ nearer the estimate. In r03 synthesis gave 55,251 cells, detailed placement
 58,847 (13% over) and the routed design 69,308. After the two changes below,
 r08 synthesizes 53,206 cells, places 56,665 and routes 61,860. The layout of
 release 2.0 (r13) places 56,782 functional cells and 693 spare cells and
-routes 62,443, spares included.
+routes 62,443, spares included. Release 2.1 places and routes the same
+cells and puts 60 of the spares to use (Spare cells used), so 56,842 placed
+cells serve the function and 633 spares are left.
 
 The planned size of the block is therefore 57,000 placed functional cells, with
 the spare cells apart. The
@@ -1019,8 +1030,129 @@ and their scan inputs in shift mode (Hold repair in shift mode).
 A fix takes its cells from the nearest group. The used inputs are cut from
 the tie net and wired, and the outputs are wired to their loads. A spare
 flop that is taken into use keeps its place in the chain, and its D input
-leaves the tie net, and its clock moves from the spare gate to the clock of
-the logic that it joins.
+leaves the tie net. Where both flops of a group are used, the group's clock
+gate is rewired to their enable. A single used flop takes the clock of the
+logic that it joins, and its group keeps the OR2 enable, which still holds
+the other flop's next state at 1.
+
+Release 2.1 change
+~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds the correspondence gate (Nearest surfel) and the register
+``MATCH_GATE`` as a metal-only change on the routed database of release
+2.0. The 2.0 RTL, testbench, model and flow stay as they are, and ``make``
+rebuilds the 2.0 database from them. The RTL, model and testbench changes
+are patches in ``eco/``, which ``make eco-source`` applies to a copy in
+``build/eco/src``. Synthesis of that copy, with the 2.0 script, is the
+netlist that the sign-off's equivalence check proves the 2.1 layout against
+(``signoff/smr_eco.toml``).
+
+The patched RTL is written so that its change fits the spares. The gate word
+is decoded apart from the 2.0 words, so the decode registers of 2.0 keep
+their logic. Its register and the copy taken at START are 2-bit, each pair
+in one spare group behind that group's clock gate, whose enable is rewired
+to the register's write enable and to the current pose's enable. The gate
+is two gates deep per bank, and the four banks join in an AOI22 pair and a
+NAND2 that drive the result register's D input.
+
+``flow/eco_patch.py`` derives and builds the change:
+
+1. It compares the synthesis of the 2.0 RTL with that of the patched RTL,
+   register by register, by random simulation of both netlists. The patched
+   RTL adds five registers (``match_gate``, ``current_gate`` and
+   ``gate_word``), and the next state of ``u_probe.res_found`` and
+   ``u_regs.resp_err`` differs. The new ID changes ``resp_rdata[1:0]``
+   only where the select of ``ID`` and another select are both 1, which the
+   simulation does not reach, and the equivalence proof covers it.
+2. It builds the logic of those points from spare gates, on nets of the
+   routed 2.0 netlist that it finds by their function. Each gate takes the
+   free spare of its kind nearest to the cells that it joins, the gate's own
+   logic first. The read data of bits 0 and 1 takes a NAND2 in place of the
+   inverter that ends each bit's read multiplexer, and the select of ``ID``
+   leaves the bit 0 multiplexer for its group's TIEHI.
+3. It simulates the patched netlist against the patched synthesis, register
+   by register (10,480 registers), and stops on any difference.
+4. It writes the connections for the layout stage and the table of the
+   spares used, ``eco/spares_used.csv`` (Spare cells used).
+
+The layout stage ``flow/8_1_match_gate.tcl`` applies the connections to the
+routed 2.0 database, checks that no cell was added, removed, moved or
+resized, and takes the wires off every net whose pins changed (126 nets).
+``flow/8_2_match_gate_route.tcl`` then reads that layout into a scratch
+database, turns every other signal net's wiring into fixed special wiring,
+and routes the 126 nets there, so that the router moves no other wire.
+``flow/def_splice.py`` takes their new wiring into the patched DEF, and
+``flow/8_3_match_gate_final.tcl`` reads it back, writes the netlist and the
+parasitics, and reports timing. The sign-off's ``frozen`` check holds the
+2.1 layout to the 2.0 routed DEF (ports, placement, base layers, clock tree,
+pins, pin order, outline, and M8, M9, V7 and V8).
+
+The gate word's decode register is the only used flop of its group. It
+takes the decode registers' clock, the one change of the clock tree that
+``frozen`` lists under ``except``. That clock reaches it later than the flop
+before it on its scan chain, so three spare buffers stand ahead of its scan
+input for hold in shift mode. Its output drives its five loads through a
+spare BUFx4, since the x1 flop alone gave them a 0.42 ns slew against the
+0.32 ns limit. The first routes of the change showed the other timing
+limits of the spares: x1 gates spread over seven groups gave the gate's path
+-481 ps, and the 2.0 decode path into ``refused`` and ``write_allowed``
+-185 ps and -77 ps. The patched RTL therefore decodes the gate word apart,
+and the gate was cut to four levels from any register. One AO22 was passed
+over, since with the wiring around it held the router left three
+end-of-line faults between its B1 and B2 pins.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Spares that release 2.1 uses, by kind
+   :header-rows: 1
+   :widths: 30 12 12
+
+   * - Cell
+     - Used
+     - Left
+   * - NAND2x1
+     - 15
+     - 51
+   * - NOR2x1
+     - 8
+     - 58
+   * - INVx1, INVx3
+     - 6, 3
+     - 60, 30
+   * - BUFx2, BUFx4
+     - 2, 3
+     - 31, 30
+   * - AOI21x1, AOI22x1
+     - 4, 2
+     - 29, 31
+   * - OAI21x1, OAI22x1
+     - 6, 4
+     - 27, 29
+   * - AO22x1, XOR2x1
+     - 0, 0
+     - 33, 33
+   * - SDFHx1
+     - 5
+     - 61
+   * - ICGx1 (enable rewired)
+     - 2
+     - 31
+   * - OR2x2, TIELOx1, TIEHIx1
+     - 0
+     - 33 each
+   * - all
+     - 60
+     - 633
+
+Every used spare, with its function and nets, is listed in
+``eco/spares_used.csv``, which ``flow/eco_patch.py`` writes. The spare check
+(``flow/spare_table.py --used``) checks every unused spare as before and each
+used one against that table, and ``make check-spares-used-bad`` shows that it
+rejects a used spare that the table leaves out. The used spares come from
+the ten groups around the probe unit and the register block (``spare_g20``
+to ``g22``, ``g30`` to ``g32``, ``g40`` to ``g42`` and ``g33``), and
+``runs/r15_spares.png`` marks them.
 
 Cells added after detailed placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
