@@ -27,6 +27,7 @@ STEPS = [
     ("eco-watch", [MAKE, "--no-print-directory", "eco-bench-watch"]),
     ("trial-top", [MAKE, "--no-print-directory", "trial-top"]),
     ("trial-top-bad", [MAKE, "--no-print-directory", "check-trial-top-bad"]),
+    ("trial-top-eco", [MAKE, "--no-print-directory", "trial-top-eco"]),
 ]
 
 
