@@ -464,7 +464,7 @@ ECO_BENCH_TESTS := $(BENCH_TESTS) match_gate
 VIEWS_ECO := $(B)/views_eco
 
 .PHONY: eco-source eco-synth eco-layout eco-views eco-bench-random eco-bench-watch eco-model eco-function eco-spare-table \
-	check-spares-used-bad signoff-eco picture-spares-eco
+	check-spares-used-bad signoff-eco own-checks-eco picture-spares-eco
 eco-source: $(ECO_DIR)/design.json
 eco-synth: $(ECO_DIR)/smr/synth.v
 eco-layout: $(B)/match_gate.gds
@@ -472,11 +472,11 @@ eco-views: $(VIEWS_ECO)/smr.lef
 
 $(ECO_DIR)/source.key: FORCE
 	@mkdir -p $(ECO_DIR)
-	@$(STAMP) $@ $(sort $(wildcard rtl/* tb/* model/* sim/*) $(shell find tests/cases -type f)) design.json $(ECO_PATCHES) flow/eco_design.py
+	@$(STAMP) $@ $(sort $(shell find rtl tb model sim tests/cases -type f -not -path "*/__pycache__/*")) design.json $(ECO_PATCHES) flow/eco_design.py
 
 $(ECO_DIR)/design.json: $(ECO_DIR)/source.key
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)/tests && cp -r rtl tb model sim design.json $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/
+	@mkdir -p $(ECO_SRC)/tests && cp -r rtl tb model sim design.json $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/ && rm -rf $(ECO_SRC)/model/__pycache__
 	@for patch in $(ECO_PATCHES); do echo "patch -p1 < $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	$(PYTHON) flow/eco_design.py --source $(ECO_SRC) --out $@
 
@@ -574,6 +574,11 @@ signoff-eco: $(B)/match_gate.gds $(VIEWS_ECO)/smr.lef $(ECO_DIR)/design.json
 	@status=0; \
 	echo "signoff run signoff/smr_eco.toml -j $(THREADS) --out build/signoff/smr_eco $(SIGNOFF_ARGS)"; \
 	signoff run signoff/smr_eco.toml -j $(THREADS) --out build/signoff/smr_eco $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	exit $$status
+
+own-checks-eco: $(B)/match_gate.gds $(VIEWS_ECO)/smr.lef $(ECO_DIR)/design.json
+	@status=0; \
 	for check in $(OWN_CHECKS); do echo "$(ECO_OWN) $(PYTHON) $$check"; $(ECO_OWN) $(PYTHON) $$check || status=1; done; \
 	$(MAKE) --no-print-directory eco-spare-table check-spares-used-bad || status=1; \
 	exit $$status
