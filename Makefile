@@ -532,7 +532,7 @@ $(VIEWS_ECO)/smr.lef: $(B)/match_gate.gds flow/6_3_views.tcl flow/6_4_view_arriv
 	@for view in $(VIEW_FILES); do test -s $(VIEWS_ECO)/$$view || { echo "missing view $$view"; exit 1; }; done
 
 # the patched testbench from random starts and with the watch, and the patched model's tests
-ECO_BENCH = ECO_INNER=1 BENCH_FILES="$(sort $(wildcard sim/*.sv)) $$(ls $(ECO_SRC)/rtl/*.sv) $(ECO_SRC)/tb/smr_tb.sv" \
+ECO_BENCH = ECO_INNER=1 BENCH_FILES="$(sort $(wildcard sim/*.sv)) $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) $(ECO_SRC)/tb/smr_tb.sv" \
 	RTL_DIR=$(ECO_SRC)/rtl BENCH_TESTS="$(ECO_BENCH_TESTS)" BENCH_OUT=$(ECO_DIR)/bench
 eco-bench-random: $(ECO_DIR)/design.json
 	@$(MAKE) --no-print-directory $(ECO_BENCH) bench-random
