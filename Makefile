@@ -464,7 +464,7 @@ ECO_BENCH_TESTS := $(BENCH_TESTS) match_gate
 VIEWS_ECO := $(B)/views_eco
 
 .PHONY: eco-source eco-synth eco-layout eco-views eco-bench-random eco-bench-watch eco-model eco-function eco-spare-table \
-	check-spares-used-bad signoff-eco own-checks-eco picture-spares-eco
+	check-spares-used-bad signoff-eco own-checks-eco picture-spares-eco picture-routed-eco
 eco-source: $(ECO_DIR)/design.json
 eco-synth: $(ECO_DIR)/smr/synth.v
 eco-layout: $(B)/match_gate.gds
@@ -540,6 +540,12 @@ eco-bench-watch: $(ECO_DIR)/design.json
 	@$(MAKE) --no-print-directory $(ECO_BENCH) bench-watch
 eco-model: $(ECO_DIR)/design.json
 	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# the routed 2.1 layout
+picture-routed-eco: $(B)/smr_routed_eco.png
+$(B)/smr_routed_eco.png: $(B)/8_match_gate.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/match_gate.def PICTURE_PNG=$@ PICTURE_WIDTH=600 PICTURE_WIRES=1 \
+		$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(LOGS)/picture_routed_eco.log 2>&1 || { tail -20 $(LOGS)/picture_routed_eco.log; exit 1; }
 
 # the spare groups of the 2.1 layout, with the spares that the change uses marked
 picture-spares-eco: $(B)/smr_spares_eco.png
