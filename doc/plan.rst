@@ -1097,7 +1097,7 @@ spare BUFx4, since the x1 flop alone gave them a 0.42 ns slew against the
 limits of the spares: x1 gates spread over seven groups gave the gate's path
 -481 ps, and the 2.0 decode path into ``refused`` and ``write_allowed``
 -185 ps and -77 ps. The patched RTL therefore decodes the gate word apart,
-and the gate was cut to four levels from any register. One AO22 was passed
+and the gate was cut to four gate levels from the distance registers. One AO22 was passed
 over, since with the wiring around it held the router left three
 end-of-line faults between its B1 and B2 pins.
 

@@ -1,6 +1,225 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 of the ``smr`` hard macro is commit 93e3ea6. Run r15 checked out
+that commit into an empty folder, with an empty build, and ran ``make
+signoff THREADS=8 SIGNOFF_ARGS=--record``. It rebuilt the 2.0 layout and
+views, signed them off as ``smr``, then built the 2.1 change and signed it
+off as ``smr_eco``::
+
+   SIGNOFF PASS smr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS smr_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Every own script passed on both layouts, the spare check of 2.1 and its
+bad case included, and the target exited 0 after 161 minutes (``runs/r15_release.rst``).
+
+Release 2.1 adds a correspondence gate. In release 2.0 every point's nearest
+surfel entered the sums however far it lay, up to about 1.5 m of L1
+distance inside the 2 x 2 x 2 voxel block, so a point on a moving car or on
+a wall that the map does not hold yet pulled the pose with full weight, and
+the CPU, which sees only the 27 sums and ``MATCHED``, could not reject it.
+Registration loops bound the correspondence distance and tighten the bound
+from one iteration to the next. ``MATCH_GATE`` (0x02C) now takes the nearest
+surfel only below 512, 256 or 128 (0.5, 0.25 or 0.125 m), and ``ID`` reads
+0x534D_5202 (Interface, Registers and Matching). The reset value 0 keeps the
+behaviour of release 2.0.
+
+The change is metal-only. It is built on the routed database of release 2.0
+from 60 of its 693 spare cells, so the chip keeps the base layers of 2.0
+and only its metal masks change (Design specification, Release 2.1 change,
+and Spare cells used). The abstract is that of release 2.0 but for its first
+line. The 2.0 sources, flow and views are unchanged, ``make signoff``
+rebuilds the 2.0 layout with the SHA-256 of Release 2.0 and signs it off
+(``rebuilt`` included), and the change stands as patches in ``eco/``, a
+layout stage on that database, its own sign-off configuration
+``signoff/smr_eco.toml`` with the same limits and a ``[frozen]`` table, and
+its views in ``views_eco/``.
+
+What changed
+~~~~~~~~~~~~
+
+- Function: ``MATCH_GATE`` and the new ``ID``, in the patched RTL, model and
+  testbench. The testbench run ``match_gate`` puts points below, at and above
+  each bound in every bank, writes ``MATCH_GATE`` during an iteration and
+  checks that it acts from the next ``START``, and checks the reset value,
+  the field mask and ``ID``. Every other run keeps ``GATE`` at 0 and its
+  results, and the ``errors`` run takes 0x034 as its unmapped offset in place
+  of 0x02C. The bench has 12 entries, since ``spill_bank`` and ``edges`` now
+  run in one entry one after the other.
+- Layout: 60 spare cells wired in (NAND2 15, NOR2 8, inverters 9, buffers 5,
+  AOI21 4, AOI22 2, OAI21 6, OAI22 4, scan flops 5, clock gates 2), five 2.0
+  cells with one input moved (the result register, two read-data
+  multiplexers, the error multiplexer and the ID select's AND5) and the
+  wiring of 126 nets, of which 53 are
+  new. No cell was added, removed, moved or resized, and every other net
+  keeps its 2.0 wiring.
+- Clock tree: one change, the gate word's decode flop on the decode
+  registers' clock (``frozen``, ``except``).
+
+Release 2.0 and 2.1 compared
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both columns are from run r15, which built release 2.0 and then the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 24 30
+
+   * - Figure
+     - 2.0 (r15)
+     - 2.1 (r15)
+     - Cause of the move
+   * - setup at SS
+     - +53.3 ps (``u_probe`` to ``u_jacobian``)
+     - +53.1 ps, same path
+     - coupling of the new wires beside it; the worst path through the change is +68.3 ps, into the gate word's decode flop from ``req_addr[3]``, and ``res_found`` has +326 ps
+   * - hold at FF, functional
+     - +4.1 ps (``s_axi_wdata[27]``)
+     - +4.1 ps, same path
+     - none through the change, whose worst is +9.4 ps (scan input of ``res_found``)
+   * - hold at FF, shift
+     - +3.9 ps (``scan_in[5]``)
+     - +4.1 ps (``s_axi_wdata[27]``); scan inputs +7.3 ps (``scan_in[4]``), ``scan_in[5]`` +8.2 ps
+     - the sign-off takes another reference register for the port budgets of the new register set (``u_jacobian.dz[15]`` in place of ``u_map_bank0.read_offsets[4]``), which moves the scan inputs' budgets
+   * - scan shift setup at SS
+     - +475 ps
+     - +475 ps
+     - none
+   * - standard cells: synthesized / placed / routed
+     - 53,206 / 56,782 + 693 spare / 62,443
+     - 53,269 (patched RTL) / 56,842 in use + 633 spare / 62,443
+     - 60 spares wired in; no cell added or removed
+   * - cell area (sign-off)
+     - 9,511.0 um2
+     - 9,511.0 um2
+     - the same cells
+   * - utilization over the L
+     - 52.4%
+     - 52.4%
+     - the same cells
+   * - total power at TT, full load
+     - 75.495 mW
+     - 75.509 mW
+     - the change's 60 cells and 126 nets switch
+   * - standard-cell power at TT, idle / ingest-only / full load
+     - 1.344 / 1.867 / 15.846 mW
+     - 1.347 / 1.870 / 15.860 mW
+     - the used spares' clock pins and gates; the two rewired clock gates
+   * - idle / ingest-only of full load
+     - 8.5% / 11.8%
+     - 8.5% / 11.8%
+     - all three loads rose alike
+   * - static IR drop, VDD / VSS
+     - 1.8814% / 1.9211%
+     - 1.8816% / 1.9211%
+     - the same grid; the used spares draw a little more at VDD
+   * - flops behind clock gates
+     - 98.83%
+     - 98.83%
+     - the five used spare flops stay behind clock gates
+   * - SLVT share
+     - 0%
+     - 0%
+     - 
+   * - scan chains
+     - 8 of 1,317 or 1,318 flops
+     - 8 of 1,317 or 1,318 flops
+     - the used spare flops keep their places
+   * - global-route overflow
+     - 0
+     - 0 (the change's global route, with every other net held)
+     - 
+   * - DRC
+     - 0 judged markers
+     - 0 judged markers (stock markers 69,517 to 70,009)
+     - the sign-off's count of stock-cell markers follows the new wiring
+   * - nets rerouted
+     - 
+     - 126, of them 53 new
+     - bound 126 in ``smr_eco``
+   * - wire length
+     - 573,060 um
+     - 576,541 um
+     - the change's nets
+
+The flow's own report after the change read setup +31.0 ps (at the gate
+word's decode flop) and hold +3.0 ps (an AXI read-data flop), and the
+sign-off read +53.1 ps and +4.1 ps. The change's stage extracts with the
+flow's own rules and did not read the sign-off's parasitics, so it did not
+narrow the gap between the two, which stays about 7 ps at the scan inputs
+(``make mode-hold`` on the 2.0 layout).
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make eco-views`` builds the 2.1 views from the changed database in
+``build/smr/views_eco``, and their LEF, Liberty and SDC are committed in
+``views_eco/``, which the ``rebuilt`` check of ``smr_eco`` compares with the
+ones built. The SHA-256 are those of run r15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - View
+     - Path
+     - SHA-256
+   * - GDS, with the kit's cells merged
+     - ``build/smr/views_eco/smr.gds``
+     - ``248004e56554a3102fb5c356773f93dfeaf81b9441fc9a2938f045beea647d0f``
+   * - LEF abstract of the L
+     - ``views_eco/smr.lef``
+     - ``e57894ab2725d3b1414dc1e2378ae9015b6b30c64200d12e08e73ec0e43dd665``
+   * - Liberty at SS
+     - ``views_eco/smr_ss.lib``
+     - ``239c9a9a91f5cb9ed1e54d06d1bb007c861d9315fc55b6a04ae4b3c54e191bd2``
+   * - Liberty at TT
+     - ``views_eco/smr_tt.lib``
+     - ``1337a72afdaef7cfdcffa5b8434522b57cb7eebf28fbf51162b53bf26d984b8e``
+   * - Liberty at FF
+     - ``views_eco/smr_ff.lib``
+     - ``ee9a38a4e2d6f4e86f26fc9431a082c456a710d649e354964dcfed45c0bfcdfb``
+   * - netlist
+     - ``build/smr/views_eco/smr.v``
+     - ``59835af26266581957e0b0716049536b20bfb697210456d26cab960bdf77f33f``
+   * - netlist with supply pins
+     - ``build/smr/views_eco/smr_supply.v``
+     - ``4bee2ca5bc9ebf0bf97e6a6501a3c034f0ed0c9467edfe42f124c58b3792a48f``
+   * - SPEF (the kit's one RC corner)
+     - ``build/smr/views_eco/smr.spef``
+     - ``2503b444c722111c53277d449f6347ae9d98924df682b1f04347be122c6fea49``
+   * - SDC, functional mode
+     - ``views_eco/smr_func.sdc``
+     - ``c0057beceaffc5e78b9c32be3bc5d5f2c8261e4b679e7eca5ca3f401c01a8a47``
+   * - SDC, shift mode
+     - ``views_eco/smr_shift.sdc``
+     - ``d7a7640e6ad503b62e8ca7eff2e27b5429e15774ebdd741c4e5d25d4284aa0e5``
+   * - scan chains
+     - ``build/smr/views_eco/smr_scan.txt``
+     - ``ff8662d996883686026d9cfef7d089b4e4366fb6f3b6d042f415418b446105f4``
+
+Open items
+~~~~~~~~~~
+
+Release 2.1 keeps the open items of release 2.0 and adds these:
+
+- The change was derived by random simulation of the two syntheses, which
+  did not reach the points where the new ``ID`` differs (the select of
+  ``ID`` and another select both 1); the sign-off's equivalence proof covers
+  them.
+- The clean-checkout run r15 was made at commit 93e3ea6 with ``--record``.
+  A ``--release`` run of ``smr_eco`` has not been made, so the record bars
+  of release 2.1 have not been compared. The commits after 93e3ea6 change CI
+  and picture targets, documents and run records, and no built file.
+- The change's stage reads the flow's own extraction, not the sign-off's
+  parasitics, so it did not narrow the hold gap between the two.
+- One spare AO22 (``spare_g31_ao22x1_0``) is passed over by the change's
+  script, since the router could not close its B1 and B2 pins beside the
+  held wiring.
+
 Release 2.0
 -----------
 

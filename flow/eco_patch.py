@@ -400,7 +400,7 @@ def build(patch):
         patch.rewire(multiplexer, "A1", patch.gate("NAND2", f"read_data{index}", A=Source("net", read_data_n),
                                                    B=read_terms[index]))
 
-    # the gate, bank by bank, on the probe's joined distances, four gates deep from any register
+    # the gate, bank by bank, on the probe's joined distances, four gates deep from the distance registers
     # a bank's surfel is taken when found, not beyond the coarse bound (x) and not beyond the fine one (w)
     # coarse: distance bits 11 to 9 with any gate; fine: bit 8 with gate 2 or 3, bit 7 with gate 3
     patch.order = 0

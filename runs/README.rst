@@ -155,3 +155,12 @@ macros. The record of each run is beside this table.
      - 0
      - 0
      - 27,997, same DEF as r13
+   * - r15
+     - 93e3ea6
+     - clean checkout, 2.0 rebuilt, release 2.1 change on the spares, views, sign-off of both with record
+     - +53.1 (sign-off, 2.1)
+     - 0
+     - +4.1 (sign-off, 2.1)
+     - 0
+     - 0
+     - 27,997, same cells and places as r13

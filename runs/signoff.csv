@@ -15,3 +15,19 @@ smr,setup_slack_ns,0.053258
 smr,synth_cells,53206
 smr,timed_endpoints,46146
 smr,wire_length_um,573060
+smr_eco,bench_iteration_cycles,3109
+smr_eco,bench_power_from_ns,39244
+smr_eco,bench_power_to_ns,54519
+smr_eco,cell_area_um2,9510.99
+smr_eco,core_area_um2,65102
+smr_eco,die_area_um2,65253.1
+smr_eco,excepted_endpoints,20
+smr_eco,exceptions,8
+smr_eco,hold_slack_ns,0.00408
+smr_eco,max_delays_ns,5.1
+smr_eco,period_ns,1
+smr_eco,power_mw,75.5086
+smr_eco,setup_slack_ns,0.053118
+smr_eco,synth_cells,53269
+smr_eco,timed_endpoints,46156
+smr_eco,wire_length_um,576541
