@@ -747,7 +747,8 @@ The L in the top's tools
 Release 2.1 at the top
 ----------------------
 
-Release 2.1 keeps the base layers of release 2.0, so a chip that carries
+Release 2.1 is commit 45f3c46, signed off by run r16 (Release notes, Release
+2.1). It keeps the base layers of release 2.0, so a chip that carries
 release 2.0 takes it with new metal masks alone. Its views stand in
 ``views_eco/``, beside those of release 2.0 in ``views/``. The LEF equals
 that of release 2.0 but for its first line, so the top's floorplan, pin

@@ -1,20 +1,41 @@
 Release notes
 =============
 
+Making a release
+----------------
+
+A release commit holds its own sign-off record, so that a clean checkout of
+it passes the release bars. A release is made in three steps:
+
+1. From a clean checkout of the candidate, with an empty build, run ``make
+   signoff THREADS=8 SIGNOFF_ARGS=--record``. It writes the figures of every
+   configuration into ``runs/signoff.csv``.
+2. Commit those rows alone, with no change to a source, script,
+   configuration or view.
+3. From a clean checkout of that commit, with an empty build, run ``make
+   signoff THREADS=8 SIGNOFF_ARGS=--release``. If every configuration gives
+   SIGNOFF PASS and every own script passes, that commit is the release. The
+   README, these notes and the integration notes name it and its run, and
+   later commits add the run record and documents only.
+
 Release 2.1
 -----------
 
-Release 2.1 of the ``smr`` hard macro is commit 93e3ea6. Run r15 checked out
+Release 2.1 of the ``smr`` hard macro is commit 45f3c46. Run r16 checked out
 that commit into an empty folder, with an empty build, and ran ``make
-signoff THREADS=8 SIGNOFF_ARGS=--record``. It rebuilt the 2.0 layout and
+signoff THREADS=8 SIGNOFF_ARGS=--release``. It rebuilt the 2.0 layout and
 views, signed them off as ``smr``, then built the 2.1 change and signed it
 off as ``smr_eco``::
 
-   SIGNOFF PASS smr: 29 passed; not applicable: frozen, antenna, levels, faults, record
-   SIGNOFF PASS smr_eco: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS smr: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS smr_eco: 31 passed; not applicable: antenna, levels, faults
 
 Every own script passed on both layouts, the spare check of 2.1 and its
-bad case included, and the target exited 0 after 161 minutes (``runs/r15_release.rst``).
+bad case included, and the target exited 0 after 92 minutes
+(``runs/r16_release.rst``). The layout and views are those that run r15
+built at commit 93e3ea6 with ``--record``. That commit was named as release
+2.1 before, but it lacks the ``smr_eco`` rows of ``runs/signoff.csv``, which
+came in 45f3c46, so its release sign-off fails the ``record`` check.
 
 Release 2.1 adds a correspondence gate. In release 2.0 every point's nearest
 surfel entered the sums however far it lay, up to about 1.5 m of L1
@@ -158,7 +179,7 @@ Delivered views
 ``make eco-views`` builds the 2.1 views from the changed database in
 ``build/smr/views_eco``, and their LEF, Liberty and SDC are committed in
 ``views_eco/``, which the ``rebuilt`` check of ``smr_eco`` compares with the
-ones built. The SHA-256 are those of run r15.
+ones built. The SHA-256 are those of run r15, and run r16 rebuilt every view with the same.
 
 .. list-table::
    :header-rows: 1
@@ -210,10 +231,6 @@ Release 2.1 keeps the open items of release 2.0 and adds these:
   did not reach the points where the new ``ID`` differs (the select of
   ``ID`` and another select both 1); the sign-off's equivalence proof covers
   them.
-- The clean-checkout run r15 was made at commit 93e3ea6 with ``--record``.
-  A ``--release`` run of ``smr_eco`` has not been made, so the record bars
-  of release 2.1 have not been compared. The commits after 93e3ea6 change CI
-  and picture targets, documents and run records, and no built file.
 - The change's stage reads the flow's own extraction, not the sign-off's
   parasitics, so it did not narrow the hold gap between the two.
 - One spare AO22 (``spare_g31_ao22x1_0``) is passed over by the change's

@@ -164,3 +164,12 @@ macros. The record of each run is beside this table.
      - 0
      - 0
      - 27,997, same cells and places as r13
+   * - r16
+     - 45f3c46
+     - clean checkout, 2.0 rebuilt, release 2.1 change, views, release sign-off of both
+     - +53.1 (sign-off, 2.1)
+     - 0
+     - +4.1 (sign-off, 2.1)
+     - 0
+     - 0
+     - 27,997, same DEFs as r15

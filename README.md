@@ -13,7 +13,7 @@ northeast notch takes the lidar front-end.
 
 ## Release
 
-**Release 2.1 is commit 93e3ea6.** It adds a correspondence gate as a
+**Release 2.1 is commit 45f3c46.** It adds a correspondence gate as a
 metal-only change on the spare cells of release 2.0: the register
 `MATCH_GATE` (0x02C) takes each point's nearest surfel only below 0.5,
 0.25 or 0.125 m of L1 distance, and `ID` reads 0x534D_5202. The chip keeps
@@ -23,10 +23,13 @@ is that of release 2.0 but for its first line (Integration notes, Release
 the patches in `eco/`, the layout stage `flow/8_1_match_gate.tcl` to
 `flow/8_3_match_gate_final.tcl` on the routed 2.0 database, and the
 sign-off configuration `signoff/smr_eco.toml`; its views stand in
-`views_eco/`. Run r15, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a
-clean checkout of that commit with an empty build, gave `SIGNOFF PASS smr: 29 passed; not applicable: frozen, antenna, levels, faults, record` for
-the 2.0 layout and `SIGNOFF PASS smr_eco: 30 passed; not applicable: antenna, levels, faults, record` for the 2.1 layout, and every own script passed on both layouts
-(`runs/r15_release.rst`).
+`views_eco/`. Run r16, `make signoff THREADS=8 SIGNOFF_ARGS=--release` from
+a clean checkout of that commit with an empty build, gave `SIGNOFF PASS smr: 30 passed; not applicable: frozen, antenna, levels, faults` for the 2.0
+layout and `SIGNOFF PASS smr_eco: 31 passed; not applicable: antenna, levels, faults` for the 2.1 layout, and every own script passed on both layouts
+(`runs/r16_release.rst`). Commit 93e3ea6, named as release 2.1 before,
+builds the same layout (run r15, `--record`), but it lacks the `smr_eco`
+rows of `runs/signoff.csv`, so its release sign-off fails the `record`
+check.
 
 **Release 2.0 is commit 83b405b.** It is a new placement and routing of
 the frozen RTL under the abstract of release 1.1: every drawn shape lies
@@ -45,24 +48,28 @@ every view with the SHA-256 of the release notes.
 metal-only edge ECO of release 1.0 that put the notch pins on the notch
 edges and gave the L as an `OVERLAP` polygon. **Release 1.0 is commit
 2c55453** (run r10, `runs/r10_release.rst`). Each still builds from its own
-commit: clone the repository into an empty folder, `git checkout 93e3ea6`
+commit: clone the repository into an empty folder, `git checkout 45f3c46`
 (or `83b405b`, `351469e`, `2c55453`), link an empty `build/`, and run `make
 signoff THREADS=8`, which rebuilds that release's layout and views from the
 RTL. At release 2.1 the same command builds release 2.0 and then the 2.1
 change on it, and signs off both.
 
 [doc/release.rst](doc/release.rst) lists the changes, the delivered views
-with their SHA-256 and the open items of each release.
+with their SHA-256 and the open items of each release, and says how a
+release is made: `--record` from a clean checkout, the rows committed alone,
+then `--release` from a clean checkout of that commit, which is the one
+named here.
 
 ## Status
 
-**Signed off.** Run r15, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on
-a clean clone of commit 93e3ea6, gave SIGNOFF PASS for both `smr` (the
-2.0 layout) and `smr_eco` (the 2.1 layout), renewed `runs/signoff.csv` with
-the `smr_eco` figures, and every own script passed on both layouts
-(`runs/r15_release.rst`). A `--release` run of `smr_eco` has not been made.
-The figures below are those of the 2.1 layout in r15; the release notes
-give the 2.0 figure beside each, with the cause of each move.
+**Signed off.** Run r16, `make signoff THREADS=8 SIGNOFF_ARGS=--release`
+on a clean clone of commit 45f3c46, gave SIGNOFF PASS for both `smr` (the
+2.0 layout) and `smr_eco` (the 2.1 layout), with the `record` check
+comparing every figure with `runs/signoff.csv`, and every own script passed
+on both layouts (`runs/r16_release.rst`). The figures below are those of
+the 2.1 layout in r15. Run r16 rebuilt the same DEFs and views, and its
+sign-off figures and own-script results equal them. The release notes give
+the 2.0 figure beside each, with the cause of each move.
 
 RTL freeze: the RTL is frozen at commit 19a0819. Later RTL changes need a
 reason from a sign-off report, a review or a failing test; the two since
@@ -100,9 +107,6 @@ and give the cause of each move.
 
 ## Open items
 
-- `signoff run signoff/smr_eco.toml --release` has not been run for
-  release 2.1. Run r15 used `--record`, which passed every check and wrote
-  the figures that a release run compares.
 - The change's script finds the points that the patched RTL changes by
   random simulation, which did not reach the rare states where the new `ID`
   differs; the sign-off's equivalence proof covers them (Design
