@@ -464,7 +464,7 @@ ECO_BENCH_TESTS := $(BENCH_TESTS) match_gate
 VIEWS_ECO := $(B)/views_eco
 
 .PHONY: eco-source eco-synth eco-layout eco-views eco-bench-random eco-bench-watch eco-model eco-function eco-spare-table \
-	check-spares-used-bad signoff-eco own-checks-eco picture-spares-eco picture-routed-eco
+	check-spares-used-bad check-match-gate-route-bad signoff-eco own-checks-eco picture-spares-eco picture-routed-eco
 eco-source: $(ECO_DIR)/design.json
 eco-synth: $(ECO_DIR)/smr/synth.v
 eco-layout: $(B)/match_gate.gds
@@ -563,6 +563,22 @@ eco-spare-table: $(B)/8_match_gate.odb
 	@cmp -s $(B)/spares_used.csv eco/spares_used.csv || { echo "eco/spares_used.csv differs from the built $(B)/spares_used.csv"; exit 1; }
 	$(PYTHON) flow/spare_table.py --def $(B)/match_gate.def --used eco/spares_used.csv --rst $(B)/spare_cells_eco.rst
 
+# the change's route stage on the 2.1 patch with the passed-over AO22 put back in, its B1 and B2 on two of the
+# change's nets beside it, as when the router left faults between those pins
+ROUTE_BAD := $(B)/route_bad
+check-match-gate-route-bad: $(B)/8_match_gate.odb
+	@rm -rf $(ROUTE_BAD) && mkdir -p $(ROUTE_BAD)/logs && ln -s $(abspath $(B))/7_eco.odb $(ROUTE_BAD)/7_eco.odb
+	@cp $(B)/match_gate_patch.tcl $(ROUTE_BAD)/match_gate_patch.tcl
+	@printf 'eco_connect {spare_g31_ao22x1_0} B1 {eco_current_gate0_n}\neco_connect {spare_g31_ao22x1_0} B2 {_009738_}\n' \
+		>> $(ROUTE_BAD)/match_gate_patch.tcl
+	BUILD_DIR=$(ROUTE_BAD) ECO_PATCH=$(ROUTE_BAD)/match_gate_patch.tcl $(PNR) flow/8_1_match_gate.tcl \
+		> $(ROUTE_BAD)/logs/8_1.log 2>&1 || { tail -20 $(ROUTE_BAD)/logs/8_1.log; exit 1; }
+	@status=0; BUILD_DIR=$(ROUTE_BAD) $(PNR) flow/8_2_match_gate_route.tcl > $(ROUTE_BAD)/logs/8_2.log 2>&1 || status=$$?; \
+	grep 'nets to route\|route round\|violations remain' $(ROUTE_BAD)/logs/8_2.log; \
+	if [ $$status -ne 0 ] && grep -q 'violations remain' $(ROUTE_BAD)/logs/8_2.log && [ ! -e $(ROUTE_BAD)/8_2_match_gate_route.def ]; then \
+		echo "the route stage stops on the patch with the passed-over AO22 put back in, as it should"; \
+	else echo "the route stage gave exit $$status on the patch with the passed-over AO22 put back in, where a stop is due"; exit 1; fi
+
 # a used spare that the table leaves out must fail the spare check
 check-spares-used-bad: $(B)/8_match_gate.odb
 	@mkdir -p $(ECO_DIR)/bad
@@ -586,6 +602,6 @@ signoff-eco: $(B)/match_gate.gds $(VIEWS_ECO)/smr.lef $(ECO_DIR)/design.json
 own-checks-eco: $(B)/match_gate.gds $(VIEWS_ECO)/smr.lef $(ECO_DIR)/design.json
 	@status=0; \
 	for check in $(OWN_CHECKS); do echo "$(ECO_OWN) $(PYTHON) $$check"; $(ECO_OWN) $(PYTHON) $$check || status=1; done; \
-	$(MAKE) --no-print-directory eco-spare-table check-spares-used-bad || status=1; \
+	$(MAKE) --no-print-directory eco-spare-table check-spares-used-bad check-match-gate-route-bad || status=1; \
 	exit $$status
 endif

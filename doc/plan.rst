@@ -1080,7 +1080,13 @@ routed 2.0 database, checks that no cell was added, removed, moved or
 resized, and takes the wires off every net whose pins changed (126 nets).
 ``flow/8_2_match_gate_route.tcl`` then reads that layout into a scratch
 database, turns every other signal net's wiring into fixed special wiring,
-and routes the 126 nets there, so that the router moves no other wire.
+and routes the 126 nets there, so that the router moves no other wire. The
+router gets up to three rounds, each going on from the wires of the one
+before, and the stage stops with an error if any violation is left after
+the third, so that no routing fault reaches the stream. ``make
+check-match-gate-route-bad`` shows the stop: with the passed-over AO22 put
+back in, its B1 and B2 on ``eco_current_gate0_n`` and ``_009738_``, three
+end-of-line faults on M2 stay through all three rounds.
 ``flow/def_splice.py`` takes their new wiring into the patched DEF, and
 ``flow/8_3_match_gate_final.tcl`` reads it back, writes the netlist and the
 parasitics, and reports timing. The sign-off's ``frozen`` check holds the
@@ -1099,7 +1105,9 @@ limits of the spares: x1 gates spread over seven groups gave the gate's path
 -185 ps and -77 ps. The patched RTL therefore decodes the gate word apart,
 and the gate was cut to four gate levels from the distance registers. One AO22 was passed
 over, since with the wiring around it held the router left three
-end-of-line faults between its B1 and B2 pins.
+end-of-line faults between its B1 and B2 pins. The gate of four levels
+asks for no AO22, so the derivation now needs none, and the AO22 stays on
+the script's list of spares to pass over.
 
 Spare cells used
 ~~~~~~~~~~~~~~~~

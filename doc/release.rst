@@ -233,9 +233,9 @@ Release 2.1 keeps the open items of release 2.0 and adds these:
   them.
 - The change's stage reads the flow's own extraction, not the sign-off's
   parasitics, so it did not narrow the hold gap between the two.
-- One spare AO22 (``spare_g31_ao22x1_0``) is passed over by the change's
-  script, since the router could not close its B1 and B2 pins beside the
-  held wiring.
+- One spare AO22 (``spare_g31_ao22x1_0``) stays on the change's list of
+  spares to pass over, since the router could not close its B1 and B2 pins
+  beside the held wiring. The change as released uses no AO22.
 
 Release 2.0
 -----------

@@ -51,5 +51,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "route round $round: $violations violations"
     if {$violations == 0} break
 }
+# a fault left here would reach the layout, so the stage stops on it
+if {$violations > 0} { error "route of the changed nets: $violations violations remain after round 3" }
 
 write_def $build/8_2_match_gate_route.def

@@ -177,7 +177,8 @@ takes their commands from `tools/tools.mk`.
 | `make eco-views` | the 2.1 views in `build/smr/views_eco`, of which the LEF, Liberty and SDC are also committed in `views_eco/` |
 | `make signoff-eco` | `signoff run signoff/smr_eco.toml` and the own scripts on the 2.1 layout (part of `make signoff`) |
 | `make eco-model`, `make eco-function`, `make eco-bench-random`, `make eco-bench-watch` | the patched model's tests and the patched testbench, as CI runs them |
-| `make check-spares-used-bad`, `make trial-top-eco`, `make picture-spares-eco`, `make picture-routed-eco` | the spare check on a table that leaves out used spares, the trial top on the 2.1 views, and pictures of the 2.1 layout |
+| `make check-spares-used-bad`, `make check-match-gate-route-bad` | the spare check on a table that leaves out used spares, and the change's route stage on a patch that it can't route clean, each of which must be rejected (part of `make signoff-eco`) |
+| `make trial-top-eco`, `make picture-spares-eco`, `make picture-routed-eco` | the trial top on the 2.1 views, and pictures of the 2.1 layout |
 
 `build/` may be a link to a scratch folder. Documents are in `doc/`: the
 design specification (`plan.rst`), the interface, integration notes,
