@@ -385,8 +385,11 @@ BENCH_FILES = $(sort $(wildcard sim/*.sv)) $(RTL_FILES) tb/smr_tb.sv
 BENCH_TESTS ?= workload ingest idle map_ops spill_bank edges ground errors sweeps reset_core reset_axi nearest
 RANDOM_SEEDS ?= 1 2
 BENCH_OUT ?= $(B)/bench
+# the clock period of every bench run, from the design's clocks
+DESIGN_JSON ?= design.json
+BENCH_PERIOD = period=$$($(PYTHON) flow/checks/bench_period.py $(DESIGN_JSON)) || exit 2
 
-.PHONY: bench-random bench-watch check-watch-bad check-assert-bad
+.PHONY: bench-random bench-watch check-watch-bad check-assert-bad check-bench-period-bad
 
 # status 1 for a run that failed, 2 for one that gave no verdict
 define bench_run
@@ -396,18 +399,25 @@ elif [ $$run -ne 0 ] || [ "$$(tail -1 $(2))" != "BENCH PASS" ]; then echo "$(2):
 else echo "$(2): BENCH PASS"; fi
 endef
 
+# a design whose axi_clk the bench can't drive from clk
+check-bench-period-bad:
+	@mkdir -p $(BENCH_OUT)
+	@sed 's/"period_ns": 2.0/"period_ns": 1.5/' design.json > $(BENCH_OUT)/design_axi_bad.json
+	@if cmp -s design.json $(BENCH_OUT)/design_axi_bad.json; then echo "no axi_clk period of 2.0 ns in design.json"; exit 2; fi
+	$(call expect_rejection,$(PYTHON) flow/checks/bench_period.py $(BENCH_OUT)/design_axi_bad.json,axi_clk at 1.5 ns beside clk at 1.0 ns)
+
 # every run from random start states of the design, which the rtl assertions must pass
 bench-random:
 	@mkdir -p $(BENCH_OUT)/random
-	@status=0; for seed in $(RANDOM_SEEDS); do for test in $(BENCH_TESTS); do \
-		$(call bench_run,$(call SIM_BENCH_RANDOM,smr_tb,smr,$$seed) $(BENCH_FILES) +test=$$test +period_ns=1,$(BENCH_OUT)/random/$$test.$$seed.log); \
+	@$(BENCH_PERIOD); status=0; for seed in $(RANDOM_SEEDS); do for test in $(BENCH_TESTS); do \
+		$(call bench_run,$(call SIM_BENCH_RANDOM,smr_tb,smr,$$seed) $(BENCH_FILES) +test=$$test $$period,$(BENCH_OUT)/random/$$test.$$seed.log); \
 	done; done; exit $$status
 
 # every run with the clock-gate and macro watch bound in
 bench-watch:
 	@mkdir -p $(BENCH_OUT)/watch
-	@status=0; for test in $(BENCH_TESTS); do \
-		$(call bench_run,$(call SIM_BENCH,smr_tb) $(BENCH_FILES) tb/smr_watch.sv +test=$$test +period_ns=1,$(BENCH_OUT)/watch/$$test.log); \
+	@$(BENCH_PERIOD); status=0; for test in $(BENCH_TESTS); do \
+		$(call bench_run,$(call SIM_BENCH,smr_tb) $(BENCH_FILES) tb/smr_watch.sv +test=$$test $$period,$(BENCH_OUT)/watch/$$test.log); \
 	done; exit $$status
 
 # the watch on a copy of the rtl in which the read-stage gate of every map bank stays open
@@ -417,7 +427,7 @@ check-watch-bad:
 	@cp $(RTL_FILES) $(WATCH_BAD)/rtl/
 	@sed "s/(rst | read_valid | (waiting != '0))/(1'b1)/" $(RTL_DIR)/smr_map_bank.sv > $(WATCH_BAD)/rtl/smr_map_bank.sv
 	@if cmp -s $(RTL_DIR)/smr_map_bank.sv $(WATCH_BAD)/rtl/smr_map_bank.sv; then echo "the read-stage gate enable was not found"; exit 2; fi
-	@status=0; $(call bench_run,$(call SIM_BENCH,smr_tb) $(sort $(wildcard sim/*.sv)) $(WATCH_BAD)/rtl/*.sv tb/smr_tb.sv tb/smr_watch.sv +test=edges +period_ns=1,$(WATCH_BAD)/edges.log); \
+	@$(BENCH_PERIOD); status=0; $(call bench_run,$(call SIM_BENCH,smr_tb) $(sort $(wildcard sim/*.sv)) $(WATCH_BAD)/rtl/*.sv tb/smr_tb.sv tb/smr_watch.sv +test=edges $$period,$(WATCH_BAD)/edges.log); \
 	if [ $$status -eq 1 ]; then echo "the watch rejects a map bank read-stage gate held open, as it should"; \
 	else echo "the watch gave status $$status on a read-stage gate held open, where 1 is due"; exit 1; fi
 
@@ -533,7 +543,7 @@ $(VIEWS_ECO)/smr.lef: $(B)/match_gate.gds flow/6_3_views.tcl flow/6_4_view_arriv
 
 # the patched testbench from random starts and with the watch, and the patched model's tests
 ECO_BENCH = ECO_INNER=1 BENCH_FILES="$(sort $(wildcard sim/*.sv)) $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) $(ECO_SRC)/tb/smr_tb.sv" \
-	RTL_DIR=$(ECO_SRC)/rtl BENCH_TESTS="$(ECO_BENCH_TESTS)" BENCH_OUT=$(ECO_DIR)/bench
+	RTL_DIR=$(ECO_SRC)/rtl BENCH_TESTS="$(ECO_BENCH_TESTS)" BENCH_OUT=$(ECO_DIR)/bench DESIGN_JSON=$(ECO_DIR)/design.json
 eco-bench-random: $(ECO_DIR)/design.json
 	@$(MAKE) --no-print-directory $(ECO_BENCH) bench-random
 eco-bench-watch: $(ECO_DIR)/design.json
@@ -591,7 +601,7 @@ check-spares-used-bad: $(B)/8_match_gate.odb
 
 # sign-off of release 2.1, and the own scripts on its layout
 ECO_OWN = FINAL_DEF=$(B)/match_gate.def FINAL_GDS=$(B)/match_gate.gds VIEWS_DIR=$(VIEWS_ECO) \
-	BENCH_TB=$(ECO_SRC)/tb/smr_tb.sv RTL_LIST=$(ECO_DIR)/files.f
+	BENCH_TB=$(ECO_SRC)/tb/smr_tb.sv RTL_LIST=$(ECO_DIR)/files.f DESIGN_JSON=$(ECO_DIR)/design.json
 signoff-eco: $(B)/match_gate.gds $(VIEWS_ECO)/smr.lef $(ECO_DIR)/design.json
 	@status=0; \
 	echo "signoff run signoff/smr_eco.toml -j $(THREADS) --out build/signoff/smr_eco $(SIGNOFF_ARGS)"; \

@@ -56,6 +56,16 @@ in Design review shows.
 The workload, ingest and idle runs also give the activity for the three
 power figures.
 
+Every simulation of the bench that gives activity or counts cycles runs at
+the period of ``clk`` in ``design.json``: the runs from random starts and
+with the watch, and the power check's windows. ``flow/checks/bench_period.py``
+writes the ``+period_ns`` argument from the design's clocks, as the
+sign-off adds the first clock's period to each of its bench runs. The bench
+makes ``axi_clk`` from every second rising edge of ``clk``, so a design whose
+``axi_clk`` is not twice ``clk`` is refused (``make check-bench-period-bad``).
+The scan and X-propagation checks simulate the netlist without delays and
+give neither activity nor cycle counts, so they keep clocks of their own.
+
 The RTL assertions are armed in each module once its reset has been seen,
 so the runs also pass from random start states of the design. A watch bound
 into every clock gate and SRAM macro checks that gated clocks rise with
@@ -154,7 +164,8 @@ Continuous integration
 ``make ci`` runs the model tests, the sign-off groups lock, design, bench,
 coverage and mutants, the bench from random starts (``make bench-random``)
 and with the watch (``make bench-watch``) with their bad cases
-(``make check-assert-bad check-watch-bad``), the flow through detailed
+(``make check-assert-bad check-watch-bad``) and the period's bad case
+(``make check-bench-period-bad``), the flow through detailed
 placement with the floorplan and log checks, the equivalence of the placed
 netlist with the RTL, the early sign-off run on the placed DEF, and the
 trial top on the committed abstract and on the release 1.0 abstract

@@ -16,7 +16,7 @@ STEPS = [
                   "--out", "build/signoff/ci-function"]),
     ("random-start", [MAKE, "--no-print-directory", "bench-random"]),
     ("watch", [MAKE, "--no-print-directory", "bench-watch"]),
-    ("bench-bad", [MAKE, "--no-print-directory", "check-assert-bad", "check-watch-bad"]),
+    ("bench-bad", [MAKE, "--no-print-directory", "check-assert-bad", "check-watch-bad", "check-bench-period-bad"]),
     ("flow", [MAKE, "--no-print-directory", "ci-flow"]),
     ("equiv", [MAKE, "--no-print-directory", "equiv"]),
     ("equiv-bad", [MAKE, "--no-print-directory", "check-equiv-bad"]),

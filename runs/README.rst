@@ -173,3 +173,12 @@ macros. The record of each run is beside this table.
      - 0
      - 0
      - 27,997, same DEFs as r15
+   * - r17
+     - 98533f0 and this change
+     - bench runs and power check of 2.1 at the period from design.json
+     - +53.1 (sign-off, 2.1, r16)
+     - 0
+     - +4.1 (sign-off, 2.1, r16)
+     - 0
+     - 0
+     - 27,997, same DEFs as r16

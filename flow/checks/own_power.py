@@ -6,6 +6,7 @@ import shlex
 import subprocess
 from pathlib import Path
 
+from bench_period import bench_period
 from check_support import (BUFFER_CELLS, CLOCK_GATE_CELLS, FAILED, FLOP_CELLS, INVERTER_CELLS, ROOT, CheckError,
                            Netlist, build_dir, cell_kind, command_template, final_database, kit_lefs, macro_models,
                            netlist_of, openroad_command, platform_dir, read_pin_directions, run_main, simulate,
@@ -363,6 +364,8 @@ def main():
     parser.add_argument('--spef', help='parasitics (default: the SPEF beside eco.def or final.def, else estimated from the '
                         'placement)')
     parser.add_argument('--sdc', default='constraints/func.sdc')
+    parser.add_argument('--design', default=os.environ.get('DESIGN_JSON', str(ROOT / 'design.json')),
+                        help='design.json whose clocks give the bench its period (default: $DESIGN_JSON)')
     parser.add_argument('--sim', help='command template of the gate-level simulator (default: $SIM_GATE_RUN)')
     parser.add_argument('--activity', help='simulator arguments that write the activity of a window '
                         '(default: $SIM_ACTIVITY)')
@@ -385,6 +388,11 @@ def main():
     windows = [parse_window(text) for text in args.window]
     if not windows:
         raise CheckError('no window given')
+    try:
+        period = bench_period(args.design)
+    except (OSError, ValueError, KeyError) as error:
+        raise CheckError(f'no bench period: {error}')
+    windows = [(name, plusargs + [period], start, end) for name, plusargs, start, end in windows]
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
@@ -403,7 +411,7 @@ def main():
         for path in (args.def_file, args.netlist) + ((args.spef,) if args.spef else ()):
             if not Path(path).exists():
                 raise CheckError(f'missing {path}')
-        print(f'database {args.def_file}, parasitics {args.spef or "estimated from the placement"}')
+        print(f'database {args.def_file}, parasitics {args.spef or "estimated from the placement"}, bench clock {period}')
         netlist = Netlist(args.netlist)
         netlist.connect(read_pin_directions(kit_lefs()))
         files = write_cell_models(out / 'cells') + [Path(args.netlist).resolve()] + macro_models()

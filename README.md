@@ -157,6 +157,7 @@ takes their commands from `tools/tools.mk`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, testbench, coverage and mutants, flow through placement with its checks, equivalence, early sign-off, trial top, and the same runs of the patched model and testbench of release 2.1 |
+| `make bench-random`, `make bench-watch`, `make check-bench-period-bad` | the bench from random starts and with the watch, at the period of `clk` in `design.json`, and the period script on a design whose `axi_clk` the bench can't make |
 | `make place` | synthesis through detailed placement, spare cells and scan chains included |
 | `make cell-budget` | standard cells and flops of each unit and the spare cells, synthesized and placed, from the two netlists |
 | `make eco` | through routing, GDS and the two ECO rounds (shift-mode hold, then functional) |
