@@ -615,3 +615,6 @@ own-checks-eco: $(B)/match_gate.gds $(VIEWS_ECO)/smr.lef $(ECO_DIR)/design.json
 	$(MAKE) --no-print-directory eco-spare-table check-spares-used-bad check-match-gate-route-bad || status=1; \
 	exit $$status
 endif
+
+# timing of the 2.1 layout at another clock period
+include flow/grade.mk

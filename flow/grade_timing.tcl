@@ -1,0 +1,97 @@
+source [file join [file dirname [info script]] backend.tcl]
+
+set corner $::env(GRADE_CORNER)
+set out $::env(GRADE_DIR)
+set def_file [expr {[info exists ::env(GRADE_DEF)] ? $::env(GRADE_DEF) : "$build/match_gate.def"}]
+file mkdir $out
+
+proc section {dump title} {
+    set file [open $dump a]
+    puts $file "== $title"
+    close $file
+}
+
+# one corner in the session, because the port budgets take the mean clock arrival over every corner loaded
+set libs [dict get [list slow $slow_libs fast $fast_libs typical $typical_libs] $corner]
+foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib $libs { read_liberty $lib }
+read_def $def_file
+
+# leakage at the typical corner by threshold voltage, with macros and physical cells apart, which needs
+# neither wires nor constraints
+if {$corner eq "typical"} {
+    set dump $out/leakage.txt
+    file delete $dump
+    set physical [concat $fill_cells [list $tap_cell]]
+    set groups {RVT {} LVT {} SLVT {} physical {} macros {}}
+    foreach cell [get_cells *] {
+        set master [get_property $cell ref_name]
+        if {$master in $physical} {
+            dict lappend groups physical $cell
+        } elseif {[string match fakeram7_* $master]} {
+            dict lappend groups macros $cell
+        } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> suffix]} {
+            dict lappend groups [dict get {R RVT L LVT SL SLVT} $suffix] $cell
+        } else {
+            error "$master is neither a kit cell nor a macro"
+        }
+    }
+    dict for {group cells} $groups {
+        section $dump "leakage $group"
+        if {[llength $cells]} { report_power -instances $cells -digits 9 >> $dump }
+    }
+    section $dump "power total"
+    report_power -digits 9 >> $dump
+    section $dump end
+    exit
+}
+
+# extraction as the sign-off makes it, with the kit's rules and the via resistances of the platform's RC
+# settings (in ohm), which the technology LEF leaves at zero. The rules hold one corner, so the slow and the
+# fast session extract alike.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/$corner.spef
+read_spef $out/$corner.spef
+
+set clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# setup at the slow corner: the worst path of each group, then every endpoint that fails
+if {$corner eq "slow"} {
+    set dump $out/setup.txt
+    file delete $dump
+    section $dump summary
+    report_worst_slack -max -digits 3 >> $dump
+    report_tns -max -digits 3 >> $dump
+    section $dump worst
+    report_checks -path_delay max -fields {input_pin} -digits 3 >> $dump
+    section $dump failing
+    report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 \
+        -fields {input_pin} -digits 3 >> $dump
+    section $dump end
+}
+
+# hold at the fast corner, for each pair of launch and capture clocks
+if {$corner eq "fast"} {
+    set dump $out/hold.txt
+    file delete $dump
+    section $dump summary
+    report_worst_slack -min -digits 3 >> $dump
+    report_tns -min -digits 3 >> $dump
+    foreach launch {clk axi_clk} {
+        foreach capture {clk axi_clk} {
+            section $dump "clocks $launch $capture"
+            report_checks -path_delay min -from [get_clocks $launch] -to [get_clocks $capture] -fields {input_pin} \
+                -digits 3 >> $dump
+        }
+    }
+    section $dump failing
+    report_checks -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 \
+        -fields {input_pin} -digits 3 >> $dump
+    section $dump end
+}

@@ -179,6 +179,7 @@ takes their commands from `tools/tools.mk`.
 | `make signoff-eco` | `signoff run signoff/smr_eco.toml` and the own scripts on the 2.1 layout (part of `make signoff`) |
 | `make eco-model`, `make eco-function`, `make eco-bench-random`, `make eco-bench-watch` | the patched model's tests and the patched testbench, as CI runs them |
 | `make check-spares-used-bad`, `make check-match-gate-route-bad` | the spare check on a table that leaves out used spares, and the change's route stage on a patch that it can't route clean, each of which must be rejected (part of `make signoff-eco`) |
+| `make timing-grade GRADE_PERIOD_NS=0.909`, `make check-grade-bad` | the routed 2.1 layout timed with `clk` at the period given and `axi_clk` at twice it (setup at SS with failing endpoints by cause, hold at FF, leakage at TT by threshold voltage) in `build/smr/grade/`, and its table script on a cut report, which it must reject |
 | `make trial-top-eco`, `make picture-spares-eco`, `make picture-routed-eco` | the trial top on the 2.1 views, and pictures of the 2.1 layout |
 
 `build/` may be a link to a scratch folder. Documents are in `doc/`: the
