@@ -174,7 +174,7 @@ macros. The record of each run is beside this table.
      - 0
      - 27,997, same DEFs as r15
    * - r17
-     - 98533f0 and this change
+     - 33f1fcf
      - bench runs and power check of 2.1 at the period from design.json
      - +53.1 (sign-off, 2.1, r16)
      - 0
@@ -182,3 +182,12 @@ macros. The record of each run is beside this table.
      - 0
      - 0
      - 27,997, same DEFs as r16
+   * - r18
+     - 557d03d
+     - timing of the routed 2.1 layout with clk at 0.909 ns (study, no layout change)
+     - -37.9 (0.909 ns, same extraction as sign-off)
+     - -3,272
+     - +4.1
+     - 0
+     - 0
+     - 27,997, same DEF as r16

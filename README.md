@@ -71,6 +71,14 @@ the 2.1 layout in r15. Run r16 rebuilt the same DEFs and views, and its
 sign-off figures and own-script results equal them. The release notes give
 the 2.0 figure beside each, with the cause of each move.
 
+Speed grade: timed at 1.1 GHz (`clk` at 0.909 ns, `axi_clk` at 1.818 ns,
+the rest of the functional constraints as written), the routed 2.1 layout
+misses setup at SS on 311 endpoints, worst -37.9 ps, total -3,272 ps, of
+which the multipliers take 216 endpoints and 78% and the bank loop 42; hold
+at FF still passes (+4.1 ps). Run r18 (`make timing-grade
+GRADE_PERIOD_NS=0.909`, `runs/r18_grade.rst`) gives each class with its
+worst path.
+
 RTL freeze: the RTL is frozen at commit 19a0819. Later RTL changes need a
 reason from a sign-off report, a review or a failing test; the two since
 then (34-bit sums, the last fill slot) removed cells that served no function
