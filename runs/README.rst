@@ -191,3 +191,12 @@ macros. The record of each run is beside this table.
      - 0
      - 0
      - 27,997, same DEF as r16
+   * - r19
+     - a9cd7df
+     - clean checkout after release 2.1, 2.0 and 2.1 rebuilt, sign-off of both
+     - +53.1 (sign-off, 2.1)
+     - 0
+     - +4.1 (sign-off, 2.1)
+     - 0
+     - 0
+     - 27,997, same DEFs as r16

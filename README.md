@@ -69,7 +69,10 @@ comparing every figure with `runs/signoff.csv`, and every own script passed
 on both layouts (`runs/r16_release.rst`). The figures below are those of
 the 2.1 layout in r15. Run r16 rebuilt the same DEFs and views, and its
 sign-off figures and own-script results equal them. The release notes give
-the 2.0 figure beside each, with the cause of each move.
+the 2.0 figure beside each, with the cause of each move. The commits after
+45f3c46 change no source, configuration or view: run r19, `make signoff
+THREADS=8` on a clean clone of a9cd7df, rebuilt both DEFs byte for byte and
+passed both sign-offs and every own script (`runs/r19_checkout.rst`).
 
 Speed grade: timed at 1.1 GHz (`clk` at 0.909 ns, `axi_clk` at 1.818 ns,
 the rest of the functional constraints as written), the routed 2.1 layout
