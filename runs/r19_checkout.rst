@@ -14,10 +14,10 @@ minutes (``runs/r19_signoff.txt``)::
 Both routed DEFs are byte for byte those of r16, and the power check's
 report of the 2.1 layout is byte for byte that of r16, with the bench
 period now read from ``design.json``. Every own script passed on both
-layouts, and the new bad case of the route stage was rejected as due::
+layouts, and the new bad case of the route stage was rejected as due: the
+stage stopped with its error that three violations remain after round 3::
 
    route round 3: 3 violations
-   Error: 8_2_match_gate_route.tcl, 55 route of the changed nets: 3 violations remain after round 3
    the route stage stops on the patch with the passed-over AO22 put back in, as it should
 
 CI (``.ci/run`` with an empty home folder) passed 16 of 16 steps on a clean
