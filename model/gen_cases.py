@@ -248,6 +248,7 @@ class Case:
         self.scratch = m.Smr()
         self.notes = []
         self.cycle_margin = None
+        self.gated = False
 
     def command(self, centroid, normal, delete=False, keep_drops=True, junk=0):
         word = m.map_word(centroid, normal, delete) | junk << 108
@@ -267,8 +268,8 @@ class Case:
         self.tables.append(table)
         self.sweeps.append(list(words) + [end])
 
-    def add_iteration(self, sweep, pose):
-        self.iterations.append((sweep, pose))
+    def add_iteration(self, sweep, pose, gate=0):
+        self.iterations.append((sweep, pose, gate))
 
     def run(self):
         model = m.Smr()
@@ -277,7 +278,10 @@ class Case:
         for sweep, words in enumerate(self.sweeps):
             for word in words:
                 model.point_stream(word, self.tables[sweep])
-        results = [model.iterate(model.sweeps[sweep], pose) for sweep, pose in self.iterations]
+        results = []
+        for sweep, pose, gate in self.iterations:
+            model.write_match_gate(gate)
+            results.append(model.iterate(model.sweeps[sweep], pose))
         return model, results
 
     def write(self, root):
@@ -302,8 +306,8 @@ class Case:
         write_hex(folder / "map.hex", self.map_words, 32)
         write_hex(folder / "pose.hex", [pose.entry() for table in self.tables for pose in table], 64)
         write_hex(folder / "points.hex", words, 16)
-        write_hex(folder / "iter.hex", [sweep for sweep, _ in self.iterations], 8)
-        write_hex(folder / "next_pose.hex", [value for _, pose in self.iterations for value in pose.registers()], 8)
+        write_hex(folder / "iter.hex", [sweep for sweep, _, _ in self.iterations], 8)
+        write_hex(folder / "next_pose.hex", [value for _, pose, _ in self.iterations for value in pose.registers()], 8)
         expect = []
         for result in results:
             expect += result.sums + [result.matched]
@@ -312,6 +316,8 @@ class Case:
         write_hex(folder / "sweep_points.hex", [len(sweep) for sweep in model.sweeps], 8)
         if self.cycle_margin is not None:
             write_hex(folder / "bound.hex", [cycle_bound(model.map, r.points, self.cycle_margin) for r in results], 8)
+        if self.gated:
+            write_hex(folder / "gate.hex", [gate for _, _, gate in self.iterations], 8)
         size = sum(path.stat().st_size for path in folder.glob("*.hex"))
         return model, results, size
 
@@ -974,7 +980,147 @@ def nearest():
     return case
 
 
-CASES = [workload, ingest, map_ops, spill_bank, edges, ground, errors_case, sweeps, nearest]
+# match gate
+
+GATE_ORDER = (0, 3, 1, 2, 0)
+
+
+def axis_reach(offset, step):
+    # distances along one axis from a point at this offset in its voxel to a
+    # centroid in the own voxel (step 0) or in the neighbour the block takes
+    if step == 0:
+        return 0, max(offset, 511 - offset)
+    if step > 0:
+        return 512 - offset, 1023 - offset
+    return offset + 1, offset + 512
+
+
+def split_distance(rng, total, ranges):
+    parts = [low for low, _ in ranges]
+    rest = total - sum(parts)
+    order = [0, 1, 2]
+    rng.shuffle(order)
+    for index, axis in enumerate(order):
+        room = ranges[axis][1] - ranges[axis][0]
+        later = sum(ranges[a][1] - ranges[a][0] for a in order[index + 1:])
+        take = rng.randint(max(0, rest - later), min(room, rest))
+        parts[axis] += take
+        rest -= take
+    assert rest == 0
+    return parts
+
+
+def gate_surfel(rng, cell, offset, bank, probe, distance):
+    steps = [1 if o >= 256 else -1 for o in offset]
+    key_steps = [
+        0 if cell[0] & 1 == bank & 1 else steps[0],
+        0 if cell[1] & 1 == bank >> 1 else steps[1],
+        0 if probe == "A" else steps[2],
+    ]
+    ranges = [axis_reach(o, s) for o, s in zip(offset, key_steps)]
+    if not sum(low for low, _ in ranges) <= distance <= sum(high for _, high in ranges):
+        return None
+    local = []
+    for o, s, part in zip(offset, key_steps, split_distance(rng, distance, ranges)):
+        if s > 0:
+            local.append(o + part)
+        elif s < 0:
+            local.append(o - part)
+        else:
+            sides = [c for c in (o - part, o + part) if 0 <= c <= 511]
+            local.append(rng.choice(sides))
+    key = tuple(c + s for c, s in zip(cell, key_steps))
+    centroid = tuple(c * 512 + v for c, v in zip(cell, local))
+    assert m.voxel_of(centroid) == key and m.bank_of(key) == bank
+    return key, centroid
+
+
+def match_gate():
+    rng = random.Random(1010)
+    case = Case("match_gate")
+    bounds = [bound for bound in m.GATE_BOUNDS if bound is not None]
+
+    # one surfel a point, at each bound and one unit either side, in each bank
+    # and probe, then across every 128-unit step of the distance up to 2,175;
+    # probe A keeps z in the own voxel and cannot reach the far steps
+    specs = []
+    for bound in bounds:
+        for bank in range(m.BANKS):
+            for probe in "AB":
+                for delta in (-1, 0, 1):
+                    specs.append([(bank, probe, bound + delta)])
+    for step in range(17):
+        for bank in range(m.BANKS):
+            probe = "B" if step >= 12 else rng.choice("AB")
+            specs.append([(bank, probe, 128 * step + rng.randint(0, 127))])
+
+    # several surfels a point, the nearest close to a bound
+    pairs = [(bank, probe) for bank in range(m.BANKS) for probe in "AB"]
+    for _ in range(48):
+        chosen = rng.sample(pairs, rng.randint(2, 4))
+        first = rng.choice(bounds) + rng.randint(-6, 6)
+        distances = [first] + rng.sample(range(first + 1, first + 600), len(chosen) - 1)
+        specs.append([(bank, probe, distance) for (bank, probe), distance in zip(chosen, distances)])
+    specs += [[] for _ in range(16)]
+
+    # cells 3 voxels apart, so no block reaches into another cell's surfels;
+    # every key gets a home row of its own and nothing spills
+    cells = [(x, y, z) for x in range(-27, 28, 3) for y in range(-27, 28, 3) for z in range(-9, 10, 3)]
+    rng.shuffle(cells)
+    rows = set()
+    points = []
+    nearest_distance = []
+    for spec in specs:
+        for cell in list(cells):
+            for _ in range(40):
+                offset = tuple(rng.randint(0, 511) for _ in range(3))
+                placed = [gate_surfel(rng, cell, offset, bank, probe, d) for bank, probe, d in spec]
+                if None not in placed:
+                    break
+            else:
+                continue
+            homes = {(m.bank_of(key), m.home_row(key)) for key, _ in placed}
+            if len(homes) < len(placed) or homes & rows:
+                continue
+            break
+        else:
+            raise RuntimeError(f"no cell for {spec}")
+        cells.remove(cell)
+        rows |= homes
+        for key, centroid in placed:
+            assert case.command(centroid, random_normal(rng)) == "insert"
+        points.append(centroid_of(cell, offset))
+        nearest_distance.append(min((d for _, _, d in spec), default=None))
+
+    order = list(range(len(points)))
+    rng.shuffle(order)
+    points = [points[i] for i in order]
+    nearest_distance = [nearest_distance[i] for i in order]
+    words = []
+    for index, point in enumerate(points):
+        if index % 16 == 0:
+            words.append(m.marker_word(index))
+        words.append(m.point_word(point))
+    case.add_sweep(identity_table(), words)
+    for gate in GATE_ORDER:
+        case.add_iteration(0, m.IDENTITY, gate)
+    case.gated = True
+
+    model, results = case.run()
+    assert results[0].points == points
+    for point, distance in zip(points, nearest_distance):
+        found = m.nearest(model.map, point)
+        assert (found is None and distance is None) or m.l1_distance(point, found.centroid()) == distance
+    for gate, result in zip(GATE_ORDER, results):
+        bound = m.GATE_BOUNDS[gate]
+        expected = sum(1 for d in nearest_distance if d is not None and (bound is None or d < bound))
+        assert result.matched == expected, (gate, result.matched, expected)
+    assert len({result.matched for result in results}) == 4
+    case.notes.append(f"{len(points)} points, {len(case.map_words)} surfels, gates {' '.join(map(str, GATE_ORDER))}")
+    return case
+
+
+CASES = [workload, ingest, map_ops, spill_bank, edges, ground, errors_case, sweeps, nearest, match_gate]
 
 
 # figures for the iteration bound and the drop rate

@@ -16,6 +16,9 @@ COUNTER_MAX = 0xFFFF
 VOXEL_MIN = -1024
 VOXEL_MAX = 1023
 
+ID_VALUE = 0x534D5202
+GATE_BOUNDS = (None, 512, 256, 128)
+
 HESSIAN_PAIRS = [(i, j) for i in range(6) for j in range(i, 6)]
 
 
@@ -396,6 +399,13 @@ def nearest(surfel_map, point, reissues=None):
     return best
 
 
+def gated(point, surfel, gate):
+    bound = GATE_BOUNDS[gate]
+    if surfel is None or bound is None:
+        return surfel
+    return surfel if l1_distance(point, surfel.centroid()) < bound else None
+
+
 def jacobian(point, centroid, normal, errors):
     qx, qy, qz = point
     nx, ny, nz = normal
@@ -434,6 +444,7 @@ class Smr:
         self.deskew = Deskew(self.errors)
         self.dropped_inserts = 0
         self.outcomes = []
+        self.match_gate = 0
 
     @property
     def error(self):
@@ -466,7 +477,12 @@ class Smr:
     def point_stream(self, word, table):
         self.deskew.take(word, table)
 
+    def write_match_gate(self, value):
+        self.match_gate = value & 3
+
+    # the call stands for an accepted START, which copies GATE with the pose
     def iterate(self, points, pose):
+        gate = self.match_gate
         sums = [0] * 27
         matched = 0
         reissues = [0] * BANKS
@@ -474,7 +490,7 @@ class Smr:
         for point in points:
             q = apply_pose(pose, point, self.errors)
             transformed.append(q)
-            surfel = nearest(self.map, q, reissues)
+            surfel = gated(q, nearest(self.map, q, reissues), gate)
             if surfel is None:
                 continue
             terms, residual = jacobian(q, surfel.centroid(), surfel.normal, self.errors)

@@ -350,6 +350,110 @@ def test_single_point_sums():
     assert result.sums[21:] == [-6 * t for t in terms]
 
 
+# match gate
+
+def surfel_at(model, point, distance):
+    # in the point's own voxel, short of the voxel's low corner on every axis
+    parts = [min(distance, 300), min(max(distance - 300, 0), 300), max(distance - 600, 0)]
+    centroid = tuple(p - d for p, d in zip(point, parts))
+    assert m.voxel_of(centroid) == m.voxel_of(point)
+    model.map_command(m.map_word(centroid, (9000, -12000, 16384)))
+    assert m.l1_distance(point, centroid) == distance
+
+
+def spread_model(distances):
+    model = m.Smr()
+    points = []
+    # the identity pose scales by 32767/32768, which rounds back to the point only
+    # below 16,384 units
+    for index, distance in enumerate(distances):
+        point = (512 * (3 * index - 27) + 300, 300, 300)
+        surfel_at(model, point, distance)
+        points.append(point)
+    return model, points
+
+
+SPREAD = [0, 1, 100, 127, 128, 129, 200, 255, 256, 257, 300, 400, 511, 512, 513, 700, 850]
+
+
+def test_id_and_gate_field():
+    assert m.ID_VALUE == 0x534D5202
+    model = m.Smr()
+    assert model.match_gate == 0
+    model.write_match_gate(0xFFFFFFFF)
+    assert model.match_gate == 3
+    model.write_match_gate(0xFFFFFFFE)
+    assert model.match_gate == 2
+    model.write_match_gate(0x4)
+    assert model.match_gate == 0
+
+
+@pytest.mark.parametrize("gate", [1, 2, 3])
+@pytest.mark.parametrize("delta", [-1, 0, 1])
+def test_gate_bound(gate, delta):
+    bound = m.GATE_BOUNDS[gate]
+    model, points = spread_model([bound + delta])
+    taken = model.iterate(points, m.IDENTITY)
+    model.write_match_gate(gate)
+    result = model.iterate(points, m.IDENTITY)
+    assert taken.matched == 1 and any(taken.sums)
+    if delta < 0:
+        assert (result.matched, result.sums) == (1, taken.sums)
+    else:
+        assert (result.matched, result.sums) == (0, [0] * 27)
+
+
+@pytest.mark.parametrize("gate, matched", [(0, 17), (1, 13), (2, 8), (3, 4)])
+def test_each_gate(gate, matched):
+    model, points = spread_model(SPREAD)
+    model.write_match_gate(gate)
+    result = model.iterate(points, m.IDENTITY)
+    assert result.matched == matched
+    bound = m.GATE_BOUNDS[gate]
+    kept = [p for p, d in zip(points, SPREAD) if bound is None or d < bound]
+    model.write_match_gate(0)
+    assert model.iterate(kept, m.IDENTITY).sums == result.sums
+
+
+def test_gate_zero_unchanged():
+    rng = random.Random(11)
+    model = m.Smr()
+    for _ in range(300):
+        centroid = tuple(rng.randint(-4000, 4000) for _ in range(3))
+        normal = tuple(rng.randint(-20000, 20000) for _ in range(3))
+        model.map_command(m.map_word(centroid, normal))
+    points = [tuple(rng.randint(-4000, 4000) for _ in range(3)) for _ in range(512)]
+    pose = m.Pose((32700, -1500, 0, 1500, 32700, 0, 0, 0, 32767), (40, -25, 3))
+    before = model.iterate(points, pose)
+    model.write_match_gate(3)
+    closed = model.iterate(points, pose)
+    model.write_match_gate(0)
+    after = model.iterate(points, pose)
+    assert (after.sums, after.matched) == (before.sums, before.matched)
+    assert closed.matched < before.matched
+    assert before.matched == sum(1 for q in before.points if m.nearest(model.map, q) is not None)
+
+
+def test_gate_copied_at_start(monkeypatch):
+    model, points = spread_model(SPREAD)
+    model.write_match_gate(3)
+    closed = model.iterate(points, m.IDENTITY)
+
+    # a write after the first point must leave the running iteration alone
+    plain = m.nearest
+
+    def nearest_then_write(*args, **kwargs):
+        model.write_match_gate(0)
+        return plain(*args, **kwargs)
+
+    monkeypatch.setattr(m, "nearest", nearest_then_write)
+    during = model.iterate(points, m.IDENTITY)
+    monkeypatch.undo()
+    assert (during.sums, during.matched) == (closed.sums, closed.matched)
+    assert model.match_gate == 0
+    assert model.iterate(points, m.IDENTITY).matched == len(points)
+
+
 # generated cases
 
 def test_cases_are_current(tmp_path):

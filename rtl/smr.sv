@@ -120,6 +120,7 @@ module smr #(
   logic [5:0]         pose_write_index;
   logic [143:0]       current_r;
   logic [59:0]        current_t;
+  logic [1:0]         current_gate;
   logic               sums_clear;
   logic [255:0]       pose_staging;
   logic               table_valid;
@@ -168,6 +169,7 @@ module smr #(
     .pose_write_index   (pose_write_index),
     .current_r          (current_r),
     .current_t          (current_t),
+    .current_gate       (current_gate),
     .sums_clear         (sums_clear),
     .irq                (irq),
     .pose_staging       (pose_staging),
@@ -583,6 +585,7 @@ module smr #(
     .hit_centroid(hit_centroid),
     .hit_normal  (hit_normal),
     .hit_dist    (hit_dist),
+    .match_gate  (current_gate),
     .hit_pop     (hit_pop),
     .res_valid   (res_valid),
     .res_tag     (res_tag),

@@ -10,6 +10,7 @@ module smr_probe #(
     input  logic [239:0] hit_centroid,
     input  logic [191:0] hit_normal,
     input  logic [91:0]  hit_dist,
+    input  logic [1:0]   match_gate,
     output logic [3:0]   hit_pop,
     output logic         res_valid,
     output logic [3:0]   res_tag,
@@ -99,10 +100,24 @@ module smr_probe #(
     assign pick_high = found_high & (~found_low | high_nearer[{pick_odd_high, pick_odd_low}]);
     assign winner = {pick_high, pick_high ? pick_odd_high : pick_odd_low};
 
+    // correspondence gate, bank by bank: the nearest surfel lies below the bound exactly
+    // when some found surfel does, so the winner's distance is never needed
+    logic wide_gate;
+    logic [3:0] join_near;
+
+    assign wide_gate = |match_gate;
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_gate
+        assign join_near[bank] = join_found[bank]
+                               & ~(wide_gate & (|join_dist[bank][11:9]))
+                               & ~(match_gate[1] & join_dist[bank][8])
+                               & ~(&match_gate & join_dist[bank][7]);
+    end
+
     // the heads hold until hit_pop, so the surfel is taken from them a cycle after the join
     always_ff @(posedge clk_result) begin
         res_tag <= join_tag;
-        res_found <= |join_found;
+        res_found <= |join_near;
         res_centroid <= hit_centroid[60*winner +: 60];
         res_normal <= hit_normal[48*winner +: 48];
     end

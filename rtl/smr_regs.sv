@@ -23,6 +23,7 @@ module smr_regs (
   output logic [143:0]      current_r,
   output logic [59:0]       current_t,
   output logic              sums_clear,
+  output logic [1:0]        current_gate,
   output logic              irq,
 
   input  logic [255:0]      pose_staging,
@@ -51,7 +52,7 @@ module smr_regs (
   input  logic              table_released
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h534D_5201;
+  localparam logic [31:0] ID_VALUE = 32'h534D_5202;
 
   localparam logic [6:0] WORD_ID = 7'd0;
   localparam logic [6:0] WORD_CTRL = 7'd1;
@@ -64,6 +65,7 @@ module smr_regs (
   localparam logic [6:0] WORD_SWEEP_POINTS = 7'd8;
   localparam logic [6:0] WORD_FILL_POINTS = 7'd9;
   localparam logic [6:0] WORD_ITER_CYCLES = 7'd10;
+  localparam logic [6:0] WORD_MATCH_GATE = 7'd11;
   localparam logic [6:0] WORD_POSE_DATA = 7'd16;
   localparam logic [6:0] WORD_POSE_WRITE = 7'd24;
   localparam logic [6:0] WORD_NEXT = 7'd32;
@@ -112,6 +114,11 @@ module smr_regs (
   logic         current_gclk;
   logic         counter_gclk;
   logic [11:0]  next_gclk;
+  logic         gate_word;
+  logic         gate_taken;
+  logic         gate_write;
+  logic [1:0]   match_gate;
+  logic         match_gate_gclk;
 
   // address decode
   assign request_word = req_addr[8:2];
@@ -139,6 +146,7 @@ module smr_regs (
     word <= request_word;
     write_allowed <= req_write & request_mapped & (req_wstrb == 4'hF);
     refused <= ~request_mapped | (req_write & (req_wstrb != 4'hF));
+    gate_word <= (req_addr[15:9] == 7'd0) & (req_addr[1:0] == 2'd0) & (request_word == WORD_MATCH_GATE);
   end
 
   for (genvar index = 0; index < WORDS; index++) begin : g_select
@@ -252,6 +260,28 @@ module smr_regs (
     for (int k = 0; k < 3; k++) begin
       current_t[20*k +: 20] <= next_t[k];
     end
+    current_gate <= match_gate;
+  end
+
+  // correspondence gate
+  // its word is decoded apart from the other mapped words, and the access takes a write with a full
+  // strobe and answers every other access without error
+  assign gate_write = access & gate_word & req_write & (req_wstrb == 4'hF);
+  assign gate_taken = gate_word & ~(req_write & (req_wstrb != 4'hF));
+
+  smr_clock_gate u_match_gate_gate (
+    .clk        (clk),
+    .enable     (rst | gate_write),
+    .test_enable(scan_en),
+    .gated_clk  (match_gate_gclk)
+  );
+
+  always_ff @(posedge match_gate_gclk) begin
+    if (rst) begin
+      match_gate <= '0;
+    end else begin
+      match_gate <= req_wdata[1:0];
+    end
   end
 
   // status events
@@ -353,11 +383,14 @@ module smr_regs (
     end
   end
 
+  // the gate register is selected without the read qualifier, since the read data of a
+  // write is never returned
   always_comb begin
     read_data = '0;
     for (int index = 0; index < WORDS; index++) begin
       read_data = read_data | (source[index] & {32{read_select[index]}});
     end
+    read_data[1:0] = read_data[1:0] | (match_gate & {2{gate_word}});
   end
 
   // response and interrupt enable
@@ -378,7 +411,7 @@ module smr_regs (
         irq_enable <= req_wdata[4:0];
       end
       resp_rdata <= read_data;
-      resp_err <= refused;
+      resp_err <= refused & ~gate_taken;
     end
   end
 

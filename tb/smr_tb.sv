@@ -14,13 +14,14 @@ module smr_tb;
   localparam logic [15:0] ADDR_SWEEP_POINTS = 16'h020;
   localparam logic [15:0] ADDR_FILL_POINTS  = 16'h024;
   localparam logic [15:0] ADDR_ITER_CYCLES  = 16'h028;
+  localparam logic [15:0] ADDR_MATCH_GATE   = 16'h02c;
   localparam logic [15:0] ADDR_POSE_DATA    = 16'h040;
   localparam logic [15:0] ADDR_POSE_WRITE   = 16'h060;
   localparam logic [15:0] ADDR_NEXT         = 16'h080;
   localparam logic [15:0] ADDR_SUM          = 16'h100;
   localparam logic [15:0] ADDR_MATCHED      = 16'h1d8;
 
-  localparam logic [31:0] ID_VALUE = 32'h534d_5201;
+  localparam logic [31:0] ID_VALUE = 32'h534d_5202;
 
   localparam logic [31:0] CTRL_START       = 32'h1;
   localparam logic [31:0] CTRL_RELEASE     = 32'h2;
@@ -121,6 +122,7 @@ module smr_tb;
 
   // run settings
   string       test_name;
+  string       then_name;
   real         period_ns;
   real         half_ns;
   int unsigned seed;
@@ -228,6 +230,7 @@ module smr_tb;
   logic [31:0]  next_pose [0:ITER_MAX*12-1];
   logic [47:0]  expect_mem [0:ITER_MAX*28-1];
   logic [31:0]  iter_bound [0:ITER_MAX-1];
+  logic [31:0]  iter_gate [0:ITER_MAX-1];
   bit           bounded;
   int unsigned  n_map;
   int unsigned  n_tables;
@@ -1132,6 +1135,15 @@ module smr_tb;
     bounded = 1;
   endtask
 
+  task automatic load_gates();
+    string path;
+    path = {"tests/cases/", case_name, "/gate.hex"};
+    for (int unsigned k = 0; k < ITER_MAX; k++) iter_gate[k] = 32'hdead_beef;
+    $readmemh(path, iter_gate);
+    for (int unsigned k = 0; k < n_iter; k++)
+      if (iter_gate[k] === 32'hdead_beef || $isunknown(iter_gate[k]) || iter_gate[k] > 3) fatal($sformatf("%s is missing, short or out of range", path));
+  endtask
+
   // a far insert whose rows no command of the case touches
   function automatic logic [127:0] spare_insert();
     logic [10:0] kx;
@@ -1695,7 +1707,7 @@ module smr_tb;
     start_up();
 
     // refused register accesses
-    unmapped = '{16'h002c, 16'h0030, 16'h003c, 16'h0064, 16'h007c, 16'h00b0, 16'h00fc, 16'h01dc,
+    unmapped = '{16'h0034, 16'h0030, 16'h003c, 16'h0064, 16'h007c, 16'h00b0, 16'h00fc, 16'h01dc,
                  16'h0200, 16'hfffc, 16'h0002, 16'h0101};
     foreach (unmapped[i]) begin
       read_expect_resp(unmapped[i], SLVERR, "unmapped read");
@@ -1859,6 +1871,54 @@ module smr_tb;
     wait_cycles(40);
     reg_expect(ADDR_FILL_POINTS, 4, 32'hffff_ffff, "FILL_POINTS of the held sweep");
     check_final("sweeps");
+  endtask
+
+  task automatic test_match_gate();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] noise;
+    int unsigned accept_edge;
+    load_case("match_gate");
+    load_gates();
+    if (n_iter < 3 || iter_gate[0] != 0 || iter_gate[1] != 3) fatal("the match_gate case must run GATE 0 and then GATE 3");
+    for (int unsigned k = 1; k + 1 < n_iter; k++)
+      if (iter_gate[k + 1] == iter_gate[k]) fatal($sformatf("iterations %0d and %0d of the match_gate case run the same GATE", k, k + 1));
+    start_up();
+    reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID");
+    reg_expect(ADDR_MATCH_GATE, 0, 32'hffff_ffff, "MATCH_GATE after reset");
+    load_and_ingest(0, 0, 1);
+
+    // the reset value takes every nearest surfel
+    run_iteration(0, 0, "GATE 0 from reset");
+
+    // field and strobes
+    reg_write(ADDR_MATCH_GATE, 32'hffff_ffff);
+    reg_expect(ADDR_MATCH_GATE, 32'h3, 32'hffff_ffff, "MATCH_GATE after writing all ones");
+    write_expect(ADDR_MATCH_GATE, 32'h0, 4'h1, SLVERR, "partial strobe on MATCH_GATE");
+    write_expect(ADDR_MATCH_GATE, 32'h0, 4'he, SLVERR, "partial strobe on MATCH_GATE");
+    write_expect(ADDR_MATCH_GATE, 32'h0, 4'h0, SLVERR, "empty strobe on MATCH_GATE");
+    reg_expect(ADDR_MATCH_GATE, 32'h3, 32'hffff_ffff, "MATCH_GATE after refused writes");
+    reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID with GATE 3");
+    read_expect_resp(ADDR_MATCH_GATE | 16'h0200, SLVERR, "alias of MATCH_GATE");
+    read_expect_resp(ADDR_MATCH_GATE | 16'hfe00, SLVERR, "alias of MATCH_GATE");
+    read_expect_resp(ADDR_MATCH_GATE | 16'h0002, SLVERR, "unaligned MATCH_GATE");
+
+    // each later GATE is written early in the iteration before it, with noise above bit 1
+    for (int unsigned k = 1; k < n_iter; k++) begin
+      write_next(k);
+      reg_expect(ADDR_MATCH_GATE, iter_gate[k], 32'hffff_ffff, "MATCH_GATE before START");
+      start_iteration(accept_edge);
+      if (k + 1 < n_iter) begin
+        noise = rand32();
+        reg_write(ADDR_MATCH_GATE, {noise[31:2], iter_gate[k + 1][1:0]});
+        reg_read(ADDR_STATUS, status);
+        if (!status[ST_ITER_BUSY]) err($sformatf("MATCH_GATE write not during iteration %0d (STATUS %h)", k, status));
+        reg_expect(ADDR_MATCH_GATE, iter_gate[k + 1], 32'hffff_ffff, "MATCH_GATE written during an iteration");
+      end
+      finish_iteration(k, accept_edge, 0, $sformatf("GATE %0d", iter_gate[k]));
+    end
+    check_final("match_gate");
+    reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID at the end");
   endtask
 
   // resets
@@ -2192,23 +2252,37 @@ module smr_tb;
     check_results(0, "results after the register-port resets");
   endtask
 
+  task automatic run_test(input string name);
+    note($sformatf("test %s, seed %0d, clk period %0.3f ns", name, seed, period_ns));
+    if (name == "workload") test_workload();
+    else if (name == "ingest") test_ingest();
+    else if (name == "idle") test_idle();
+    else if (name == "map_ops") test_map_ops();
+    else if (name == "spill_bank") test_standard("spill_bank", 0, 0);
+    else if (name == "edges") test_standard("edges", 2, 2);
+    else if (name == "ground") test_ground();
+    else if (name == "errors") test_errors();
+    else if (name == "sweeps") test_sweeps();
+    else if (name == "reset_core") test_reset_core();
+    else if (name == "reset_axi") test_reset_axi();
+    else if (name == "nearest") test_nearest();
+    else if (name == "match_gate") test_match_gate();
+    else fatal($sformatf("unknown test %s", name));
+    wait_cycles(10);
+  endtask
+
+  // +then=NAME runs a second test from a new power-up, because the sign-off takes
+  // twelve plusargs entries at most
   initial begin
     @(posedge clk);
-    note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
-    if (test_name == "workload") test_workload();
-    else if (test_name == "ingest") test_ingest();
-    else if (test_name == "idle") test_idle();
-    else if (test_name == "map_ops") test_map_ops();
-    else if (test_name == "spill_bank") test_standard("spill_bank", 0, 0);
-    else if (test_name == "edges") test_standard("edges", 2, 2);
-    else if (test_name == "ground") test_ground();
-    else if (test_name == "errors") test_errors();
-    else if (test_name == "sweeps") test_sweeps();
-    else if (test_name == "reset_core") test_reset_core();
-    else if (test_name == "reset_axi") test_reset_axi();
-    else if (test_name == "nearest") test_nearest();
-    else fatal($sformatf("unknown test %s", test_name));
-    wait_cycles(10);
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      irq_seen = '0;
+      error_bench = '0;
+      bounded = 0;
+      axi_random = 0;
+      run_test(then_name);
+    end
     finish_bench();
   end
 
