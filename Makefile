@@ -25,7 +25,7 @@ BACKEND_STAGES := 4_1_cts 4_2_shift_hold 5_1_global_route 5_2_detail_route 5_3_f
 BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl $(SDC_SHIFT)
 VIEW_CORNERS := slow typical fast
 GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-SIGNOFF_DIR ?= build/signoff/smr
+SIGNOFF_DIR ?= build/signoff/smr_fast
 OWN_CHECKS ?= $(sort $(wildcard flow/checks/own_*.py))
 
 export SIGNOFF_DIR
@@ -101,7 +101,7 @@ $(B)/final.gds: $(B)/gds.key
 # hand-off views of the database after the eco rounds, one session a corner
 VIEW_FILES := smr.lef smr_ss.lib smr_tt.lib smr_ff.lib smr_func.sdc smr_shift.sdc smr.v smr_supply.v smr.spef smr_scan.txt smr.gds
 
-$(B)/views.key: $(B)/7_eco.odb FORCE
+$(B)/views.key: $(B)/7_eco.odb $(B)/eco.spef FORCE
 	@$(STAMP) $@ $(B)/7_eco.odb $(B)/eco.def $(B)/eco.spef flow/6_3_views.tcl flow/6_4_view_arrivals.tcl flow/6_5_view_sdc.py \
 		$(BACKEND_COMMON) $(SDC_SHIFT)
 
@@ -131,16 +131,27 @@ $(B)/views/smr.lef: $(B)/views.key $(B)/eco.gds
 	cp $(B)/eco.gds $(B)/views/smr.gds
 	@for view in $(VIEW_FILES); do test -s $(B)/views/$$view || { echo "missing view $$view"; exit 1; }; done
 
-# eco rounds on the routed database, each extracted within the round: shift-mode hold first, then functional
-$(B)/7_0_shift_eco.key: $(B)/6_1_final.odb FORCE
-	@$(STAMP) $@ $(B)/6_1_final.odb flow/7_0_shift_eco.tcl $(BACKEND_COMMON) $(SDC_SHIFT)
+# eco rounds on the routed database, shift-mode hold first, then functional; each round times on the
+# parasitics of the database before it, extracted in the timer as the sign-off extracts them, and the layout
+# after the last round is extracted alike for the views and the reports
+define extract_stage
+$(B)/$(1).spef: $(B)/$(2) flow/7_extract.tcl
+	EXTRACT_STAGE=$(1) $$(TIMER) flow/7_extract.tcl > $$(LOGS)/7_extract_$(1).log 2>&1 || { tail -20 $$(LOGS)/7_extract_$(1).log; exit 1; }
+	@test -s $$@
+endef
+$(eval $(call extract_stage,6_1_final,6_1_final.odb))
+$(eval $(call extract_stage,7_0_shift_eco,7_0_shift_eco.odb))
+$(eval $(call extract_stage,eco,7_eco.odb))
+
+$(B)/7_0_shift_eco.key: $(B)/6_1_final.odb $(B)/6_1_final.spef FORCE
+	@$(STAMP) $@ $(B)/6_1_final.odb $(B)/6_1_final.spef flow/7_0_shift_eco.tcl $(BACKEND_COMMON) $(SDC_SHIFT)
 
 $(B)/7_0_shift_eco.odb: $(B)/7_0_shift_eco.key
 	$(PNR) flow/7_0_shift_eco.tcl > $(LOGS)/7_0_shift_eco.log 2>&1 || { tail -40 $(LOGS)/7_0_shift_eco.log; exit 1; }
 	@test -s $(B)/7_0_shift_eco.def
 
-$(B)/7_eco.key: $(B)/7_0_shift_eco.odb FORCE
-	@$(STAMP) $@ $(B)/7_0_shift_eco.odb flow/7_eco.tcl $(BACKEND_COMMON)
+$(B)/7_eco.key: $(B)/7_0_shift_eco.odb $(B)/7_0_shift_eco.spef FORCE
+	@$(STAMP) $@ $(B)/7_0_shift_eco.odb $(B)/7_0_shift_eco.spef flow/7_eco.tcl $(BACKEND_COMMON)
 
 $(B)/7_eco.odb: $(B)/7_eco.key
 	$(PNR) flow/7_eco.tcl > $(LOGS)/7_eco.log 2>&1 || { tail -40 $(LOGS)/7_eco.log; exit 1; }
@@ -167,13 +178,18 @@ KIT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap
 	fakeram7_256x256.lef fakeram7_64x256.lef)
 picture-units: $(B)/smr_units.png
 picture-congestion: $(B)/smr_congestion.png
-.PHONY: picture-spares
+.PHONY: picture-spares picture-vt
 picture-spares: $(B)/smr_spares.png
+picture-vt: $(B)/smr_vt.png
 
 $(B)/smr_units.png: $(B)/3_3_detail_place.odb flow/unit_map.py flow/picture_units.py
 	$(PYTHON) flow/unit_map.py --netlist $(B)/3_3_detail_place.v --out $(B)/units.txt
 	$(GDS_PYTHON) flow/picture_units.py --def $(B)/3_3_detail_place.def --units $(B)/units.txt \
 		$(addprefix --lef ,$(KIT_LEFS)) --png $@
+
+# the cells of the delivered layout coloured by threshold voltage
+$(B)/smr_vt.png: $(B)/7_eco.odb flow/picture_units.py
+	$(GDS_PYTHON) flow/picture_units.py --def $(B)/eco.def --vt $(addprefix --lef ,$(KIT_LEFS)) --png $@
 
 $(B)/smr_congestion.png: $(B)/5_1_global_route.odb flow/picture_units.py
 	@: > $(B)/no_units.txt
@@ -262,10 +278,16 @@ path-classes: $(B)/3_3_detail_place.odb $(B)/7_eco.odb
 
 # worst hold of each mode at the fast corner, and that of each scan input, on the delivered layout
 # (HOLD_DEF=path takes another routed DEF with its SPEF beside it)
+# the sequential libraries of the fast corner with the clock gates' arcs passing the clock whatever the enables
+GATE_LIBERTY := $(B)/liberty
+GATE_LIBS := $(addprefix $(GATE_LIBERTY)/,asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib)
+$(GATE_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/gate_liberty.py
+	$(PYTHON) flow/gate_liberty.py --lib $< --out $@
+
 .PHONY: mode-hold
-mode-hold: $(B)/7_eco.odb
+mode-hold: $(B)/7_eco.odb $(B)/eco.spef $(GATE_LIBS)
 	@for mode in func shift; do \
-		HOLD_MODE=$$mode $(TIMER) flow/mode_hold.tcl > $(LOGS)/mode_hold_$$mode.log 2>&1 || \
+		HOLD_MODE=$$mode HOLD_LIBERTY=$(GATE_LIBERTY) $(TIMER) flow/mode_hold.tcl > $(LOGS)/mode_hold_$$mode.log 2>&1 || \
 			{ tail -20 $(LOGS)/mode_hold_$$mode.log; exit 1; }; \
 		cat $(B)/reports/hold_$${mode}_fast.rpt; \
 	done
@@ -279,18 +301,18 @@ clocks: $(B)/6_1_final.odb
 SIGNOFF_ARGS ?=
 signoff: $(B)/eco.gds $(B)/views/smr.lef signoff/smr.power.toml
 	@status=0; \
-	echo "signoff run signoff/smr.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS)"; \
-	signoff run signoff/smr.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	echo "signoff run signoff/smr_fast.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS)"; \
+	signoff run signoff/smr_fast.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do echo "$(PYTHON) $$check"; $(PYTHON) $$check || status=1; done; \
 	echo "$(PYTHON) flow/checks/floorplan.py --routed --def $(B)/eco.def"; \
 	$(PYTHON) flow/checks/floorplan.py --routed --def $(B)/eco.def --settings flow/settings.tcl || status=1; \
 	echo "$(PYTHON) flow/spare_table.py --def $(B)/eco.def"; \
 	$(PYTHON) flow/spare_table.py --def $(B)/eco.def --rst $(B)/spare_cells.rst || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	echo "$(MAKE) mode-hold"; $(MAKE) --no-print-directory mode-hold || status=1; \
 	exit $$status
 
 early: $(B)/3_3_detail_place.odb
-	signoff run signoff/smr.toml --early $(B)/3_3_detail_place.def --out build/signoff/smr.early
+	signoff run signoff/smr_fast.toml --early $(B)/3_3_detail_place.def --out build/signoff/smr_fast.early
 
 ci-flow: $(B)/3_3_detail_place.odb
 	$(PYTHON) flow/checks/floorplan.py --def $(B)/3_3_detail_place.def --settings flow/settings.tcl
@@ -382,7 +404,7 @@ check-own-xprop-bad:
 
 # rtl testbench runs in the simulator
 BENCH_FILES = $(sort $(wildcard sim/*.sv)) $(RTL_FILES) tb/smr_tb.sv
-BENCH_TESTS ?= workload ingest idle map_ops spill_bank edges ground errors sweeps reset_core reset_axi nearest
+BENCH_TESTS ?= workload ingest idle map_ops spill_bank edges ground errors sweeps reset_core reset_axi nearest match_gate
 RANDOM_SEEDS ?= 1 2
 BENCH_OUT ?= $(B)/bench
 # the clock period of every bench run, from the design's clocks
@@ -402,9 +424,9 @@ endef
 # a design whose axi_clk the bench can't drive from clk
 check-bench-period-bad:
 	@mkdir -p $(BENCH_OUT)
-	@sed 's/"period_ns": 2.0/"period_ns": 1.5/' design.json > $(BENCH_OUT)/design_axi_bad.json
-	@if cmp -s design.json $(BENCH_OUT)/design_axi_bad.json; then echo "no axi_clk period of 2.0 ns in design.json"; exit 2; fi
-	$(call expect_rejection,$(PYTHON) flow/checks/bench_period.py $(BENCH_OUT)/design_axi_bad.json,axi_clk at 1.5 ns beside clk at 1.0 ns)
+	@sed 's/"period_ns": 1.818/"period_ns": 1.5/' design.json > $(BENCH_OUT)/design_axi_bad.json
+	@if cmp -s design.json $(BENCH_OUT)/design_axi_bad.json; then echo "no axi_clk period of 1.818 ns in design.json"; exit 2; fi
+	$(call expect_rejection,$(PYTHON) flow/checks/bench_period.py $(BENCH_OUT)/design_axi_bad.json,axi_clk at 1.5 ns beside clk at 0.909 ns)
 
 # every run from random start states of the design, which the rtl assertions must pass
 bench-random:
@@ -463,158 +485,6 @@ check-own-views-sdc-bad:
 		--parts constraints --out $(OWN_DIR)/views_sdc_bad,the standalone SDC with a budget 20 ps late)
 include flow/trial/trial.mk
 
-# release 2.1: the correspondence gate as a metal-only change on the spare cells of the 2.0 layout
-# (the patched copy's own synthesis and bench runs are calls of this makefile, which leave this part out)
-ifneq ($(ECO_INNER),1)
-# the patches in eco/ apply to a copy of the 2.0 sources, which stay as they are
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_BENCH_TESTS := $(BENCH_TESTS) match_gate
-VIEWS_ECO := $(B)/views_eco
 
-.PHONY: eco-source eco-synth eco-layout eco-views eco-bench-random eco-bench-watch eco-model eco-function eco-spare-table \
-	check-spares-used-bad check-match-gate-route-bad signoff-eco own-checks-eco picture-spares-eco picture-routed-eco
-eco-source: $(ECO_DIR)/design.json
-eco-synth: $(ECO_DIR)/smr/synth.v
-eco-layout: $(B)/match_gate.gds
-eco-views: $(VIEWS_ECO)/smr.lef
-
-$(ECO_DIR)/source.key: FORCE
-	@mkdir -p $(ECO_DIR)
-	@$(STAMP) $@ $(sort $(shell find rtl tb model sim tests/cases -type f -not -path "*/__pycache__/*")) design.json $(ECO_PATCHES) flow/eco_design.py
-
-$(ECO_DIR)/design.json: $(ECO_DIR)/source.key
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)/tests && cp -r rtl tb model sim design.json $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/ && rm -rf $(ECO_SRC)/model/__pycache__
-	@for patch in $(ECO_PATCHES); do echo "patch -p1 < $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	$(PYTHON) flow/eco_design.py --source $(ECO_SRC) --out $@
-
-# the patched rtl's synthesis, with the 2.0 script and settings
-$(ECO_DIR)/smr/synth.v: $(ECO_DIR)/design.json FORCE
-	@$(MAKE) --no-print-directory ECO_INNER=1 BUILD_DIR=$(ECO_DIR)/smr RTL_DIR=$(ECO_SRC)/rtl $@
-
-# the patch, its route with every other net held, and the 2.1 layout
-ECO_STAGE_FILES := flow/eco_patch.py flow/eco_netlist.py flow/def_splice.py flow/8_1_match_gate.tcl \
-	flow/8_2_match_gate_route.tcl flow/8_3_match_gate_final.tcl $(BACKEND_COMMON)
-
-$(B)/match_gate.key: $(B)/7_eco.odb $(ECO_DIR)/smr/synth.v FORCE
-	@$(STAMP) $@ $(B)/eco.v $(B)/eco.def $(B)/synth.v $(ECO_DIR)/smr/synth.v $(ECO_STAGE_FILES)
-
-$(B)/8_match_gate.odb: $(B)/match_gate.key
-	$(PYTHON) flow/eco_patch.py --platform $(PLATFORM_DIR) --netlist $(B)/eco.v --def $(B)/eco.def \
-		--base-synth $(B)/synth.v --synth $(ECO_DIR)/smr/synth.v --tcl $(B)/match_gate_patch.tcl \
-		--table $(B)/spares_used.csv > $(LOGS)/8_0_match_gate_patch.log 2>&1 || { tail -20 $(LOGS)/8_0_match_gate_patch.log; exit 1; }
-	ECO_PATCH=$(B)/match_gate_patch.tcl $(PNR) flow/8_1_match_gate.tcl > $(LOGS)/8_1_match_gate.log 2>&1 || { tail -40 $(LOGS)/8_1_match_gate.log; exit 1; }
-	$(PNR) flow/8_2_match_gate_route.tcl > $(LOGS)/8_2_match_gate_route.log 2>&1 || { tail -40 $(LOGS)/8_2_match_gate_route.log; exit 1; }
-	$(PYTHON) flow/def_splice.py --base $(B)/8_1_match_gate.def --routed $(B)/8_2_match_gate_route.def \
-		--nets $(B)/match_gate_nets.txt --out $(B)/match_gate.def
-	$(PNR) flow/8_3_match_gate_final.tcl > $(LOGS)/8_3_match_gate.log 2>&1 || { tail -40 $(LOGS)/8_3_match_gate.log; exit 1; }
-	@test -s $(B)/match_gate.spef
-
-$(B)/match_gate.gds: $(B)/8_match_gate.odb flow/6_2_gds.py
-	$(GDS_PYTHON) flow/6_2_gds.py --def $(B)/match_gate.def --out $@ > $(LOGS)/8_4_match_gate_gds.log 2>&1 || { tail -20 $(LOGS)/8_4_match_gate_gds.log; exit 1; }
-
-# the 2.1 views, written as those of 2.0
-$(VIEWS_ECO)/smr.lef: $(B)/match_gate.gds flow/6_3_views.tcl flow/6_4_view_arrivals.tcl flow/6_5_view_sdc.py
-	@rm -rf $(VIEWS_ECO) && mkdir -p $(B)/views_eco_work
-	@for corner in $(VIEW_CORNERS); do \
-		echo "$(PNR) flow/6_3_views.tcl ($$corner, 2.1)"; \
-		VIEW_CORNER=$$corner VIEW_DB=$(B)/8_match_gate.odb VIEW_SPEF=$(B)/match_gate.spef VIEW_DIR=$(VIEWS_ECO) \
-			VIEW_WORK=$(B)/views_eco_work $(PNR) flow/6_3_views.tcl > $(LOGS)/8_5_views_$$corner.log 2>&1 || \
-			{ tail -20 $(LOGS)/8_5_views_$$corner.log; exit 1; }; \
-	done
-	@for mode in func shift; do \
-		for corner in slow fast; do \
-			VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DEF=$(B)/match_gate.def VIEW_SPEF=$(B)/match_gate.spef \
-				VIEW_DIR=$(VIEWS_ECO) $(TIMER) flow/6_4_view_arrivals.tcl > $(LOGS)/8_5_arrivals_$${mode}_$$corner.log 2>&1 & \
-		done; \
-		wait; \
-		for corner in slow fast; do \
-			test -s $(VIEWS_ECO)/arrivals_$${mode}_$$corner.txt || { tail -20 $(LOGS)/8_5_arrivals_$${mode}_$$corner.log; exit 1; }; \
-		done; \
-	done
-	$(PYTHON) flow/6_5_view_sdc.py --sdc $(SDC_FUNC) --slow $(VIEWS_ECO)/arrivals_func_slow.txt --fast $(VIEWS_ECO)/arrivals_func_fast.txt \
-		--layout $(B)/match_gate.def --out $(VIEWS_ECO)/smr_func.sdc
-	$(PYTHON) flow/6_5_view_sdc.py --sdc $(SDC_SHIFT) --slow $(VIEWS_ECO)/arrivals_shift_slow.txt --fast $(VIEWS_ECO)/arrivals_shift_fast.txt \
-		--layout $(B)/match_gate.def --out $(VIEWS_ECO)/smr_shift.sdc
-	cp $(B)/match_gate.gds $(VIEWS_ECO)/smr.gds
-	@for view in $(VIEW_FILES); do test -s $(VIEWS_ECO)/$$view || { echo "missing view $$view"; exit 1; }; done
-
-# the patched testbench from random starts and with the watch, and the patched model's tests
-ECO_BENCH = ECO_INNER=1 BENCH_FILES="$(sort $(wildcard sim/*.sv)) $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) $(ECO_SRC)/tb/smr_tb.sv" \
-	RTL_DIR=$(ECO_SRC)/rtl BENCH_TESTS="$(ECO_BENCH_TESTS)" BENCH_OUT=$(ECO_DIR)/bench DESIGN_JSON=$(ECO_DIR)/design.json
-eco-bench-random: $(ECO_DIR)/design.json
-	@$(MAKE) --no-print-directory $(ECO_BENCH) bench-random
-eco-bench-watch: $(ECO_DIR)/design.json
-	@$(MAKE) --no-print-directory $(ECO_BENCH) bench-watch
-eco-model: $(ECO_DIR)/design.json
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
-
-# the routed 2.1 layout
-picture-routed-eco: $(B)/smr_routed_eco.png
-$(B)/smr_routed_eco.png: $(B)/8_match_gate.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/match_gate.def PICTURE_PNG=$@ PICTURE_WIDTH=600 PICTURE_WIRES=1 \
-		$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(LOGS)/picture_routed_eco.log 2>&1 || { tail -20 $(LOGS)/picture_routed_eco.log; exit 1; }
-
-# the spare groups of the 2.1 layout, with the spares that the change uses marked
-picture-spares-eco: $(B)/smr_spares_eco.png
-$(B)/smr_spares_eco.png: $(B)/8_match_gate.odb flow/picture_spares.py flow/picture_units.py eco/spares_used.csv
-	$(GDS_PYTHON) flow/picture_spares.py --def $(B)/match_gate.def --settings flow/settings.tcl \
-		$(addprefix --lef ,$(KIT_LEFS)) --used eco/spares_used.csv --png $@
-
-# the patched design's testbench, coverage and mutants, as the sign-off runs them
-eco-function: $(ECO_DIR)/design.json
-	signoff run signoff/smr_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
-
-# the spare check on the 2.1 layout, with the table of the spares that the patch uses, which must be the one
-# committed
-eco-spare-table: $(B)/8_match_gate.odb
-	@cmp -s $(B)/spares_used.csv eco/spares_used.csv || { echo "eco/spares_used.csv differs from the built $(B)/spares_used.csv"; exit 1; }
-	$(PYTHON) flow/spare_table.py --def $(B)/match_gate.def --used eco/spares_used.csv --rst $(B)/spare_cells_eco.rst
-
-# the change's route stage on the 2.1 patch with the passed-over AO22 put back in, its B1 and B2 on two of the
-# change's nets beside it, as when the router left faults between those pins
-ROUTE_BAD := $(B)/route_bad
-check-match-gate-route-bad: $(B)/8_match_gate.odb
-	@rm -rf $(ROUTE_BAD) && mkdir -p $(ROUTE_BAD)/logs && ln -s $(abspath $(B))/7_eco.odb $(ROUTE_BAD)/7_eco.odb
-	@cp $(B)/match_gate_patch.tcl $(ROUTE_BAD)/match_gate_patch.tcl
-	@printf 'eco_connect {spare_g31_ao22x1_0} B1 {eco_current_gate0_n}\neco_connect {spare_g31_ao22x1_0} B2 {_009738_}\n' \
-		>> $(ROUTE_BAD)/match_gate_patch.tcl
-	BUILD_DIR=$(ROUTE_BAD) ECO_PATCH=$(ROUTE_BAD)/match_gate_patch.tcl $(PNR) flow/8_1_match_gate.tcl \
-		> $(ROUTE_BAD)/logs/8_1.log 2>&1 || { tail -20 $(ROUTE_BAD)/logs/8_1.log; exit 1; }
-	@status=0; BUILD_DIR=$(ROUTE_BAD) $(PNR) flow/8_2_match_gate_route.tcl > $(ROUTE_BAD)/logs/8_2.log 2>&1 || status=$$?; \
-	grep 'nets to route\|route round\|violations remain' $(ROUTE_BAD)/logs/8_2.log; \
-	if [ $$status -ne 0 ] && grep -q 'violations remain' $(ROUTE_BAD)/logs/8_2.log && [ ! -e $(ROUTE_BAD)/8_2_match_gate_route.def ]; then \
-		echo "the route stage stops on the patch with the passed-over AO22 put back in, as it should"; \
-	else echo "the route stage gave exit $$status on the patch with the passed-over AO22 put back in, where a stop is due"; exit 1; fi
-
-# a used spare that the table leaves out must fail the spare check
-check-spares-used-bad: $(B)/8_match_gate.odb
-	@mkdir -p $(ECO_DIR)/bad
-	@grep -v 'spare_g[0-9]*_oai22x1_0' eco/spares_used.csv > $(ECO_DIR)/bad/spares_used.csv
-	@if cmp -s eco/spares_used.csv $(ECO_DIR)/bad/spares_used.csv; then echo "no used OAI22 in the table"; exit 2; fi
-	@status=0; $(PYTHON) flow/spare_table.py --def $(B)/match_gate.def --used $(ECO_DIR)/bad/spares_used.csv \
-		--rst $(ECO_DIR)/bad/spare_cells.rst > $(ECO_DIR)/bad/spare_check.log 2>&1 || status=$$?; \
-	if [ $$status -eq 1 ]; then echo "the spare check rejects a used spare that the table leaves out, as it should"; \
-	else echo "the spare check gave exit $$status on the shortened table, where 1 is due"; cat $(ECO_DIR)/bad/spare_check.log; exit 1; fi
-
-# sign-off of release 2.1, and the own scripts on its layout
-ECO_OWN = FINAL_DEF=$(B)/match_gate.def FINAL_GDS=$(B)/match_gate.gds VIEWS_DIR=$(VIEWS_ECO) \
-	BENCH_TB=$(ECO_SRC)/tb/smr_tb.sv RTL_LIST=$(ECO_DIR)/files.f DESIGN_JSON=$(ECO_DIR)/design.json
-signoff-eco: $(B)/match_gate.gds $(VIEWS_ECO)/smr.lef $(ECO_DIR)/design.json
-	@status=0; \
-	echo "signoff run signoff/smr_eco.toml -j $(THREADS) --out build/signoff/smr_eco $(SIGNOFF_ARGS)"; \
-	signoff run signoff/smr_eco.toml -j $(THREADS) --out build/signoff/smr_eco $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
-	exit $$status
-
-own-checks-eco: $(B)/match_gate.gds $(VIEWS_ECO)/smr.lef $(ECO_DIR)/design.json
-	@status=0; \
-	for check in $(OWN_CHECKS); do echo "$(ECO_OWN) $(PYTHON) $$check"; $(ECO_OWN) $(PYTHON) $$check || status=1; done; \
-	$(MAKE) --no-print-directory eco-spare-table check-spares-used-bad check-match-gate-route-bad || status=1; \
-	exit $$status
-endif
-
-# timing of the 2.1 layout at another clock period
+# timing of the 3.0 layout by cause
 include flow/grade.mk

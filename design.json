@@ -27,13 +27,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "axi_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
+      "period_ns": 1.818,
+      "target_ns": 1.818
     }
   ],
   "reset": {
@@ -63,14 +63,14 @@
       "+test=ingest",
       "+test=idle",
       "+test=map_ops",
-      "+test=spill_bank",
-      "+test=edges",
+      "+test=spill_bank +then=edges",
       "+test=ground",
       "+test=errors",
       "+test=sweeps",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=nearest"
+      "+test=nearest",
+      "+test=match_gate"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,12 +1,12 @@
 # functional mode, times in ps and loads in fF
 
 # core clock
-create_clock -name clk -period 1000 -waveform {0 500} [get_ports clk]
+create_clock -name clk -period 909 -waveform {0 454.5} [get_ports clk]
 
 # axi clock
 # axi_clk is clk divided by two outside the block, with its rising edges on rising edges of clk,
 # so both clocks start at time zero and the paths between them are timed as ordinary paths.
-create_clock -name axi_clk -period 2000 -waveform {0 1000} [get_ports axi_clk]
+create_clock -name axi_clk -period 1818 -waveform {0 909} [get_ports axi_clk]
 
 # uncertainty
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -77,11 +77,11 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # resets
 # rst_n and axi_rst_n are asynchronous at the ports and enter reset synchronizers, so they get a bound of
 # one core period in place of a budget
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 # the reset ports have no clock, so their paths have no hold check
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
 # axi_rst_n also gates s_axi_bvalid and s_axi_rvalid through one gate, so that both fall while the port is low;
-# the path has no clock at its start, and the bound leaves 600 ps inside the block after the 900 ps that the
-# output delay takes outside it
-set_max_delay 1500 -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
+# the path has no clock at its start. The bound is three quarters of the axi_clk period, as it was at 2000 ps,
+# and leaves 464 ps inside the block after the 900 ps that the output delay takes outside it
+set_max_delay 1364 -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]

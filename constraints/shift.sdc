@@ -69,11 +69,11 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # resets
 # rst_n and axi_rst_n are asynchronous at the ports and enter reset synchronizers, so they get a bound of
 # one core period of the functional clock in place of a budget
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 # the reset ports have no clock, so their paths have no hold check
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
 # axi_rst_n also gates s_axi_bvalid and s_axi_rvalid through one gate, so that both fall while the port is low.
 # The path has no clock at its start, and the bound is counted against the 2000 ps output delay of shift, so it
-# leaves the same 600 ps inside the block as the functional bound does after its 900 ps outside.
-set_max_delay 2600 -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
+# leaves the same 464 ps inside the block as the functional bound does after its 900 ps outside.
+set_max_delay 2464 -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]

@@ -32,7 +32,11 @@ set corner_y [expr {round($notch_y0 * $dbu)}]
 
 # notch pins
 # the pins end on the notch edges, in gcells that the notch blockage takes almost whole, so the tracks to each
-# pin are few; logic keeps clear of a strip along each edge over the span of its pins
+# pin are few; logic keeps clear of a strip along each edge over the span of its pins. The west strip is hard, so
+# that no later legalization or repair puts a cell there either, and stops short of the end caps that close its
+# rows: in the first 3.0 layout, with a soft strip, an inverter of the synthesized logic stood in it, and four
+# gcell edges beside the pins stayed one track over capacity through every global route. The south strip crosses
+# the tap columns, which a hard blockage may not cover, and stays soft.
 set keep [expr {round($notch_pin_keep * $dbu)}]
 set west_top $corner_y
 set south_end $corner_x
@@ -41,7 +45,16 @@ foreach port [get_ports $notch_ports] {
     if {[$box xMax] == $corner_x} { set west_top [expr {max($west_top, [$box yMax])}] }
     if {[$box yMax] == $corner_y} { set south_end [expr {max($south_end, [$box xMax])}] }
 }
-[odb::dbBlockage_create $block [expr {$corner_x - $keep}] $corner_y $corner_x [expr {$west_top + $keep}]] setSoft
+set strip_east $corner_x
+foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $corner_x - $keep && [$box xMin] < $corner_x && [$box yMin] >= $corner_y && [$box yMin] < $west_top + $keep} {
+        set strip_east [expr {min($strip_east, [$box xMin])}]
+    }
+}
+if {$strip_east <= $corner_x - $keep} { error "a fixed cell stands across the whole west notch pin strip" }
+odb::dbBlockage_create $block [expr {$corner_x - $keep}] $corner_y $strip_east [expr {$west_top + $keep}]
 [odb::dbBlockage_create $block $corner_x [expr {$corner_y - $keep}] [expr {$south_end + $keep}] $corner_y] setSoft
 
 global_placement -timing_driven -routability_driven -density $place_density

@@ -6,12 +6,12 @@ load_corners 6_1_final
 free_scan_enable
 foreach {layer resistance} $top_layer_rc { set_layer_rc -layer $layer -resistance $resistance }
 
-# parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
+# parasitics of the routed database, as the sign-off extracts them
+read_stage_parasitics 6_1_final
 report_timing_stage 7_0_shift_eco_before
 
 # repair
-# hold alone, with the same 3 ps in hand as the functional round
+# hold alone, with the same margin in hand as the functional round
 eco_begin
 remove_fillers
 set_clock_uncertainty -hold $eco_hold_uncertainty [all_clocks]
@@ -25,8 +25,3 @@ report_cell_usage
 report_stage 7_0_shift_eco
 save_stage 7_0_shift_eco
 
-# timing after the round, with scan_en still free
-read_constraints
-free_scan_enable
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
-report_timing_stage 7_0_shift_eco

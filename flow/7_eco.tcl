@@ -2,11 +2,9 @@ source [file join [file dirname [info script]] backend.tcl]
 
 load_corners 7_0_shift_eco
 set block [ord::get_db_block]
-foreach {layer resistance} $top_layer_rc { set_layer_rc -layer $layer -resistance $resistance }
 
-# parasitics
-# the layout is extracted here every time, so that the round depends only on committed inputs
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
+# parasitics of the database after the shift round, as the sign-off extracts them
+read_stage_parasitics 7_0_shift_eco
 report_timing_stage 7_eco_before
 
 # state before the repair
@@ -30,9 +28,3 @@ save_stage 7_eco
 write_def $build/eco.def
 write_verilog -remove_cells $fill_cells $build/eco.v
 
-# timing after the round, on the constraints as written, and the parasitics that the hand-off views carry
-read_constraints
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $build/eco.spef
-foreach corner {slow fast} { read_spef -corner $corner $build/eco.spef }
-report_timing_stage 7_eco

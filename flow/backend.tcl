@@ -33,15 +33,21 @@ set macro_wire_delay 0.25
 set port_buffer BUFx4_ASAP7_75t_R
 # percent of each slew limit kept in hand for what routing adds
 set slew_margin 10
-set setup_margin 30
-# the eco round aims a little above zero, since sign-off reads setup from its own extraction
+# setup slack that repair aims for before routing. Release 2.x aimed 30 ps at 1.0 ns. At 0.909 ns that aim made
+# the repair after the tree and on the global routes add 5,500 cells and rebuild the bank loop's logic above
+# map bank 0, whose gcells then stayed over capacity (second 3.0 layout, 6 edges), while the sign-off read
+# +34.5 ps; at 15 ps the sign-off reads +35.8 ps and one edge stays over (fourth 3.0 layout)
+set setup_margin 15
+# the eco round aims a little above zero, for the wires of the nets that it changes, which it estimates
 set eco_setup_margin 15
 # a hold margin of zero or more also pads every endpoint that meets hold narrowly, for coupling that no limit
 # asks for, and that took most of the hold buffers on the scan chains; just under zero repairs the misses alone
 set hold_margin -0.01
-# the eco round keeps 3 ps in hand for the gap between this extraction and sign-off's, on top of the 8 ps of
-# hold uncertainty in the constraints
-set eco_hold_uncertainty 11
+# the eco rounds time on the sign-off's extraction and keep 1 ps in hand, on top of the 8 ps of hold uncertainty
+# in the constraints, for the wires of the nets that they change, which they estimate until the extraction after
+# the round. Release 2.1 kept 3 ps for the gap between the router's extraction and the sign-off's, which read the
+# scan inputs' hold about 7 ps better than the sign-off.
+set eco_hold_uncertainty 9
 # the kit's delay cells, which the general dont_use list bars, give hold repair more delay per cell
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
@@ -176,3 +182,21 @@ proc report_timing_stage {name} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${name}_electrical.rpt
     report_clock_skew > $::reports/${name}_clock_skew.rpt
 }
+
+# extraction as the sign-off makes it, in the open timer: the kit's rules, with the via resistances of the
+# platform's RC settings (in ohm), which the technology LEF leaves at zero. The rules hold one corner, so every
+# corner reads the same parasitics. The eco rounds time on this extraction, which the router reads back.
+proc extract_as_signoff {spef} {
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+}
+
+# the parasitics of a stage's database, extracted by the step after it, for both corners
+proc read_stage_parasitics {name} {
+    foreach corner {slow fast} { read_spef -corner $corner $::build/$name.spef }
+}
+

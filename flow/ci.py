@@ -12,7 +12,7 @@ LOGS = os.path.join("build", "ci")
 
 STEPS = [
     ("model", [PYTHON, "-m", "pytest", "-q", "model"]),
-    ("function", ["signoff", "run", "signoff/smr.toml", "-j", "4", "--only", "lock,design,bench,coverage,mutants",
+    ("function", ["signoff", "run", "signoff/smr_fast.toml", "-j", "4", "--only", "lock,design,bench,coverage,mutants",
                   "--out", "build/signoff/ci-function"]),
     ("random-start", [MAKE, "--no-print-directory", "bench-random"]),
     ("watch", [MAKE, "--no-print-directory", "bench-watch"]),
@@ -21,13 +21,8 @@ STEPS = [
     ("equiv", [MAKE, "--no-print-directory", "equiv"]),
     ("equiv-bad", [MAKE, "--no-print-directory", "check-equiv-bad"]),
     ("early", [MAKE, "--no-print-directory", "early"]),
-    ("eco-model", [MAKE, "--no-print-directory", "eco-model"]),
-    ("eco-function", [MAKE, "--no-print-directory", "eco-function"]),
-    ("eco-random-start", [MAKE, "--no-print-directory", "eco-bench-random"]),
-    ("eco-watch", [MAKE, "--no-print-directory", "eco-bench-watch"]),
     ("trial-top", [MAKE, "--no-print-directory", "trial-top"]),
     ("trial-top-bad", [MAKE, "--no-print-directory", "check-trial-top-bad"]),
-    ("trial-top-eco", [MAKE, "--no-print-directory", "trial-top-eco"]),
 ]
 
 

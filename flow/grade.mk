@@ -1,26 +1,41 @@
-# timing of the routed 2.1 layout at another clock period: setup at SS, hold at FF, leakage at TT
-# (GRADE_PERIOD_NS is the period of clk, and axi_clk runs at twice it)
+# timing of the 3.0 layout at a clock period, by default the design's own: setup at SS, hold at FF, leakage at TT
+# (GRADE_PERIOD_NS is the period of clk, and axi_clk runs at twice it). GRADE_STAGE=routed times the layout after
+# the eco rounds with the sign-off's extraction; GRADE_STAGE=placed times the placed netlist with wires estimated
+# from the placement and ideal clocks, in the router, which holds the placement's timing model.
 GRADE_PERIOD_NS ?= 0.909
-GRADE_DIR = $(B)/grade/$(GRADE_PERIOD_NS)ns
+GRADE_STAGE ?= routed
+GRADE_DIR = $(B)/grade/$(GRADE_STAGE)_$(GRADE_PERIOD_NS)ns
 GRADE_CORNERS := slow fast typical
+ifeq ($(GRADE_STAGE),placed)
+GRADE_DB := $(B)/3_3_detail_place.odb
+GRADE_DEF := $(B)/3_3_detail_place.def
+GRADE_TIMER := $(PNR)
+GRADE_LAYOUT := Placed 3.0 netlist
+else
+GRADE_DB := $(B)/7_eco.odb
+GRADE_DEF := $(B)/eco.def
+GRADE_TIMER := $(TIMER)
+GRADE_LAYOUT := Routed 3.0 layout
+endif
 
 .PHONY: timing-grade check-grade-bad
 timing-grade: $(GRADE_DIR)/grade.rst
 
-# the sessions run in the timer, whose extraction is the sign-off's. The router's own extraction read this
-# layout 22 ps worse for setup than the sign-off.
-$(GRADE_DIR)/grade.rst: $(B)/8_match_gate.odb flow/grade_sdc.py flow/grade_timing.tcl flow/grade_classes.py \
+# the routed sessions run in the timer, whose extraction is the sign-off's. The router's own extraction read the
+# routed 2.1 layout 22 ps worse for setup than the sign-off.
+$(GRADE_DIR)/grade.rst: $(GRADE_DB) flow/grade_sdc.py flow/grade_timing.tcl flow/grade_classes.py \
 		$(BACKEND_COMMON)
 	@mkdir -p $(GRADE_DIR) $(LOGS)
 	$(PYTHON) flow/grade_sdc.py --sdc $(SDC_FUNC) --period-ns $(GRADE_PERIOD_NS) --out $(GRADE_DIR)/func.sdc
 	@for corner in $(GRADE_CORNERS); do \
-		echo "$(TIMER) flow/grade_timing.tcl ($$corner)"; \
-		SDC_FUNC=$(GRADE_DIR)/func.sdc GRADE_CORNER=$$corner GRADE_DIR=$(GRADE_DIR) GRADE_DEF=$(B)/match_gate.def \
-			$(TIMER) flow/grade_timing.tcl > $(LOGS)/grade_$(GRADE_PERIOD_NS)ns_$$corner.log 2>&1 || \
-			{ tail -20 $(LOGS)/grade_$(GRADE_PERIOD_NS)ns_$$corner.log; exit 1; }; \
+		echo "$(GRADE_TIMER) flow/grade_timing.tcl ($$corner, $(GRADE_STAGE))"; \
+		SDC_FUNC=$(GRADE_DIR)/func.sdc GRADE_CORNER=$$corner GRADE_DIR=$(GRADE_DIR) GRADE_DEF=$(GRADE_DEF) \
+			GRADE_STAGE=$(GRADE_STAGE) $(GRADE_TIMER) flow/grade_timing.tcl \
+			> $(LOGS)/grade_$(GRADE_STAGE)_$(GRADE_PERIOD_NS)ns_$$corner.log 2>&1 || \
+			{ tail -20 $(LOGS)/grade_$(GRADE_STAGE)_$(GRADE_PERIOD_NS)ns_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) flow/grade_classes.py --setup $(GRADE_DIR)/setup.txt --hold $(GRADE_DIR)/hold.txt \
-		--leakage $(GRADE_DIR)/leakage.txt --period-ns $(GRADE_PERIOD_NS) --layout "Routed 2.1 layout" --out $@
+		--leakage $(GRADE_DIR)/leakage.txt --period-ns $(GRADE_PERIOD_NS) --layout "$(GRADE_LAYOUT)" --out $@
 
 # the setup report cut off halfway, and an empty one, must both be rejected
 check-grade-bad: $(GRADE_DIR)/grade.rst

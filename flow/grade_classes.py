@@ -303,6 +303,20 @@ def setup_text(path):
         lines += list_table([14, 30, 7, 6, 8, 9, 9, 9, 8],
                             ['Class', 'Path', 'Slack', 'Depth', 'Data path', 'SRAM', 'Cells', 'Wires', 'Vt mix'],
                             rows)
+    rest = classes['rest']
+    if rest:
+        groups = {}
+        for end in rest:
+            register = re.sub(r'\[\d+\]\$_\w+$|\$_\w+$', '', instance(end.end_pin()))
+            start = re.sub(r'\[\d+\]\$_\w+$|\$_\w+$', '', end.start)
+            groups.setdefault((register, start), []).append(end)
+        rows = [[f'``{register}``', f'``{start}``', str(len(ends)), f'{min(end.slack for end in ends):.1f}',
+                 str(split_delay(min(ends, key=lambda item: item.slack))[4])]
+                for (register, start), ends in sorted(groups.items(), key=lambda item: min(end.slack for end in item[1]))]
+        lines += ['The failing endpoints of the rest, by endpoint register and startpoint register (bits joined), with '
+                  'the depth of the worst path of each:', '']
+        lines += list_table([34, 34, 10, 12, 10], ['Endpoint register', 'Startpoint register', 'Endpoints',
+                                                   'Worst (ps)', 'Depth'], rows)
     return lines
 
 

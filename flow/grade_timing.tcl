@@ -2,7 +2,11 @@ source [file join [file dirname [info script]] backend.tcl]
 
 set corner $::env(GRADE_CORNER)
 set out $::env(GRADE_DIR)
-set def_file [expr {[info exists ::env(GRADE_DEF)] ? $::env(GRADE_DEF) : "$build/match_gate.def"}]
+set def_file $::env(GRADE_DEF)
+# routed: wires extracted as the sign-off extracts them, clocks propagated; placed: wires estimated from the
+# placement with the platform's resistance and capacitance per unit length, and ideal clocks
+set stage [expr {[info exists ::env(GRADE_STAGE)] ? $::env(GRADE_STAGE) : "routed"}]
+if {$stage ni {routed placed}} { error "GRADE_STAGE is $stage, where routed or placed is due" }
 file mkdir $out
 
 proc section {dump title} {
@@ -46,20 +50,17 @@ if {$corner eq "typical"} {
     exit
 }
 
-# extraction as the sign-off makes it, with the kit's rules and the via resistances of the platform's RC
-# settings (in ohm), which the technology LEF leaves at zero. The rules hold one corner, so the slow and the
-# fast session extract alike.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$corner.spef
-read_spef $out/$corner.spef
+if {$stage eq "placed"} {
+    read_constraints
+    estimate_parasitics -placement
+} else {
+    extract_as_signoff $out/$corner.spef
+    read_spef $out/$corner.spef
 
-set clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+    set clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
 
 # setup at the slow corner: the worst path of each group, then every endpoint that fails
 if {$corner eq "slow"} {

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Draws a placed DEF with its standard cells coloured by unit group and its memories labelled."""
+"""Draws a placed DEF with its standard cells coloured by unit group, or by threshold voltage, and its memories
+labelled."""
 import argparse
 import os
 import re
@@ -14,6 +15,8 @@ from unit_map import UNITS, master_sizes  # noqa: E402
 # one colour a unit group, in the order of the groups of flow/unit_map.py
 COLOURS = [0xe6194b, 0x3cb44b, 0xffe119, 0x4363d8, 0xf58231, 0x911eb4, 0x42d4f4, 0xf032e6]
 MACRO_COLOUR = 0x808080
+# threshold voltages of the kit's cells by the suffix of their master, and the colour of each
+VT_GROUPS = [('RVT', '_ASAP7_75t_R', 0x4363d8), ('LVT', '_ASAP7_75t_L', 0xffe119), ('SLVT', '_ASAP7_75t_SL', 0xe6194b)]
 MARK_COLOURS = [0xff8c00, 0xff0000]
 FUNCTIONS = {
     'u_map_bank0': 'map bank 0', 'u_map_bank1': 'map bank 1', 'u_map_bank2': 'map bank 2',
@@ -41,7 +44,8 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--def', dest='def_path', required=True)
-    parser.add_argument('--units', required=True, help='instance and group lines from flow/unit_map.py')
+    parser.add_argument('--units', help='instance and group lines from flow/unit_map.py')
+    parser.add_argument('--vt', action='store_true', help='colours the standard cells by threshold voltage')
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--png', required=True)
     parser.add_argument('--width', type=int, default=1200)
@@ -49,13 +53,22 @@ def main():
                         help='congestion report of the router; its overflow edges are marked, first report in orange')
     args = parser.parse_args()
 
+    if bool(args.units) == args.vt:
+        parser.error('give either --units or --vt')
     sizes = master_sizes(args.lef)
     groups = {}
-    for line in open(args.units):
+    for line in open(args.units) if args.units else []:
         fields = line.split()
         if len(fields) == 2:
             groups[fields[0]] = int(fields[1])
     units, die, components = read_def(args.def_path)
+    if args.vt:
+        for name, master, x, y, orient in components:
+            for index, (label, suffix, colour) in enumerate(VT_GROUPS):
+                if master.endswith(suffix) and not master.startswith(('TAPCELL', 'FILLER', 'DECAP')):
+                    groups[name] = index
+    group_labels = [label for label, suffix, colour in VT_GROUPS] if args.vt else [label for label, members in UNITS]
+    colours = [colour for label, suffix, colour in VT_GROUPS] if args.vt else COLOURS
     if not components:
         print(f'picture_units: no placed component in {args.def_path}', file=sys.stderr)
         return 2
@@ -66,7 +79,7 @@ def main():
     outline = layout.layer(0, 0)
     macro_layer = layout.layer(1, 0)
     label_layer = layout.layer(2, 0)
-    group_layers = [layout.layer(10 + index, 0) for index in range(len(COLOURS))]
+    group_layers = [layout.layer(10 + index, 0) for index in range(len(colours))]
     corners = die if len(die) > 2 else [die[0], (die[1][0], die[0][1]), die[1], (die[0][0], die[1][1])]
     frame = [db.Point(x, y) for x, y in corners] + [db.Point(*corners[0])]
     top.shapes(outline).insert(db.Path(frame, units // 2))
@@ -74,7 +87,7 @@ def main():
     # legend beside the die
     right = max(x for x, y in corners) + 4 * units
     upper = max(y for x, y in corners)
-    entries = [(group_layers[index], label) for index, (label, members) in enumerate(UNITS)] if groups else []
+    entries = [(group_layers[index], label) for index, label in enumerate(group_labels)] if groups else []
     mark_layers = [layout.layer(30 + index, 0) for index in range(len(args.congestion))]
     entries += list(zip(mark_layers, ['first route', 'last route']))
     for index, (layer, label) in enumerate(entries):
@@ -128,7 +141,7 @@ def main():
     view.set_config('default-text-size', '6')
     index = view.show_layout(layout, False)
     for layer, colour, dither in [(outline, 0xffffff, 0)] + [(layer, colour, 0) for layer, colour in
-                                                             zip(group_layers, COLOURS)] + \
+                                                             zip(group_layers, colours)] + \
                                  [(macro_layer, MACRO_COLOUR, 0), (label_layer, 0xffffff, 0)] + \
                                  [(layer, colour, 0) for layer, colour in zip(mark_layers, MARK_COLOURS)]:
         properties = lay.LayerProperties()

@@ -405,7 +405,7 @@ def main():
         if not args.def_file:
             args.def_file = final_database()
             spef = args.def_file.with_suffix('.spef')
-            if args.def_file.name in ('eco.def', 'final.def', 'match_gate.def') and spef.exists() and not args.spef:
+            if args.def_file.name in ('eco.def', 'final.def') and spef.exists() and not args.spef:
                 args.spef = spef
         args.netlist = args.netlist or netlist_of(args.def_file, out)
         for path in (args.def_file, args.netlist) + ((args.spef,) if args.spef else ()):

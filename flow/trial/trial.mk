@@ -27,8 +27,3 @@ check-trial-top-bad:
 	@status=0; $(call trial_run,$(TRIAL_BAD_LEF),$(TRIAL_LIB),$(B)/trial-bad); \
 	if [ $$status -eq 1 ]; then echo "the trial top rejects $(TRIAL_BAD_LEF), as it should"; \
 	else echo "the trial top gave exit $$status on $(TRIAL_BAD_LEF), where 1 is due"; exit 1; fi
-
-# the same on the views of release 2.1
-.PHONY: trial-top-eco
-trial-top-eco:
-	@status=0; $(call trial_run,views_eco/smr.lef,views_eco/smr_tt.lib,$(B)/trial-eco); exit $$status

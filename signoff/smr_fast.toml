@@ -1,39 +1,12 @@
-include = ["signoff/smr_eco.limits.toml", "signoff/smr.power.toml"]
-design = "build/eco/design.json"
+include = ["signoff/smr_fast.limits.toml", "signoff/smr.power.toml"]
+design = "design.json"
 
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/eco/smr/synth.v"
-def = "build/smr/match_gate.def"
-gds = "build/smr/match_gate.gds"
-
-[frozen]
-start = "build/smr/eco.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
-except = ["spare_g30_sdfhx1_1"]
-reason = "release 2.1 changes the metal masks alone: spare cells of the 2.0 layout are rewired, and the top's supply layers stay as they are. The one exception is the spare flop that holds the gate word's decode: the only used flop of its group, it takes the clock of the decode registers that it joins, while its group's clock gate keeps the enable from both spare flops"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 126
+synth = "build/smr/synth.v"
+def = "build/smr/eco.def"
+gds = "build/smr/eco.gds"
 
 [[mode]]
 name = "func"
@@ -96,13 +69,13 @@ from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
 [[rebuilt]]
-committed = "views_eco/smr.lef"
-built = "build/smr/views_eco/smr.lef"
+committed = "views/smr.lef"
+built = "build/smr/views/smr.lef"
 
 [[rebuilt]]
-committed = "views_eco/smr_*.lib"
-built = "build/smr/views_eco/smr_*.lib"
+committed = "views/smr_*.lib"
+built = "build/smr/views/smr_*.lib"
 
 [[rebuilt]]
-committed = "views_eco/smr_*.sdc"
-built = "build/smr/views_eco/smr_*.sdc"
+committed = "views/smr_*.sdc"
+built = "build/smr/views/smr_*.sdc"
