@@ -2,12 +2,12 @@
 # functional mode, times in ps and loads in fF
 
 # core clock
-create_clock -name clk -period 1000 -waveform {0 500} [get_ports clk]
+create_clock -name clk -period 909 -waveform {0 454.5} [get_ports clk]
 
 # axi clock
 # axi_clk is clk divided by two outside the block, with its rising edges on rising edges of clk,
 # so both clocks start at time zero and the paths between them are timed as ordinary paths.
-create_clock -name axi_clk -period 2000 -waveform {0 1000} [get_ports axi_clk]
+create_clock -name axi_clk -period 1818 -waveform {0 909} [get_ports axi_clk]
 
 # uncertainty
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -42,48 +42,48 @@ set_load 5 [all_outputs]
 # is added to each input delay and taken from each output delay: the late one at SS for
 # maximum delays and the early one at FF for minimum delays
 set_propagated_clock [all_clocks]
-# clk at SS: u_deskew.g_term[1].delta[1]$_DFF_P_/CLK 329.093 early, 382.270 late
-# clk at FF: u_map_bank2.g_entry[2].word[49]$_DFF_P_/CLK 192.124 early, 221.119 late
-# axi_clk at SS: u_axi.req_wdata[31]$_DFF_P_/CLK 357.088 early, 406.522 late
-# axi_clk at FF: u_axi.req_wstrb[0]$_DFF_P_/CLK 205.934 early, 232.852 late
+# clk at SS: u_accum.g_multiplier[0].total_first[0]$_DFF_P_/CLK 321.483 early, 377.891 late
+# clk at FF: u_accum.g_multiplier[6].total_second[3]$_DFF_P_/CLK 187.445 early, 217.375 late
+# axi_clk at SS: u_axi.req_valid$_DFFE_PP_/CLK 348.053 early, 391.941 late
+# axi_clk at FF: u_axi.req_addr[4]$_DFF_P_/CLK 200.100 early, 226.445 late
 
 # point stream
-set_input_delay -clock clk -max 732.270 [get_ports {pt_valid pt_data[*]}]
-set_input_delay -clock clk -min 192.124 [get_ports {pt_valid pt_data[*]}]
-set_output_delay -clock clk -max -32.270 [get_ports pt_ready]
-set_output_delay -clock clk -min -192.124 [get_ports pt_ready]
+set_input_delay -clock clk -max 727.891 [get_ports {pt_valid pt_data[*]}]
+set_input_delay -clock clk -min 187.445 [get_ports {pt_valid pt_data[*]}]
+set_output_delay -clock clk -max -27.891 [get_ports pt_ready]
+set_output_delay -clock clk -min -187.445 [get_ports pt_ready]
 
 # map stream
-set_input_delay -clock clk -max 882.270 [get_ports {map_valid map_data[*]}]
-set_input_delay -clock clk -min 192.124 [get_ports {map_valid map_data[*]}]
-set_output_delay -clock clk -max 117.730 [get_ports map_ready]
-set_output_delay -clock clk -min -192.124 [get_ports map_ready]
+set_input_delay -clock clk -max 877.891 [get_ports {map_valid map_data[*]}]
+set_input_delay -clock clk -min 187.445 [get_ports {map_valid map_data[*]}]
+set_output_delay -clock clk -max 122.109 [get_ports map_ready]
+set_output_delay -clock clk -min -187.445 [get_ports map_ready]
 
 # interrupt
-set_output_delay -clock clk -max 117.730 [get_ports irq]
-set_output_delay -clock clk -min -192.124 [get_ports irq]
+set_output_delay -clock clk -max 122.109 [get_ports irq]
+set_output_delay -clock clk -min -187.445 [get_ports irq]
 
 # axi4-lite
-set_input_delay -clock axi_clk -max 1306.522 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
-set_input_delay -clock axi_clk -min 205.934 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
-set_output_delay -clock axi_clk -max 493.478 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_output_delay -clock axi_clk -min -205.934 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay -clock axi_clk -max 1291.941 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set_input_delay -clock axi_clk -min 200.100 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set_output_delay -clock axi_clk -max 508.059 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_output_delay -clock axi_clk -min -200.100 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
 
 # scan ports
 # the chains do not move in functional operation; the ports get core budgets so that no port is left untimed
-set_input_delay -clock clk -max 882.270 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 192.124 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 117.730 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -192.124 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 877.891 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 187.445 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 122.109 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -187.445 [get_ports {scan_out[*]}]
 
 # resets
 # rst_n and axi_rst_n are asynchronous at the ports and enter reset synchronizers, so they get a bound of
 # one core period in place of a budget
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 # the reset ports have no clock, so their paths have no hold check
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
 # axi_rst_n also gates s_axi_bvalid and s_axi_rvalid through one gate, so that both fall while the port is low;
-# the path has no clock at its start, and the bound leaves 600 ps inside the block after the 900 ps that the
-# output delay takes outside it
-set_max_delay 1093.478 -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
+# the path has no clock at its start. The bound is three quarters of the axi_clk period, as it was at 2000 ps,
+# and leaves 464 ps inside the block after the 900 ps that the output delay takes outside it
+set_max_delay 972.059 -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
