@@ -75,6 +75,13 @@ if {$corner eq "slow"} {
     report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 \
         -fields {input_pin} -digits 3 >> $dump
     section $dump end
+
+    # the gate word of the correspondence gate, whose decode ran through four groups of spare cells in release 2.1
+    set dump $out/gate_word.txt
+    file delete $dump
+    report_checks -path_delay max -to [get_pins -of_objects [get_cells u_regs.gate_word*] -filter "direction == input"] \
+        -fields {input_pin} -digits 3 >> $dump
+    report_checks -path_delay max -from [get_cells u_regs.gate_word*] -fields {input_pin} -digits 3 >> $dump
 }
 
 # hold at the fast corner, for each pair of launch and capture clocks

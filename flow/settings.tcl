@@ -89,7 +89,10 @@ set synchronizer_next {.meta .q}
 set supply_pin_layers {M8 M9}
 set grid_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set grid_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set grid_m7 {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
+# M7 straps at half the pitch of release 2.1 (21.6 um): at 1.1 GHz the drop at map bank 1 rose to 1.96% (VDD) and
+# 1.99% (VSS) over 1.88% and 1.92%, and M7 was the sparsest layer under M8, one pair per 21.6 um against 5.4 um for
+# M5 and M6; the SRAMs draw the most current, so the vertical straps below M8 are doubled over the whole die
+set grid_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
 set grid_m8 {width 1.6 spacing 1.6 pitch 25.0 offset 4.0}
 # twelve M9 pairs span the whole width, so that a bump column at either edge finds a strap of its rail
 set grid_m9 {width 1.6 spacing 1.6 pitch 24.9 offset 1.3}
