@@ -292,6 +292,12 @@ mode-hold: $(B)/7_eco.odb $(B)/eco.spef $(GATE_LIBS)
 		cat $(B)/reports/hold_$${mode}_fast.rpt; \
 	done
 
+# the delivered layout timed on the router's own extraction, to set beside the sign-off's figures
+.PHONY: router-timing
+router-timing: $(B)/7_eco.odb flow/router_timing.tcl
+	$(PNR) flow/router_timing.tcl > $(LOGS)/router_timing.log 2>&1 || { tail -20 $(LOGS)/router_timing.log; exit 1; }
+	@cat $(B)/reports/router_timing.rpt
+
 clocks: $(B)/6_1_final.odb
 	$(PYTHON) flow/checks/clock_tree.py --report $(B)/reports/6_1_clock_arrivals.rpt
 
