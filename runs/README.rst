@@ -200,3 +200,75 @@ macros. The record of each run is beside this table.
      - 0
      - 0
      - 27,997, same DEFs as r16
+   * - r20a
+     - 337d1ed, flow of 2.1
+     - 3.0 at 0.909 ns: GDS, ECO rounds, partial sign-off
+     - +28.8 (sign-off)
+     - 0
+     - +3.4 (sign-off, shift)
+     - 4
+     - not run
+     - not measured
+   * - r20b
+     - 337d1ed, hard notch strip
+     - GDS, ECO rounds on the sign-off's extraction, partial sign-off
+     - +34.5 (sign-off)
+     - 0
+     - +2.6 (sign-off)
+     - 6
+     - not run
+     - not measured
+   * - r20c
+     - as r20b, SLVT open
+     - GDS, ECO rounds, timing and power study
+     - +50.4 (grade)
+     - 0
+     - not judged
+     - 1
+     - not run
+     - not measured
+   * - r20d
+     - 4327518
+     - GDS, ECO rounds, views, partial sign-off
+     - +35.8 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 1
+     - not run
+     - not measured
+   * - r20e
+     - as r20d, density 0.60
+     - global route
+     - not judged
+     -
+     -
+     - 5
+     - not run
+     - not measured
+   * - r20f
+     - f144f33 (working build)
+     - GDS, ECO rounds, views, partial sign-off
+     - +33.2 (sign-off)
+     - 0
+     - +0.3 (sign-off, shift)
+     - 1
+     - not run
+     - 28,142
+   * - r21
+     - f144f33
+     - clean checkout, 3.0 layout, views, sign-off with record
+     - +33.2 (sign-off)
+     - 0
+     - +0.3 (sign-off, shift)
+     - 1
+     - 0
+     - 28,142, same DEF as r20f
+   * - r22
+     - d89d5df
+     - clean checkout, 3.0 layout, views, release sign-off
+     - +33.2 (sign-off)
+     - 0
+     - +0.3 (sign-off, shift)
+     - 1
+     - 0
+     - 28,142, same DEF as r21
