@@ -163,3 +163,64 @@ Second review
        ``axi_clk`` edge first and the core's internal reset asserts one
        ``clk`` edge later, and release runs the other way.
      - ``reset_core`` (exact edges), timing of the AXI outputs
+
+Release 3.0 plan review
+-----------------------
+
+The plan of release 3.0, a 1.1 GHz speed grade of release 2.1 under the
+same abstract, was reviewed before its work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The top budgets its own static IR drop against the share that the
+       integration notes of release 2.1 leave it. At 1.1 GHz the standard
+       cells draw about 10% more, which would take part of that share
+       without saying so.
+     - high
+     - Each rail's drop held at or below that of release 2.1 with the grid
+       below M8, the M8 and M9 straps and the supply pins unchanged; else
+       the integration notes restate the share.
+     - sign-off ``ir`` of runs r21 and r22 against 1.8816% (VDD) and
+       1.9211% (VSS); the grid study of run r20
+   * - G2
+     - Taking the limits of ``smr`` or ``smr_eco`` out of ``signoff/``, or
+       leaving CI and ``make early`` on ``signoff/smr.toml``, fails the
+       ``lock`` check or signs off the old level in CI.
+     - high
+     - All three locked limits files stay; every CI step and ``make
+       early`` name ``signoff/smr_fast.toml``.
+     - ``lock`` (3 of 3) in runs r21 and r22 and in CI; ``flow/ci.py``
+   * - G3
+     - A power window or cycle count simulated at 1.0 ns under a 0.909 ns
+       SDC gives the figures of another design.
+     - medium
+     - Every simulation takes its period from ``design.json``.
+     - the sign-off's ``power period/clk`` item (0.91 ns run, 0.909 ns
+       signed off); the power check's bench clock line; the random-start
+       and watch runs at ``+period_ns=0.909`` (run r20);
+       ``make check-bench-period-bad``
+   * - G4
+     - A ``--release`` line on a run with open items would claim a missed
+       grade as signed off.
+     - high
+     - After three recorded attempts the release rests on a SIGNOFF OPEN
+       run and the README says that 3.0 is not signed off.
+     - not needed: the grade was met on the first layout (run r20); the
+       release claims only the ``--release`` pass of run r22
+   * - G5
+     - Copying the lock before applying the bench patch of release 2.1
+       leaves a patch that no longer applies and a ``tb/`` that differs
+       from the lock.
+     - medium
+     - The patches first, then the lock's copy; ``signoff lock`` shows no
+       difference.
+     - ``lock`` (3 of 3, run r20 and later); the source commit that
+       applied both patches before the copy

@@ -4,8 +4,12 @@ Integration notes
 ``smr`` is delivered as a flat hard macro with its GDS, LEF, Liberty views for
 the SS, TT and FF corners, gate-level netlist, SPEF and SDC. One instance sits
 in the localization processor with the lidar front-end in its northeast
-notch. The delivered layout is that of release 2.1, a metal-only change of
-release 2.0 that adds the correspondence gate on spare cells (see Release
+notch. The delivered layout is that of release 3.0, the 1.1 GHz speed grade
+of release 2.1 under the same abstract, a new base-layer implementation with
+the 2.1 function in its sources (see Release 3.0 at the top, which gives
+each figure of release 3.0 that the top needs; the sections below it keep
+the figures of the runs they name). Release 2.1 was a metal-only change of
+release 2.0 that added the correspondence gate on spare cells (see Release
 2.1 at the top). Release 2.0 was a new placement and routing of the frozen
 RTL under the abstract of release 1.1, with spare cells for metal-only fixes
 (see Spare cells and Release 2.0 at the top). Every
@@ -213,11 +217,11 @@ Clocks
      - Scan shift
      - Requirement
    * - ``clk``
-     - 1.0 GHz
+     - 1.1 GHz (0.909 ns)
      - 100 MHz
      - core clock
    * - ``axi_clk``
-     - 500 MHz
+     - 550 MHz (1.818 ns)
      - 100 MHz
      - ``clk`` divided by two outside the macro, each rising edge on a
        rising edge of ``clk``, and in shift the same scan clock as ``clk``
@@ -744,12 +748,106 @@ The L in the top's tools
    Its settling before shift and capture is not timed by the macro (see
    Test).
 
+Release 3.0 at the top
+----------------------
+
+Release 3.0 runs ``clk`` at 1.1 GHz (0.909 ns) and ``axi_clk`` at 550 MHz
+(1.818 ns), still ``clk`` divided by two outside the macro with each rising
+edge on a rising edge of ``clk``; scan shift stays at 100 MHz. It is a new
+placement and routing of the 2.1 function, so every mask changes, but the
+abstract stays: the LEF equals that of release 2.1 but for its first line,
+so the top's floorplan, pin access, bumps and supply connections stay
+valid, and a top that integrated release 2.1 takes release 3.0 with new
+timing views, a new GDS and netlists. The function, ``ID`` (0x534D_5202) and
+``MATCH_GATE`` are those of release 2.1. Release 3.0 is commit d89d5df,
+signed off by run r22 (Release notes, Release 3.0).
+
+.. list-table:: What release 3.0 changes for the top
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Change
+   * - ``smr.lef``
+     - first line only
+   * - ``smr_ss.lib``, ``smr_tt.lib``, ``smr_ff.lib``
+     - new arcs, leakage and pin loads, timed at the new periods
+   * - ``smr_func.sdc``
+     - the new periods, the port budgets in picoseconds as before, the reset
+       bounds at 909 ps and the bound of ``axi_rst_n`` to the AXI valids at
+       1,364 ps, with the clock arrivals of the 3.0 layout
+   * - ``smr_shift.sdc``
+     - the reset bounds at 909 ps and 2,464 ps, with the 3.0 arrivals
+   * - ``smr.gds``, ``smr.v``, ``smr_supply.v``, ``smr.spef``, ``smr_scan.txt``
+     - a new layout on every layer; the M8 and M9 straps and the supply
+       pins as before, the M7 straps at half the pitch; the chains hold
+       10,546 flops (the five registers of the 2.1 function are now
+       functional flops, where release 2.1 built them from spare flops) in
+       8 chains of 1,318 or 1,319, in a new order
+
+The port budgets keep the external delays of every release in picoseconds
+(point stream 350, map stream 500, AXI4-Lite 900, interrupt 500, scan ports
+500 in functional mode), because the front-end, the fabric and the CPU's
+bus do not get faster with this block. The block's own share of each port
+path shrinks by the 91 ps (182 ps for AXI) that the periods lose, so the
+top must time each port path again with the 3.0 Liberty views and its own
+delays, and keep its side of every path within the external delay above.
+The 20 ps limit on the skew between the two clock ports stays, and the
+top's tree must deliver ``axi_clk`` at 550 MHz with the same phase rule.
+
+The standalone SDC of release 3.0 (``views/smr_func.sdc``, run r21) adds the
+arrival at the register nearest the mean to every budget, as before:
+
+.. list-table:: Arrivals and budgets in the standalone SDC of release 3.0, run r21 (ps)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - SS (maximum delays)
+     - FF (minimum delays)
+   * - ``clk`` arrival
+     - 394.778 late (``u_map_bank1.g_entry[1].word[12]``)
+     - 196.486 early (``u_transform.g_five.product[1][4]``)
+   * - ``axi_clk`` arrival
+     - 394.253 late (``u_axi.req_wdata[21]``)
+     - 199.708 early (``u_axi.req_wdata[28]``)
+   * - point-stream inputs / ``pt_ready``
+     - 744.778 input, -44.778 output
+     - 196.486 input, -196.486 output
+   * - map-stream inputs / ``map_ready``, ``irq``
+     - 894.778 input, 105.222 output
+     - 196.486 input, -196.486 output
+   * - AXI4-Lite inputs / outputs
+     - 1,294.253 input, 505.747 output
+     - 199.708 input, -199.708 output
+   * - ``axi_rst_n`` to ``s_axi_bvalid``, ``s_axi_rvalid``
+     - 969.747 (1,364 less the late ``axi_clk`` arrival); 2,071.042 in shift
+     -
+   * - reset ports to their synchronizers
+     - 909, without clock latency
+     -
+
+The budgets count from the clock ports, so an output delay below zero, as
+for ``pt_ready``, means only that the macro's own insertion delay is larger
+than the 350 ps that the top keeps for its side. What the top must time
+again is every
+port path against its own delays with the 3.0 Liberty views, the two clock
+ports' skew, ``scan_en``'s settling (see Test), and its IR drop within the
+share below.
+
+Static IR drop of the 3.0 layout, with the feed points of the same bumps and
+the current of its own power figure (79.2 mW at TT, run r21): ``VDD``
+1.50% and ``VSS`` 1.53%, both at or below those of release 2.1 (1.88% and
+1.92%), so the top keeps at least the share that the release 2.1 notes leave
+it (1.12% and 1.08%). The grid below M8 carries M7 straps at half the pitch
+of release 2.1; the M8 and M9 straps and the supply pins are unchanged.
+
 Release 2.1 at the top
 ----------------------
 
 Release 2.1 is commit 45f3c46, signed off by run r16 (Release notes, Release
 2.1). It keeps the base layers of release 2.0, so a chip that carries
-release 2.0 takes it with new metal masks alone. Its views stand in
+release 2.0 takes it with new metal masks alone. At that commit its views stand in
 ``views_eco/``, beside those of release 2.0 in ``views/``. The LEF equals
 that of release 2.0 but for its first line, so the top's floorplan, pin
 access and bumps stay valid.

@@ -23,12 +23,13 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.1 GHz (0.909 ns; 1.0 GHz up to release 2.1)
    * - ``axi_clk``
      - in
      - 1
      -
-     - register clock, 500 MHz, ``clk`` divided by two outside the macro,
+     - register clock, 550 MHz (500 MHz up to release 2.1), ``clk``
+       divided by two outside the macro,
        rising edges on rising edges of ``clk``
    * - ``rst_n``
      - in

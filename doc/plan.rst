@@ -2,8 +2,8 @@ Design specification
 ====================
 
 Suitable-SMR registers one de-skewed lidar sweep against a hashed surfel map.
-It is the flat ASAP7 hard macro ``smr``, closed at 1.0 GHz at SS, 0.63 V and
-100 C, with seven SRAM macros. Points from the front-end are de-skewed into a
+It is the flat ASAP7 hard macro ``smr``, closed at 1.1 GHz at SS, 0.63 V and
+100 C (release 3.0; releases 1.0 to 2.1 at 1.0 GHz), with seven SRAM macros. Points from the front-end are de-skewed into a
 point buffer. The CPU then runs iterations over that buffer. Each iteration
 transforms every point by the current pose, finds the nearest surfel among
 the eight voxels around it, and adds the point-to-plane normal equations
@@ -446,11 +446,11 @@ Clocks and resets
      - Domain
    * - ``clk``
      - ``clk``
-     - 1.0 ns
+     - 0.909 ns (1.0 ns up to release 2.1)
      - everything but the AXI slave
    * - ``axi_clk``
      - ``axi_clk``
-     - 2.0 ns
+     - 1.818 ns (2.0 ns up to release 2.1)
      - ``smr_axi``
 
 ``axi_clk`` is ``clk`` divided by two outside the block, with its rising edges
@@ -515,15 +515,15 @@ timing view is typical. Hold is also checked at FF.
      - Setup uncertainty
      - Hold uncertainty
    * - within ``clk``
-     - 1,000 ps
+     - 909 ps
      - 30 ps
      - 8 ps
    * - within ``axi_clk``
-     - 2,000 ps
+     - 1,818 ps
      - 30 ps
      - 8 ps
    * - between ``clk`` and ``axi_clk``, both ways
-     - 1,000 ps
+     - 909 ps
      - 50 ps
      - 28 ps
    * - scan shift, both clocks
@@ -531,8 +531,12 @@ timing view is typical. Hold is also checked at FF.
      - 30 ps
      - 8 ps
 
-Paths between the clocks see 1,000 ps, because every ``axi_clk`` edge is also
-a ``clk`` edge. Their uncertainty carries the 20 ps of skew that the
+Paths between the clocks see 909 ps, because every ``axi_clk`` edge is also
+a ``clk`` edge. Release 3.0 runs both clocks 10% faster than releases 1.0 to
+2.1 (1,000 and 2,000 ps); the port budgets below stay in picoseconds as
+they were, because the front-end, the fabric and the CPU's bus on the other
+side of each port do not get faster with this block, so the block's own
+share of each port path shrinks. Their uncertainty carries the 20 ps of skew that the
 integration notes allow between the two clock ports.
 
 Port delays count from the mean clock arrival at the registers, so the
@@ -551,29 +555,31 @@ receiver's pin and 20 um of top-level wire.
      - Note
    * - point stream
      - 350 ps
-     - 620 ps
+     - 529 ps (620 ps up to release 2.1)
      - registered at the port, pins near the notch corner
    * - map stream
      - 500 ps
-     - 470 ps
+     - 379 ps (470 ps)
      - registered at the port
    * - AXI4-Lite
      - 900 ps
-     - 1,070 ps
+     - 888 ps (1,070 ps)
      - ``axi_clk``; ready outputs come straight from ``axi_clk``
        registers, so no ``clk`` register reaches an AXI output
    * - ``irq``
      - 500 ps
-     - 470 ps
+     - 379 ps (470 ps)
      - register output
    * - ``axi_rst_n`` to ``bvalid`` and ``rvalid``
      - 900 ps
-     - 600 ps
-     - asynchronous, bounded by a maximum delay of 1,500 ps
+     - 464 ps (600 ps)
+     - asynchronous, bounded by a maximum delay of 1,364 ps, three
+       quarters of the ``axi_clk`` period as 1,500 ps was of 2,000 ps
    * - ``rst_n``, ``axi_rst_n`` to their synchronizers
      -
-     - 1,000 ps
-     - asynchronous, maximum delay without clock latency
+     - 909 ps (1,000 ps)
+     - asynchronous, maximum delay without clock latency, one core
+       period
 
 Floorplan
 ---------
@@ -1038,14 +1044,22 @@ the other flop's next state at 1.
 Release 2.1 change
 ~~~~~~~~~~~~~~~~~~
 
-Release 2.1 adds the correspondence gate (Nearest surfel) and the register
+Release 2.1 added the correspondence gate (Nearest surfel) and the register
 ``MATCH_GATE`` as a metal-only change on the routed database of release
-2.0. The 2.0 RTL, testbench, model and flow stay as they are, and ``make``
-rebuilds the 2.0 database from them. The RTL, model and testbench changes
-are patches in ``eco/``, which ``make eco-source`` applies to a copy in
-``build/eco/src``. Synthesis of that copy, with the 2.0 script, is the
-netlist that the sign-off's equivalence check proves the 2.1 layout against
-(``signoff/smr_eco.toml``).
+2.0, and this section describes that change as commit 45f3c46 builds it.
+There the 2.0 RTL, testbench, model and flow stayed as they were, and
+``make`` rebuilt the 2.0 database from them. The RTL, model and testbench
+changes were patches in ``eco/``, which ``make eco-source`` applied to a
+copy in ``build/eco/src``. Synthesis of that copy, with the 2.0 script, was
+the netlist that the sign-off's equivalence check proved the 2.1 layout
+against (``signoff/smr_eco.toml``).
+
+Release 3.0 is a new base-layer implementation. Both patches are applied
+to the sources, the RTL keeps the 2.1 logic as written (the gate on each
+bank's found surfel, the gate word decoded apart), and synthesis builds it
+with the rest; the 693 spare cells of the 2.0 plan are placed again and none
+is used. The patches, the change's stages and its configuration are no
+longer in the head of the repository.
 
 The patched RTL is written so that its change fits the spares. The gate word
 is decoded apart from the 2.0 words, so the decode registers of 2.0 keep
@@ -1153,14 +1167,15 @@ Spare cells used
      - 60
      - 633
 
-Every used spare, with its function and nets, is listed in
-``eco/spares_used.csv``, which ``flow/eco_patch.py`` writes. The spare check
-(``flow/spare_table.py --used``) checks every unused spare as before and each
-used one against that table, and ``make check-spares-used-bad`` shows that it
-rejects a used spare that the table leaves out. The used spares come from
+In release 2.1 every used spare, with its function and nets, was listed in
+``eco/spares_used.csv``, which ``flow/eco_patch.py`` wrote. The spare check
+(``flow/spare_table.py --used``) checked every unused spare as before and each
+used one against that table, and ``make check-spares-used-bad`` showed that it
+rejected a used spare that the table left out. The used spares came from
 the ten groups around the probe unit and the register block (``spare_g20``
 to ``g22``, ``g30`` to ``g32``, ``g40`` to ``g42`` and ``g33``), and
-``runs/r15_spares.png`` marks them.
+``runs/r15_spares.png`` marks them. In release 3.0 no spare is used, and the
+spare check runs without a table of used spares.
 
 Cells added after detailed placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1247,12 +1262,13 @@ amount, against coupling that no limit asks for, and the scan chains, whose
 hops from one flop's output to the next flop's scan input are short, had
 thousands of such endpoints. Repair now runs just under zero, so it mends
 misses alone, and takes the kit's delay cells (HB1xp67 to HB4xp67), which
-give more delay per cell than a buffer. The eco round keeps 3 ps of hold in
-hand on extracted wires as extra hold uncertainty (11 ps in place of the
-constraints' 8 ps) rather than as a margin. The SRAM input class shrank with
+give more delay per cell than a buffer. The eco round keeps hold in hand on
+extracted wires as extra hold uncertainty rather than as a margin (3 ps up to
+release 2.1, 1 ps from release 3.0, Hold repair in shift mode). The SRAM input class shrank with
 the SRAM clocks (Clock trees). The setup class is sizing of rebuilt logic
-and rebuffering, and it stays the largest because the repair aims 30 ps
-above zero before routing and 15 ps in the eco round. The
+and rebuffering, and it stays the largest because the repair aimed 30 ps
+above zero before routing (15 ps from release 3.0, Release notes) and aims
+15 ps in the eco round. The
 hold buffers left on scan data paths sit at hops between flops of different
 gated branches, which stitching by location does not avoid.
 
@@ -1307,9 +1323,16 @@ case analysis, and the sign-off times shift mode with them.
      - 0
 
 The margins are the same in both modes, for the same reasons. Repair just
-under zero mends misses alone, and the eco rounds keep 3 ps in hand, as
-hold uncertainty of 11 ps in place of the constraints' 8 ps, for the gap
-between the flow's extraction and the sign-off's. The shift round runs
+under zero mends misses alone. Up to release 2.1 the eco rounds kept 3 ps in
+hand, as hold uncertainty of 11 ps in place of the constraints' 8 ps, for the
+gap between the flow's extraction and the sign-off's. From release 3.0 each
+eco round reads the layout extracted as the sign-off extracts it
+(``flow/7_extract.tcl``, in the open timer, before each round) and keeps
+1 ps in hand (9 ps of uncertainty) for the wires of the nets that the round
+changes, which it estimates until the extraction after it. ``make
+mode-hold`` then reads the delivered layout with that extraction and the
+constraints as written, and gives the sign-off's worst hold in both modes
+and at the scan inputs (run r20, Release notes, Release 3.0). The shift round runs
 before the functional one, so that the functional round can take back any
 setup that the shift round's cells cost. Each round reads its own
 constraints in a session of its own, because the layout tool does not time

@@ -18,6 +18,286 @@ it passes the release bars. A release is made in three steps:
    README, these notes and the integration notes name it and its run, and
    later commits add the run record and documents only.
 
+Release 3.0
+-----------
+
+Release 3.0 of the ``smr`` hard macro is commit d89d5df, the 1.1 GHz
+speed grade of release 2.1 at the level ``smr_fast``. Run r22 checked out
+that commit into an empty folder, with an empty build, and ran ``make
+signoff THREADS=8 SIGNOFF_ARGS=--release``::
+
+   SIGNOFF PASS smr_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with ``record`` 18 of 18. Every own script passed and the target exited 0
+after 51 minutes (``runs/r22_release.rst``). Run r21 made the record that it
+checks (``--record`` at commit f144f33, ``runs/r21_signoff.rst``); the two
+commits between f144f33 and the record's commit add ``make router-timing``
+and its line in the tools notes, which ``make signoff`` does not run. Both
+runs built the same routed DEF byte for byte.
+
+Why
+~~~
+
+The SoC's next localization processor runs the block at 1.1 GHz, as a
+drop-in for the same place in the top: same outline, pins and abstract, new
+timing views. Timed at 0.909 ns, the routed 2.1 layout failed setup at SS on
+311 endpoints, worst -37.9 ps (run r18), so release 3.0 is a new base-layer
+implementation. The function of release 2.1 is now in the sources: both
+patches of release 2.1 are applied to the RTL, testbench, model and case
+generator, the RTL keeps the 2.1 logic as written, and synthesis builds it
+with the rest. The 693 spare cells of the 2.0 plan are placed again, on the
+chains behind their own clock gates, and none is used. ``clk`` runs at
+0.909 ns and ``axi_clk`` at 1.818 ns; scan shift stays at 10 ns. The port
+budgets keep their external delays in picoseconds, the reset bounds follow
+the period (909 ps) and the bound from ``axi_rst_n`` to the AXI valids
+stays three quarters of the ``axi_clk`` period (1,364 ps; Design
+specification, Timing budgets).
+
+The classes and their fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r20 timed the synthesized and placed 3.0 netlist at 0.909 ns and classed
+its failing endpoints with the rules of ``make timing-grade``
+(``runs/r20_attempts.rst``). On the released placement 404 endpoints fail
+before any repair: the multipliers behind their operand registers 237
+(worst -49.8 ps, TNS -4,477.3 ps), the bank loop 117 (-76.2 ps, -2,945.2
+ps), the rest 50 (-37.7 ps, the saturation and rounding behind the
+products, the centroid subtraction and the transform's rounding), and no
+other class. The AXI path of run r18, the 2.1 gate-word decode through four
+groups of spares, is gone: synthesized with the rest, the worst path into
+the gate word has +326.0 ps after routing. Every class closed by the flow's
+repair at the new period, sizing, swaps between RVT and LVT and
+rebuffering on the failing cones, with no RTL change and no macro clock
+lead changed; the latency stays 20 cycles. After routing no endpoint fails
+at SS, and the worst setup path is ``u_probe.res_normal[18]`` to
+``u_jacobian.product[0][33]`` at +33.2 ps.
+
+Three flow changes followed from the layouts of r20, each for the cause
+that the layout before showed: the west notch pin strip became a hard
+placement blockage (a synthesized inverter in the soft strip left four gcell
+edges over capacity beside the notch pins), repair aims 15 ps of setup
+before routing in place of 30 ps (30 ps crowded the bank loop's logic above
+map bank 0, six edges over), and the M7 straps take half the pitch (the
+static IR drop had risen over that of release 2.1). Each ECO round now times
+on the layout extracted as the sign-off extracts it, so that the flow's
+hold figures are the sign-off's: ``make mode-hold`` gives +2.73 ps
+functional, +0.262 ps in shift and +0.262 ps at ``scan_in[4]``, the figures
+of the sign-off (release 2.1's flow read the scan inputs about 7 ps better).
+
+SLVT
+~~~~
+
+No class uses SLVT, and the share is 0%. Run r20c opened the kit's SLVT
+cells to the repair: it used 7,228 of them (11.7% of cells), gained 17 ps of
+setup slack that the grade does not need, and doubled the standard-cell
+leakage at TT. Power of the standard cells at TT in the three windows of
+the power check, with the bench at 0.909 ns (``+period_ns=0.909``); r20c is
+the layout of r20b with SLVT open to the repair, so its flow differs from
+the released one in the repair's aim and the M7 pitch as well:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - 3.0, no SLVT (released)
+     - r20c, with SLVT
+     - 2.1 at 1.0 ns (r15)
+   * - leakage at TT, RVT / LVT / SLVT
+     - 4.741 / 26.313 / 0 uW (34,955 / 29,272 / 0 cells)
+     - 5.074 / 15.501 / 52.341 uW (38,469 / 15,869 / 7,228 cells)
+     - 4.874 / 24.094 / 0 uW (36,026 / 26,417 / 0 cells)
+   * - idle / ingest-only / full load
+     - 1.461 / 2.006 / 17.246 mW
+     - 1.699 / 2.278 / 17.299 mW
+     - 1.347 / 1.870 / 15.860 mW
+   * - idle / ingest-only of full load
+     - 8.5% / 11.6%
+     - 9.8% / 13.2%
+     - 8.5% / 11.8%
+
+Release 2.1 and 3.0 compared
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 2.1 column is from run r15, the 3.0 column from run r21, which built and
+signed off the same layout as r22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 26 28
+
+   * - Figure
+     - 2.1 (r15)
+     - 3.0 (r21)
+     - Cause of the move
+   * - setup at SS
+     - +53.1 ps at 1.0 ns (``u_probe`` to ``u_jacobian``)
+     - +33.2 ps at 0.909 ns (``u_probe.res_normal[18]`` to ``u_jacobian.product[0][33]``); the router's own extraction reads +25.5 ps
+     - 91 ps less period; the repair closes the multipliers, the bank loop and the rest with sizing and RVT/LVT swaps and aims 15 ps before routing
+   * - hold at FF, functional
+     - +4.1 ps (``s_axi_wdata[27]``)
+     - +2.73 ps (``s_axi_wdata[3]``)
+     - the ECO rounds time on the sign-off's extraction and keep 1 ps in hand, where release 2.1 kept 3 ps for the gap between extractions
+   * - hold at FF, shift
+     - +4.1 ps (``s_axi_wdata[27]``)
+     - +0.262 ps (``scan_in[4]`` to ``u_issue.word[1][59]``)
+     - the functional ECO round, after the shift round, changed cells on that scan path; the flow's ``make mode-hold`` reads the same +0.262 ps
+   * - worst scan input, shift
+     - +7.3 ps (``scan_in[4]``)
+     - +0.262 ps (``scan_in[4]``)
+     - as above; the flow read release 2.1's scan inputs about 7 ps better than the sign-off, and reads release 3.0's the same
+   * - scan shift setup at SS
+     - +475 ps
+     - +344 ps (``axi_rst_n`` to ``s_axi_bvalid``)
+     - the bound of that path fell from 2,600 to 2,464 ps with the functional bound
+   * - standard cells: synthesized / placed / routed
+     - 53,269 (patched RTL) / 56,842 in use + 633 spare / 62,443
+     - 55,302 / 58,644 + 693 spare / 64,227
+     - the 2.1 function synthesized with the rest, and more sizing and buffering at the shorter period
+   * - spare cells
+     - 693 in 33 groups, 60 used
+     - 693 in 33 groups, none used
+     - the 2.1 function is in the sources
+   * - cell area (sign-off)
+     - 9,511.0 um2
+     - 9,656.0 um2
+     - the cells above
+   * - utilization over the L
+     - 52.4%
+     - 52.7%
+     - the cells above
+   * - die
+     - 65,253 um2 (279.72 x 233.28 um)
+     - 65,253 um2, the same
+     - the same abstract
+   * - total power at TT, full load
+     - 75.509 mW
+     - 79.242 mW (60.504 mW in the SRAMs)
+     - the standard cells switch 10% more often (their full-load window rose from 15.860 to 17.246 mW), and the SRAMs' power as the sign-off computes it rose from 58.62 to 60.50 mW
+   * - standard-cell power at TT, idle / ingest-only / full load
+     - 1.347 / 1.870 / 15.860 mW
+     - 1.461 / 2.006 / 17.246 mW
+     - 10% more cycles a second, and more LVT cells
+   * - idle / ingest-only of full load
+     - 8.5% / 11.8%
+     - 8.5% / 11.6%
+     - all three loads rose alike; leakage rose less than switching
+   * - standard-cell leakage at TT, RVT / LVT / SLVT
+     - 4.874 / 24.094 / 0 uW
+     - 4.741 / 26.313 / 0 uW
+     - more LVT cells on the failing cones
+   * - static IR drop, VDD / VSS
+     - 1.8816% / 1.9211% (map bank 1)
+     - 1.4996% (point buffer 1) / 1.5321% (pose table)
+     - M7 straps at half the pitch; at the 2.1 pitch the 3.0 layout dropped 1.9557% and 1.9937% (r20d)
+   * - flops behind clock gates
+     - 98.83%
+     - 98.83% (10,423 of 10,546)
+     - 
+   * - SLVT share
+     - 0%
+     - 0%
+     - no class needed SLVT (run r20c)
+   * - scan chains
+     - 8 of 1,317 or 1,318 flops
+     - 8 of 1,318 or 1,319 flops
+     - the five registers of the 2.1 function are functional flops
+   * - global-route overflow
+     - 0
+     - 1 gcell edge one track over its derated capacity, with free tracks
+     - the repair's cells above map bank 0 (r20b, r20d); detailed routing leaves no violation
+   * - DRC
+     - 0 judged markers (stock markers 70,009)
+     - 0 judged markers (stock markers 82,074)
+     - the sign-off's count of stock-cell markers follows the new layout and the denser M7 straps
+   * - wire length
+     - 576,541 um
+     - 568,237 um
+     - a new placement
+   * - bench iteration
+     - 3,109 cycles
+     - 3,109 cycles at 0.909 ns
+     - the same function
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make views`` builds the 3.0 views in ``build/smr/views``, and their LEF,
+Liberty and SDC are committed in ``views/``, which the ``rebuilt`` check of
+``smr_fast`` compares with the ones built. The LEF equals that of release
+2.1 but for its first line, and that of release 2.0 byte for byte. The
+SHA-256 are those of run r21. Run r22 rebuilt every view with the same but
+the SPEF, which the open timer now writes with the date of its extraction:
+r22's differs from r21's in its ``*DATE`` line alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - View
+     - Path
+     - SHA-256
+   * - GDS, with the kit's cells merged
+     - ``build/smr/views/smr.gds``
+     - ``2e7c9a411be8305dc047b98120a5438cca05b84cafc30f2a7e6732df6da4be5c``
+   * - LEF abstract of the L (byte for byte that of release 2.0)
+     - ``views/smr.lef``
+     - ``a2a2a3d8fedd0427876a47d5379102ebf8722c05d1d5d599c50784c25ed39210``
+   * - Liberty at SS
+     - ``views/smr_ss.lib``
+     - ``56026e924c7894b3dae670d5c4989a2b1dcfc860e47ad78663430e9fcc41d025``
+   * - Liberty at TT
+     - ``views/smr_tt.lib``
+     - ``94eb8db172e7105957591de5854b747f04af9f10b148ae938ec86368c1ae8f35``
+   * - Liberty at FF
+     - ``views/smr_ff.lib``
+     - ``d5a74b2d87e606b707fabe624a589f4a05552a3ec822d39f744471e3b76009fe``
+   * - netlist
+     - ``build/smr/views/smr.v``
+     - ``ddf82372ca8b590d0fe38e3f34aa021c3e6a5d6e6f137f50a0459756f10d3db1``
+   * - netlist with supply pins
+     - ``build/smr/views/smr_supply.v``
+     - ``1113b86eb28e9a3dc5521b150b44a05b91370e10705966b2759ba0c5a7160aae``
+   * - SPEF (the kit's one RC corner, the sign-off's extraction)
+     - ``build/smr/views/smr.spef``
+     - ``bce990bdc8589ddd60c526a50ee9d84ac5baf5ab82521d8cb4d5e49c38883312``
+   * - SDC, functional mode
+     - ``views/smr_func.sdc``
+     - ``ff54b1ec33669a3ec0bf49b92b2670d3f2bd3b8fd332ee9f705a9fd3c13f5749``
+   * - SDC, shift mode
+     - ``views/smr_shift.sdc``
+     - ``e75bfb64b276b10567de5a07765bf0ad55cb7c94eb36271d7014d0c4c88584dd``
+   * - scan chains
+     - ``build/smr/views/smr_scan.txt``
+     - ``e7c0fd9a64a32b2b7a480fadef5fd364f1788a465bc814e84f00b126aa2e8ec5``
+
+Open items
+~~~~~~~~~~
+
+Release 3.0 keeps these open items of release 2.0: SRAM timing and power
+on typical-only views; the DRC deck on 135 of the die's 672 windows; no
+device-level LVS deck and no antenna rules in the kit; the two mutants of
+the sign-off's draw that only the bench's watch catches (the second draw was
+not run on 3.0); no ``OVERLAP`` layer in the kit's technology LEF; no
+two-input mux cell for the spares; and the 66 spare flops unknown in the
+four-state power check. The gap between the flow's hold and the sign-off's
+is closed (``make mode-hold``), and the open items of release 2.1's change
+went with it. Release 3.0 adds these:
+
+- One gcell edge stays one track over its derated capacity after the
+  repaired global route (above map bank 0, with free tracks on it), where
+  release 2.1 had none; detailed routing closes it with no violation.
+- Shift-mode hold at FF is +0.262 ps at ``scan_in[4]``: it passes, with
+  little in hand, because the functional ECO round after the shift round
+  changes cells that the shift round had timed.
+- The placed standard cells (58,644 functional and 693 spare) are 13% over
+  the requirements' estimate of about 52,000 (``signoff/pending``).
+- A commit of release 2.1 or earlier lacks the locked files of
+  ``smr_fast``, so its ``lock`` check fails when it is rebuilt today; its
+  layout, views and every other check are unaffected.
+- The locked limits of all three levels give ``cells = 104000``, where the
+  requirements plan about 52,000 placed cells; no check fails under it.
+
 Release 2.1
 -----------
 

@@ -65,6 +65,14 @@ makes ``axi_clk`` from every second rising edge of ``clk``, so a design whose
 ``axi_clk`` is not twice ``clk`` is refused (``make check-bench-period-bad``).
 The scan and X-propagation checks simulate the netlist without delays and
 give neither activity nor cycle counts, so they keep clocks of their own.
+For release 3.0 every such run is at ``+period_ns=0.909``: in run r20 the
+random-start runs (13 tests from two seeds) and the watch runs (13 tests)
+passed, 39 of 39, the watch's and the assertion's bad cases were rejected
+and the period's bad case (``axi_clk`` at 1.5 ns) was refused; the
+iteration takes 3,109 cycles (ITER_CYCLES of the workload run, and the
+sign-off's figure in run r21); and the power check of run r21 took its
+windows at 17,763 to 22,313 ns (idle), 16,541 to 30,547 ns (ingest) and
+35,712 to 49,612 ns (full load).
 
 The RTL assertions are armed in each module once its reset has been seen,
 so the runs also pass from random start states of the design. A watch bound
@@ -78,7 +86,8 @@ rules and the mutants that only it catches.
 Sign-off
 --------
 
-``signoff run signoff/smr.toml`` is the sign-off. It runs the testbench on
+``signoff run signoff/smr_fast.toml`` is the sign-off of release 3.0 (level
+``smr_fast``, ``clk`` at 0.909 ns). It runs the testbench on
 the RTL and on the netlists, coverage and mutants, equivalence, crossings,
 timing in both modes at SS, TT and FF with extracted parasitics, the
 layout checks, power, IR drop, DRC and LVS. Only its verdict SIGNOFF PASS
@@ -140,7 +149,9 @@ log checks on theirs, and the trial top on the release 1.0 abstract.
        standard cell within 40 um of a group's centre
    * - hold in each mode
      - worst hold at FF of each mode and of each scan input, on the
-       delivered layout (``make mode-hold``, a report, not a check)
+       delivered layout with the sign-off's extraction and the constraints
+       as written (``make mode-hold``, a report, not a check; run by ``make
+       signoff``)
    * - view timing
      - slack of a few ports of each interface, in both modes, from the
        Liberty and from the routed layout with its SPEF, within 5 ps at SS,
@@ -162,12 +173,12 @@ Continuous integration
 ----------------------
 
 ``make ci`` runs the model tests, the sign-off groups lock, design, bench,
-coverage and mutants, the bench from random starts (``make bench-random``)
+coverage and mutants of ``signoff/smr_fast.toml``, the bench from random starts (``make bench-random``)
 and with the watch (``make bench-watch``) with their bad cases
 (``make check-assert-bad check-watch-bad``) and the period's bad case
 (``make check-bench-period-bad``), the flow through detailed
 placement with the floorplan and log checks, the equivalence of the placed
-netlist with the RTL, the early sign-off run on the placed DEF, and the
+netlist with the RTL, the early sign-off run of ``signoff/smr_fast.toml`` on the placed DEF, and the
 trial top on the committed abstract and on the release 1.0 abstract
 (``make trial-top check-trial-top-bad``).
 
@@ -187,8 +198,9 @@ sits under its pin. The top reads a copy of the kit's technology LEF with an
 has none (Integration notes, Checks left to the top). The script checks the placement, routes the signal nets
 on M2 to M7, and fails on an illegal placement, a detailed-routing
 violation, a wiring fault or an unrouted macro pin. The committed abstract
-of release 2.0, which is that of release 1.1 but for its first line, passes,
-with 332 nets routed and no violation. The release
+of release 3.0, which is that of release 2.0 byte for byte and that of
+release 1.1 but for its first line, passes, with 332 nets routed and no
+violation. The release
 1.0 abstract fails: its L is only a property, so the stand-in overlaps the
 macro's box, and the routes leave 128 shorts where they cross the 0.1 um of
 obstruction in front of the notch pins and along the shared edges. It prints one line a step and a closing
