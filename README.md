@@ -63,7 +63,8 @@ named here.
 passed. The commits after d89d5df are documents and run records only
 (`signoff/pending` restates its one row's figures for 3.0). CI (`.ci/run`,
 empty HOME) passed 11 of 11 steps in 8 minutes on a clean clone of f144f33,
-the candidate of the record. The figures below are those of run r21 on the 3.0 layout,
+the candidate of the record, and in 9 minutes on a clean clone of 5561cf2,
+after which only this sentence changed. The figures below are those of run r21 on the 3.0 layout,
 which run r22 rebuilt byte for byte; the release notes give the 2.1 figure
 beside each, with the cause of each move.
 
