@@ -264,6 +264,7 @@ module smr #(
 
   smr_point_buffer u_point_buffer0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .is_fill (~fill_sel),
     .pb_we   (pb_we),
     .pb_addr (pb_addr),
@@ -275,6 +276,7 @@ module smr #(
 
   smr_point_buffer u_point_buffer1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .is_fill (fill_sel),
     .pb_we   (pb_we),
     .pb_addr (pb_addr),

@@ -352,9 +352,27 @@ module smr_map_bank #(
     assign engine_ce = clearing | (state == READ) | write | go_next | back_home;
     assign engine_addr = clearing ? clear_row : ((go_next | write_next) ? local_row_next : local_row);
 
+    // the macro's own clock gate opens on registers alone, with no logic from the read data, since a
+    // spill reissue closes the bank loop in one cycle and that path may not end at the gate: a probe
+    // waiting, a read in the cycle before (a reissue and probe b follow only from one), the command
+    // engine active or clearing, and reset
+    logic ram_ce;
+    logic ram_gate_enable;
+    logic clk_ram;
+
+    assign ram_ce = engine_active ? engine_ce & ~rst : probe_ce;
+    assign ram_gate_enable = rst | (waiting != '0) | read_valid | clearing | (state != IDLE);
+
+    smr_clock_gate u_gate_ram (
+        .clk        (clk),
+        .enable     (ram_gate_enable),
+        .test_enable(scan_en),
+        .gated_clk  (clk_ram)
+    );
+
     smr_sram_256x256 u_ram (
-        .clk  (clk),
-        .ce   (engine_active ? engine_ce & ~rst : probe_ce),
+        .clk  (clk_ram),
+        .ce   (ram_ce),
         .we   ((clearing | write) & ~rst),
         .addr (engine_active ? engine_addr : probe_addr),
         .wdata({slot_out[1], spill_out, slot_out[0][125:0]}),
@@ -616,6 +634,8 @@ module smr_map_bank #(
             assert (!(at_again && pend == PEND_LOWER && spill_zero));
             assert (!(at_again && pend == PEND_RAISE && spill == 2'd2));
             assert (!(start && waiting == '0));
+            // no access meets a stopped macro clock
+            assert (!(ram_ce && !ram_gate_enable));
             if (probe_valid) begin
                 assert (b_key[21:0] == a_key[21:0]);
                 assert (a_key[32:22] == probe_point[59:49]);

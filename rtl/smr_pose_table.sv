@@ -39,14 +39,38 @@ module smr_pose_table (
     assign pose_staging[32*k +: 32] = value;
   end
 
-  // table macro, write wins
+  // table macro, write wins; its clock runs only in cycles of a table write or a de-skew read,
+  // both from registers
+  logic ram_ce;
+  logic ram_gate_enable;
+  logic clk_ram;
+
+  assign ram_ce = pose_write | rd_en;
+  assign ram_gate_enable = pose_write | rd_en;
+
+  smr_clock_gate u_gate_ram (
+    .clk        (clk),
+    .enable     (ram_gate_enable),
+    .test_enable(scan_en),
+    .gated_clk  (clk_ram)
+  );
+
   smr_sram_64x256 u_ram (
-    .clk  (clk),
-    .ce   (pose_write | rd_en),
+    .clk  (clk_ram),
+    .ce   (ram_ce),
     .we   (pose_write),
     .addr (pose_write ? pose_write_index : rd_addr),
     .wdata(pose_staging),
     .rdata(rd_data)
   );
+
+`ifndef SYNTHESIS
+  // no access meets a stopped macro clock
+  always_ff @(posedge clk) begin
+    if (ram_ce === 1'b1) begin
+      assert (ram_gate_enable === 1'b1);
+    end
+  end
+`endif
 
 endmodule
