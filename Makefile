@@ -150,12 +150,24 @@ $(B)/7_0_shift_eco.odb: $(B)/7_0_shift_eco.key
 	$(PNR) flow/7_0_shift_eco.tcl > $(LOGS)/7_0_shift_eco.log 2>&1 || { tail -40 $(LOGS)/7_0_shift_eco.log; exit 1; }
 	@test -s $(B)/7_0_shift_eco.def
 
-$(B)/7_eco.key: $(B)/7_0_shift_eco.odb $(B)/7_0_shift_eco.spef FORCE
-	@$(STAMP) $@ $(B)/7_0_shift_eco.odb $(B)/7_0_shift_eco.spef flow/7_eco.tcl $(BACKEND_COMMON)
+# after the functional round each mode is timed afresh in a session of its own, and a mode under the hold goal
+# gets a round of its own, until both meet it
+HOLD_GOAL_PS ?= 1
+GATE_LIBERTY := $(B)/liberty
+GATE_LIBS := $(addprefix $(GATE_LIBERTY)/,asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib)
+HOLD_ROUNDS := flow/hold_rounds.py flow/7_1_hold_round.tcl flow/mode_hold.tcl flow/gate_liberty.py flow/7_extract.tcl
 
-$(B)/7_eco.odb: $(B)/7_eco.key
+$(B)/7_eco.key: $(B)/7_0_shift_eco.odb $(B)/7_0_shift_eco.spef FORCE
+	@$(STAMP) $@ $(B)/7_0_shift_eco.odb $(B)/7_0_shift_eco.spef flow/7_eco.tcl $(HOLD_ROUNDS) $(BACKEND_COMMON) \
+		$(SDC_SHIFT) HOLD_GOAL_PS=$(HOLD_GOAL_PS)
+
+$(B)/7_eco.odb: $(B)/7_eco.key $(GATE_LIBS)
 	$(PNR) flow/7_eco.tcl > $(LOGS)/7_eco.log 2>&1 || { tail -40 $(LOGS)/7_eco.log; exit 1; }
 	@test -s $(B)/eco.def
+	EXTRACT_STAGE=eco $(TIMER) flow/7_extract.tcl > $(LOGS)/7_extract_eco.log 2>&1 || { tail -20 $(LOGS)/7_extract_eco.log; exit 1; }
+	TIMER="$(TIMER)" PNR="$(PNR)" $(PYTHON) flow/hold_rounds.py --build $(B) --liberty $(GATE_LIBERTY) \
+		--goal-ps $(HOLD_GOAL_PS) > $(LOGS)/hold_rounds.log 2>&1 || { tail -20 $(LOGS)/hold_rounds.log; exit 1; }
+	@cat $(B)/reports/hold_rounds.rpt
 
 $(B)/eco.gds: $(B)/7_eco.odb flow/6_2_gds.py
 	$(GDS_PYTHON) flow/6_2_gds.py --def $(B)/eco.def --out $@ > $(LOGS)/7_eco_gds.log 2>&1 || { tail -20 $(LOGS)/7_eco_gds.log; exit 1; }
@@ -279,8 +291,6 @@ path-classes: $(B)/3_3_detail_place.odb $(B)/7_eco.odb
 # worst hold of each mode at the fast corner, and that of each scan input, on the delivered layout
 # (HOLD_DEF=path takes another routed DEF with its SPEF beside it)
 # the sequential libraries of the fast corner with the clock gates' arcs passing the clock whatever the enables
-GATE_LIBERTY := $(B)/liberty
-GATE_LIBS := $(addprefix $(GATE_LIBERTY)/,asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib)
 $(GATE_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/gate_liberty.py
 	$(PYTHON) flow/gate_liberty.py --lib $< --out $@
 

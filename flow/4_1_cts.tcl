@@ -57,15 +57,21 @@ foreach inst [$block getInsts] {
 puts "coarse clock gates moved: $moved"
 detailed_placement
 
-# memory clock pins
-# the tree builder puts the memories on a tree of their own, clocked well ahead of the flops, so their
-# clock pins are taken off here and hung on the register tree once it is built
+# memory clock gates
+# each memory is clocked through its own gate, and the tree builder would put the gates on a tree of their own,
+# clocked well ahead of the flops, so each gate's clock pin is taken off here and hung on the register tree once
+# it is built
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    lappend macro_clocks [list $inst [[$pin getNet] getName]]
-    $pin disconnect
+    set driver [driver_of [[$inst findITerm clk] getNet]]
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "the clock pin of [$inst getName] is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    lappend macro_clocks [list $inst [[$gate_clock getNet] getName] $gate]
+    $gate_clock disconnect
 }
 
 # trees
@@ -73,11 +79,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 set ::clock_tree_built 1
 
 # memories on the register tree
-# each memory gets a buffer of its own beside its clock pin, fed from the net of the ungated core tree whose
-# arrival comes nearest to the memory's target. The target is the mean arrival of the registers that launch
-# into the memory's inputs, less a lead that splits the setup slack between its write and read sides and
-# covers its input hold where the write side can spare it. Arrivals are those of the slow corner, midway
-# between early and late, as the port budgets take them.
+# each memory's gate is fed from the net of the ungated core tree whose arrival comes nearest to the memory's
+# target less the delays of the gate and of the buffer that drives the memory's pin. The target is the mean
+# arrival of the registers that launch into the memory's inputs, less a lead that splits the setup slack
+# between its write and read sides and covers its input hold where the write side can spare it. Arrivals are
+# those of the slow corner, midway between early and late, as the port budgets take them.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc slow_arrival {pin} {
@@ -92,7 +98,6 @@ proc feed_net {inst net_name target} {
     set candidates {}
     foreach candidate [tree_nets [[ord::get_db_block] findNet $net_name]] {
         lassign $candidate net driver
-        if {[string match macro_clock_* [$net getName]]} continue
         lassign [$driver getAvgXY] ok x y
         lappend candidates [list $net $driver [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]]
     }
@@ -100,34 +105,31 @@ proc feed_net {inst net_name target} {
     set candidates [lsort -real -index 2 $candidates]
     set best ""
     set best_cost inf
+    set delay [expr {$::macro_gate_delay + $::macro_buffer_delay}]
     foreach candidate $candidates {
         lassign $candidate net driver distance
         # the search widens by radius only while nothing near lands within a buffer delay of the target
         if {$distance > $::macro_feed_radius && $best_cost < $::macro_buffer_delay} break
         set arrival [slow_arrival [get_pins [get_name [$driver getInst]]/[[$driver getMTerm] getName]]]
-        set cost [expr {abs($arrival + $::macro_buffer_delay + $::macro_wire_delay * $distance - $target)}]
+        set cost [expr {abs($arrival + $delay + $::macro_wire_delay * $distance - $target)}]
         if {$cost < $best_cost} { set best $net; set best_cost $cost }
     }
     return $best
 }
 
-# the first choice goes by a rough delay of the buffer and its wire; later rounds correct each memory's
-# target by what the last one missed. Nets driven from within macro_feed_radius come first, because a long
-# branch to the memory loads the trunk and delays every flop below it.
+# the first choice goes by a rough delay of the gate, the buffer and the wire; later rounds correct each
+# memory's target by what the last one missed. Nets driven from within macro_feed_radius come first, because a
+# long branch to the memory loads the trunk and delays every flop below it.
 proc hang_memories {targets} {
-    set block [ord::get_db_block]
-    set index 0
     foreach entry $::macro_clocks {
-        lassign $entry inst net_name
+        lassign $entry inst net_name gate
         set aim [dict get $targets [$inst getName]]
-        set buffer [$block findInst macro_clock_buffer_$index]
         foreach round {1 2} {
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect [feed_net $inst $net_name $aim]
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect [feed_net $inst $net_name $aim]
             estimate_parasitics -placement
             set aim [expr {$aim + [dict get $targets [$inst getName]] - [slow_arrival [get_pins [$inst getName]/clk]]}]
         }
-        incr index
     }
 }
 
@@ -150,19 +152,28 @@ foreach entry $macro_clocks {
     dict set targets $name [expr {$total / [llength $clocks]}]
     puts [format "memory %s launched by %d registers at a mean of %.1f ps" $name [llength $clocks] [dict get $targets $name]]
 }
+
+# gate beside the memory's clock pin, and a buffer from the gate to the pin, since the smallest gate alone
+# gives about 200 ps of slew into the pin
 set index 0
 foreach entry $macro_clocks {
-    lassign $entry inst net_name
+    lassign $entry inst net_name gate
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] ok pin_x pin_y
+    set gated [$pin getNet]
+    $gated setSigType CLOCK
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_buffer_$index]
     set net [odb::dbNet_create $block macro_clock_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [feed_net $inst $net_name [dict get $targets [$inst getName]]]
+    $pin disconnect
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $net
     $pin connect $net
+    [$gate findITerm CLK] connect [feed_net $inst $net_name [dict get $targets [$inst getName]]]
     $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
     $buffer setPlacementStatus PLACED
+    $gate setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $gate setPlacementStatus PLACED
     incr index
 }
 detailed_placement
@@ -196,10 +207,34 @@ foreach entry $macro_clocks {
 hang_memories $targets
 detailed_placement
 estimate_parasitics -placement
+
+# a memory whose clock misses its target by more than one step of the tree was hung on the wrong net; a step
+# is the delay from one tree level's output to the next, buffer and wire
+set steps {}
 foreach entry $macro_clocks {
-    set name [[lindex $entry 0] getName]
-    puts [format "memory %s clocked at %.1f ps, target %.1f" $name [slow_arrival [get_pins $name/clk]] \
-        [dict get $targets $name]]
+    set gate [lindex $entry 2]
+    set feed [driver_of [[$gate findITerm CLK] getNet]]
+    set input [lindex [lmap term [[$feed getInst] getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set term } else continue
+    }] 0]
+    set parent [driver_of [$input getNet]]
+    if {$parent eq ""} { set parent $input }
+    lappend steps [expr {[slow_arrival [get_pins [get_name [$feed getInst]]/[[$feed getMTerm] getName]]] - \
+        [slow_arrival [get_pins [get_name [$parent getInst]]/[[$parent getMTerm] getName]]]}]
+}
+set tree_step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+puts [format "mean step of the feeding tree buffers %.1f ps" $tree_step]
+foreach entry $macro_clocks {
+    lassign $entry inst net_name gate
+    set name [$inst getName]
+    set arrival [slow_arrival [get_pins $name/clk]]
+    set gate_arrival [slow_arrival [get_pins [get_name $gate]/CLK]]
+    puts [format "memory %s clocked at %.1f ps, target %.1f, gate clock at %.1f" $name $arrival \
+        [dict get $targets $name] $gate_arrival]
+    if {abs($arrival - [dict get $targets $name]) > $tree_step} {
+        error [format "memory %s misses its clock target by %.1f ps, over one tree step" $name \
+            [expr {$arrival - [dict get $targets $name]}]]
+    }
 }
 
 # axi tree against the core tree

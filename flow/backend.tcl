@@ -25,7 +25,9 @@ set macro_feed_radius 30
 set macro_hold_goal 10
 set macro_write_keep 20
 set macro_lead_max 80
-# estimate of the macro buffer and of its input wire per micron, at the slow corner
+# estimate of the macro gate, of the buffer after it and of the gate's input wire per micron, at the slow corner;
+# the gate and buffer took 70 to 83 ps from the gate's clock pin to the macro's in the first 3.1 layout
+set macro_gate_delay 53
 set macro_buffer_delay 22
 set macro_wire_delay 0.25
 
