@@ -426,8 +426,11 @@ BENCH_OUT ?= $(B)/bench
 # the clock period of every bench run, from the design's clocks
 DESIGN_JSON ?= design.json
 BENCH_PERIOD = period=$$($(PYTHON) flow/checks/bench_period.py $(DESIGN_JSON)) || exit 2
+# a sweep streamed into one buffer while iterations run on the other, case written by tests/gen_stream_case.py
+STREAM_FILES = $(sort $(wildcard sim/*.sv)) $(RTL_FILES) tb/smr_stream_tb.sv
 
 .PHONY: bench-random bench-watch check-watch-bad check-assert-bad check-bench-period-bad
+.PHONY: check-ram-gate-bad check-macro-watch-bad check-stream-bad
 
 # status 1 for a run that failed, 2 for one that gave no verdict
 define bench_run
@@ -449,14 +452,19 @@ bench-random:
 	@mkdir -p $(BENCH_OUT)/random
 	@$(BENCH_PERIOD); status=0; for seed in $(RANDOM_SEEDS); do for test in $(BENCH_TESTS); do \
 		$(call bench_run,$(call SIM_BENCH_RANDOM,smr_tb,smr,$$seed) $(BENCH_FILES) +test=$$test $$period,$(BENCH_OUT)/random/$$test.$$seed.log); \
-	done; done; exit $$status
+	done; \
+	$(call bench_run,$(call SIM_BENCH_RANDOM,smr_stream_tb,smr,$$seed) $(STREAM_FILES) +seed=$$seed $$period,$(BENCH_OUT)/random/stream.$$seed.log); \
+	done; exit $$status
 
-# every run with the clock-gate and macro watch bound in
+# every run with the clock-gate and macro watch bound in, and the macro pin watch on the ungated clock;
+# the stream bench takes the pin watch alone, since the other reports into smr_tb
 bench-watch:
 	@mkdir -p $(BENCH_OUT)/watch
 	@$(BENCH_PERIOD); status=0; for test in $(BENCH_TESTS); do \
-		$(call bench_run,$(call SIM_BENCH,smr_tb) $(BENCH_FILES) tb/smr_watch.sv +test=$$test $$period,$(BENCH_OUT)/watch/$$test.log); \
-	done; exit $$status
+		$(call bench_run,$(call SIM_BENCH,smr_tb) $(BENCH_FILES) tb/smr_watch.sv tb/smr_macro_watch.sv +test=$$test $$period,$(BENCH_OUT)/watch/$$test.log); \
+	done; \
+	$(call bench_run,$(call SIM_BENCH,smr_stream_tb) $(STREAM_FILES) tb/smr_macro_watch.sv $$period,$(BENCH_OUT)/watch/stream.log); \
+	exit $$status
 
 # the watch on a copy of the rtl in which the read-stage gate of every map bank stays open
 WATCH_BAD := $(BENCH_OUT)/watch_bad
@@ -468,6 +476,32 @@ check-watch-bad:
 	@$(BENCH_PERIOD); status=0; $(call bench_run,$(call SIM_BENCH,smr_tb) $(sort $(wildcard sim/*.sv)) $(WATCH_BAD)/rtl/*.sv tb/smr_tb.sv tb/smr_watch.sv +test=edges $$period,$(WATCH_BAD)/edges.log); \
 	if [ $$status -eq 1 ]; then echo "the watch rejects a map bank read-stage gate held open, as it should"; \
 	else echo "the watch gave status $$status on a read-stage gate held open, where 1 is due"; exit 1; fi
+
+# one run on a copy of the rtl with one sed applied, which must fail: folder, file, sed, bench top,
+# bench files and plusargs, and what the sed breaks
+define bench_bad
+@rm -rf $(1) && mkdir -p $(1)/rtl
+@cp $(RTL_FILES) $(1)/rtl/
+@sed "$(3)" $(RTL_DIR)/$(2) > $(1)/rtl/$(2)
+@if cmp -s $(RTL_DIR)/$(2) $(1)/rtl/$(2); then echo "$(6): the sed found nothing in $(RTL_DIR)/$(2)"; exit 2; fi
+@$(BENCH_PERIOD); status=0; $(call bench_run,$(call SIM_BENCH,$(4)) $(sort $(wildcard sim/*.sv)) $(1)/rtl/*.sv $(5) $$period,$(1)/run.log); \
+if [ $$status -eq 1 ]; then echo "$(6) is rejected, as it should be"; \
+else echo "$(6) gave status $$status, where 1 is due"; exit 1; fi
+endef
+
+# macro clock gate enables that miss accesses: a map bank's without the waiting probes, whose first
+# read after an idle cycle meets a stopped clock (the wrapper assertion), and the pose table's held closed
+check-ram-gate-bad:
+	$(call bench_bad,$(BENCH_OUT)/ram_gate_bad/bank,smr_map_bank.sv,s/ram_gate_enable = rst | (waiting != '0) | /ram_gate_enable = rst | /,smr_tb,tb/smr_tb.sv +test=edges,the edges run with a map bank macro clock gate blind to waiting probes)
+	$(call bench_bad,$(BENCH_OUT)/ram_gate_bad/table,smr_pose_table.sv,s/assign ram_gate_enable = pose_write | rd_en;/assign ram_gate_enable = 1'b0;/,smr_tb,tb/smr_tb.sv +test=edges,the edges run with the pose table macro clock gate held closed)
+
+# the pin watch on a fill buffer written at every point, so that each word is written four times
+check-macro-watch-bad:
+	$(call bench_bad,$(BENCH_OUT)/macro_watch_bad,smr_deskew.sv,s/(out_valid & (fill_points\[1:0\] == 2'd3))/(out_valid)/,smr_tb,tb/smr_tb.sv tb/smr_macro_watch.sv +test=edges,the pin watch on a fill buffer written at every point)
+
+# the stream bench on point buffers that take every fill write, the one under iteration included
+check-stream-bad:
+	$(call bench_bad,$(BENCH_OUT)/stream_bad,smr_point_buffer.sv,s/(is_fill & pb_we)/(pb_we)/,smr_stream_tb,tb/smr_stream_tb.sv,the stream run with the iteration buffer written by the fill)
 
 # an rtl assertion that must fail once its module has been reset
 check-assert-bad:
