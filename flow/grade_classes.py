@@ -25,9 +25,9 @@ POWER_HEADER = re.compile(r'^\s*(Group\s+)?Internal\s+Switching\s+Leakage\s+Tota
                           r' \(Watts\)$|^\s+\d+\.\d+%\s+\d+\.\d+%\s+\d+\.\d+%$')
 RULE = re.compile(r'^-{20,}$')
 
-CLASSES = ['bank loop', 'multipliers', 'pose broadcast and stall', 'clock-gate enables', 'SRAM inputs and outputs',
-           'point stream ports', 'map stream ports', 'interrupt port', 'AXI4-lite ports', 'scan ports', 'reset ports',
-           'AXI paths', 'rest']
+CLASSES = ['macro clock-gate enables', 'bank loop', 'multipliers', 'pose broadcast and stall', 'clock-gate enables',
+           'SRAM inputs and outputs', 'point stream ports', 'map stream ports', 'interrupt port', 'AXI4-lite ports',
+           'scan ports', 'reset ports', 'AXI paths', 'rest']
 
 # registers that take a multiplier's product
 PRODUCT = re.compile(r'^(u_transform\.g_five\.product(_r20)?|u_deskew\.u_transform\.g_three\.product'
@@ -40,6 +40,8 @@ TRANSFORM = re.compile(r'^(u_transform|u_deskew\.u_transform)\.')
 STALL = re.compile(r'^(u_map_bank\d\.room|u_inflight\.reserved\[\d+\]|u_map_mgr\.(command_valid|port_valid|ready)'
                    r'|u_issue\.(start_pending|iter_busy)|u_deskew\.pt_ready_reg|u_accum\.retire)\$')
 BANK = re.compile(r'^(u_map_bank\d)\.')
+BANKS = [f'u_map_bank{index}' for index in range(4)]
+MACRO_GATE = re.compile(r'^memory (\S+) gate (\S+)$')
 PORT_GROUPS = [('point stream ports', re.compile(r'^pt_')), ('map stream ports', re.compile(r'^map_')),
                ('interrupt port', re.compile(r'^irq$')), ('AXI4-lite ports', re.compile(r'^s_axi_')),
                ('scan ports', re.compile(r'^scan_')), ('reset ports', re.compile(r'^(rst_n|axi_rst_n)$'))]
@@ -181,7 +183,7 @@ def port_group(name):
     return None
 
 
-def classify(path):
+def classify(path, gates):
     start = path.start
     start_port = path.start_kind is not None and path.start_kind.startswith('input port')
     end_port = path.end_kind is not None and path.end_kind.startswith('output port')
@@ -189,6 +191,9 @@ def classify(path):
     end = instance(end_pin)
     first_cell = path.pins[0][3]
 
+    # a memory's own gate comes before the bank loop, whose class keeps the read, the compares and the next row
+    if end_cell.startswith('ICG') and end_pin.endswith('/ENA') and end in gates:
+        return 'macro clock-gate enables'
     bank = BANK.match(start)
     if not start_port and not end_port and bank and end.startswith(bank.group(1) + '.'):
         return 'bank loop'
@@ -244,8 +249,21 @@ def check_total(label, ours, theirs, count):
         raise DumpError(f'{label}: the paths add up to {ours:.3f} ps, where the timer gives {theirs:.3f} ps')
 
 
+def read_macro_gates(path, lines):
+    gates = {}
+    for number, line in lines:
+        match = MACRO_GATE.match(line)
+        if not match:
+            raise DumpError(f'{path}:{number}: unparsed memory line {line!r}')
+        gates[match.group(1)] = None if match.group(2) == 'none' else match.group(2)
+    if not gates:
+        raise DumpError(f'{path}: no memory in the macro gates')
+    return gates
+
+
 def setup_tables(path):
-    sections = read_sections(path, ['summary', 'worst', 'failing', 'end'])
+    sections = read_sections(path, ['summary', 'worst', 'failing', 'macro gates', 'macro gate enables']
+                             + [f'bank loop {bank}' for bank in BANKS] + ['end'])
     worst, tns = read_summary(path, sections['summary'], 'max')
     worst_paths = read_paths(path, sections['worst'])
     failing = [end for end in worst_by_endpoint(read_paths(path, sections['failing'])).values() if end.slack < 0]
@@ -253,10 +271,40 @@ def setup_tables(path):
     check_total(f'{path} worst slack', overall.slack, worst, 1)
     check_total(f'{path} tns', sum(end.slack for end in failing), tns, len(failing))
 
+    # the worst path into each memory's gate, met or not
+    memories = read_macro_gates(path, sections['macro gates'])
+    gates = {gate for gate in memories.values() if gate}
+    enables = {}
+    if gates:
+        for gate, enable in worst_by_endpoint(read_paths(path, sections['macro gate enables'])).items():
+            if not gate.endswith('/ENA') or instance(gate) not in gates:
+                raise DumpError(f'{path}: a path to {gate} among the macro gate enables')
+            enables[instance(gate)] = enable
+    elif any(line.strip() for number, line in sections['macro gate enables']):
+        raise DumpError(f'{path}: macro gate enables with no macro gate')
+
+    banks = {}
+    for bank in BANKS:
+        paths = read_paths(path, sections[f'bank loop {bank}'])
+        if len(paths) > 1:
+            raise DumpError(f'{path}: {len(paths)} paths for the bank loop of {bank}')
+        banks[bank] = paths[0] if paths else None
+
     classes = {name: [] for name in CLASSES}
     for end in failing:
-        classes[classify(end)].append(end)
-    return overall, failing, classes
+        classes[classify(end, gates)].append(end)
+
+    # each failing gate enable is the worst path into that gate, and no bank loop endpoint is worse than the worst
+    # path within its bank
+    found = {instance(end.end_pin()): end.slack for end in classes['macro clock-gate enables']}
+    due = {gate: enable.slack for gate, enable in enables.items() if enable.slack < 0}
+    if sorted(found) != sorted(due) or any(abs(found[gate] - due[gate]) > 0.002 for gate in found):
+        raise DumpError(f'{path}: the failing macro gate enables {found} are not those of their own report {due}')
+    if classes['bank loop']:
+        inside = [loop.slack for loop in banks.values() if loop]
+        if not inside or min(inside) > min(end.slack for end in classes['bank loop']) + 0.002:
+            raise DumpError(f'{path}: a failing bank loop endpoint is worse than the worst path within a bank')
+    return overall, failing, classes, memories, enables, banks
 
 
 def percent(part, total):
@@ -272,7 +320,7 @@ def list_table(widths, header, rows):
 
 
 def setup_text(path):
-    overall, failing, classes = setup_tables(path)
+    overall, failing, classes, memories, enables, banks = setup_tables(path)
     tns = sum(end.slack for end in failing)
     lines = ['Setup at SS', '-----------', '',
              f'The worst setup slack is {overall.slack:+.1f} ps, from ``{overall.start}`` to '
@@ -281,12 +329,17 @@ def setup_text(path):
     rows = []
     for name in CLASSES:
         ends = classes[name]
+        if name == 'macro clock-gate enables' and enables:
+            worst_enable = f'{min(enable.slack for enable in enables.values()):.1f}'
+        else:
+            worst_enable = ''
         if ends:
             rows.append([name, str(len(ends)), f'{min(end.slack for end in ends):.1f}',
                          f'{sum(end.slack for end in ends):.1f}'])
         else:
-            rows.append([name, '0', '', ''])
+            rows.append([name, '0', worst_enable, ''])
     lines += list_table([40, 20, 20, 20], ['Class', 'Failing endpoints', 'Worst (ps)', 'TNS (ps)'], rows)
+    lines += macro_gate_text(memories, enables) + bank_loop_text(banks)
 
     rows = []
     for name in CLASSES:
@@ -318,6 +371,38 @@ def setup_text(path):
         lines += list_table([34, 34, 10, 12, 10], ['Endpoint register', 'Startpoint register', 'Endpoints',
                                                    'Worst (ps)', 'Depth'], rows)
     return lines
+
+
+def macro_gate_text(memories, enables):
+    gated = sorted(memory for memory, gate in memories.items() if gate)
+    if not gated:
+        return [f'None of the {len(memories)} memories has a clock gate in front of its clock pin, so the class of '
+                'macro clock-gate enables is empty.', '']
+    lines = [f'{len(gated)} of the {len(memories)} memories have a clock gate. The worst path into the enable of each '
+             'gate, met or not (its worst slack is that of the class above):', '']
+    rows = []
+    for memory in sorted(memories):
+        gate = memories[memory]
+        if gate is None:
+            rows.append([f'``{memory}``', 'none', '', ''])
+        elif gate not in enables:
+            rows.append([f'``{memory}``', f'``{gate}``', 'no path', ''])
+        else:
+            enable = enables[gate]
+            rows.append([f'``{memory}``', f'``{gate}``', f'{enable.slack:.1f}', f'``{enable.start}``'])
+    return lines + list_table([30, 30, 10, 30], ['Memory', 'Clock gate', 'Slack (ps)', 'Startpoint'], rows)
+
+
+def bank_loop_text(banks):
+    rows = []
+    for bank, loop in banks.items():
+        if loop is None:
+            rows.append([f'``{bank}``', 'no path', ''])
+        else:
+            rows.append([f'``{bank}``', f'{loop.slack:.1f}', f'``{loop.start}`` to ``{loop.end_pin()}``'])
+    lines = ['The worst path that starts and ends in each map bank, but for the enable of its memory\'s gate, met or '
+             'not:', '']
+    return lines + list_table([20, 15, 65], ['Bank', 'Slack (ps)', 'Path'], rows)
 
 
 def hold_text(path):

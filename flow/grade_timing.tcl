@@ -2,12 +2,25 @@ source [file join [file dirname [info script]] backend.tcl]
 
 set corner $::env(GRADE_CORNER)
 set out $::env(GRADE_DIR)
-set def_file $::env(GRADE_DEF)
-# routed: wires extracted as the sign-off extracts them, clocks propagated; placed: wires estimated from the
+# routed: wires extracted as the sign-off extracts them, clocks propagated; cts: the database after the clock
+# tree, with its wires estimated from the placement and clocks propagated; placed: wires estimated from the
 # placement with the platform's resistance and capacitance per unit length, and ideal clocks
 set stage [expr {[info exists ::env(GRADE_STAGE)] ? $::env(GRADE_STAGE) : "routed"}]
-if {$stage ni {routed placed}} { error "GRADE_STAGE is $stage, where routed or placed is due" }
+if {$stage ni {routed cts placed}} { error "GRADE_STAGE is $stage, where routed, cts or placed is due" }
 file mkdir $out
+
+proc macro_gate {pin} {
+    while {[set net [$pin getNet]] ne "NULL"} {
+        set drivers [lmap term [$net getITerms] { if {![$term isOutputSignal]} continue; set term }]
+        if {[llength $drivers] != 1} { return "" }
+        set cell [[lindex $drivers 0] getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} { return $cell }
+        if {![string match BUF* $master]} { return "" }
+        set pin [$cell findITerm A]
+    }
+    return ""
+}
 
 proc section {dump title} {
     set file [open $dump a]
@@ -19,7 +32,11 @@ proc section {dump title} {
 set libs [dict get [list slow $slow_libs fast $fast_libs typical $typical_libs] $corner]
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib $libs { read_liberty $lib }
-read_def $def_file
+if {$stage eq "cts"} {
+    read_db $::env(GRADE_DB)
+} else {
+    read_def $::env(GRADE_DEF)
+}
 
 # leakage at the typical corner by threshold voltage, with macros and physical cells apart, which needs
 # neither wires nor constraints
@@ -53,6 +70,17 @@ if {$corner eq "typical"} {
 if {$stage eq "placed"} {
     read_constraints
     estimate_parasitics -placement
+} elseif {$stage eq "cts"} {
+    # the port budgets follow the tree's arrivals, so the wires are estimated before the constraints are read,
+    # and again with the clock wires of the tree stage, as that stage ends
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+    set clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
 } else {
     extract_as_signoff $out/$corner.spef
     read_spef $out/$corner.spef
@@ -74,6 +102,36 @@ if {$corner eq "slow"} {
     section $dump failing
     report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 \
         -fields {input_pin} -digits 3 >> $dump
+
+    # the clock gate of each memory, found from its clock pin back through the buffers of the tree, and the worst
+    # path into the enable of each, met or not
+    section $dump "macro gates"
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set gate [macro_gate [$inst findITerm clk]]
+        set gate_name [expr {$gate eq "" ? "none" : [$gate getName]}]
+        set file [open $dump a]
+        puts $file "memory [$inst getName] gate $gate_name"
+        close $file
+        if {$gate ne ""} { lappend gates $gate_name }
+    }
+    section $dump "macro gate enables"
+    if {[llength $gates]} {
+        report_checks -path_delay max -to [lmap gate $gates { get_pins $gate/ENA }] -group_path_count 1000 \
+            -endpoint_path_count 1 -fields {input_pin} -digits 3 >> $dump
+    }
+
+    # the worst path that starts and ends in the same map bank, but for its memory's clock gate, met or not
+    foreach bank {u_map_bank0 u_map_bank1 u_map_bank2 u_map_bank3} {
+        section $dump "bank loop $bank"
+        set cells [get_cells $bank.*]
+        set ends [lmap cell $cells {
+            if {[get_full_name $cell] in $gates} continue
+            set cell
+        }]
+        report_checks -path_delay max -from $cells -to $ends -fields {input_pin} -digits 3 >> $dump
+    }
     section $dump end
 
     # the gate word of the correspondence gate, whose decode ran through four groups of spare cells in release 2.1

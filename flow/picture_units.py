@@ -10,6 +10,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), 'checks'))
+from flowfiles import numbers, read_settings  # noqa: E402
 from unit_map import UNITS, master_sizes  # noqa: E402
 
 # one colour a unit group, in the order of the groups of flow/unit_map.py
@@ -47,6 +49,7 @@ def main():
     parser.add_argument('--units', help='instance and group lines from flow/unit_map.py')
     parser.add_argument('--vt', action='store_true', help='colours the standard cells by threshold voltage')
     parser.add_argument('--lef', action='append', required=True)
+    parser.add_argument('--settings', default='flow/settings.tcl', help='die and notch of the L')
     parser.add_argument('--png', required=True)
     parser.add_argument('--width', type=int, default=1200)
     parser.add_argument('--congestion', action='append', default=[],
@@ -72,6 +75,16 @@ def main():
     if not components:
         print(f'picture_units: no placed component in {args.def_path}', file=sys.stderr)
         return 2
+    settings = read_settings(args.settings)
+    if 'die' not in settings or 'notch' not in settings:
+        print(f'picture_units: no die or notch in {args.settings}', file=sys.stderr)
+        return 2
+    die_x0, die_y0, die_x1, die_y1 = (round(value * units) for value in numbers(settings['die']))
+    notch_x0, notch_y0 = (round(value * units) for value in numbers(settings['notch'])[:2])
+    if (min(x for x, y in die), min(y for x, y in die), max(x for x, y in die), max(y for x, y in die)) != \
+            (die_x0, die_y0, die_x1, die_y1):
+        print(f'picture_units: the die of {args.def_path} is not that of {args.settings}', file=sys.stderr)
+        return 2
 
     layout = db.Layout()
     layout.dbu = 1.0 / units
@@ -80,7 +93,8 @@ def main():
     macro_layer = layout.layer(1, 0)
     label_layer = layout.layer(2, 0)
     group_layers = [layout.layer(10 + index, 0) for index in range(len(colours))]
-    corners = die if len(die) > 2 else [die[0], (die[1][0], die[0][1]), die[1], (die[0][0], die[1][1])]
+    corners = [(die_x0, die_y0), (die_x1, die_y0), (die_x1, notch_y0), (notch_x0, notch_y0), (notch_x0, die_y1),
+               (die_x0, die_y1)]
     frame = [db.Point(x, y) for x, y in corners] + [db.Point(*corners[0])]
     top.shapes(outline).insert(db.Path(frame, units // 2))
 
@@ -109,7 +123,10 @@ def main():
         if master.startswith('fakeram'):
             top.shapes(macro_layer).insert(box)
             function = FUNCTIONS.get(re.split(r'[./]', name)[0], master)
-            text = db.Text(function, db.Trans(box.center().x, box.center().y))
+            # names of the tall memories run up their long side, inside the memory
+            turn = db.Trans.R90 if box.height() > box.width() else db.Trans.R0
+            text = db.Text(function, db.Trans(turn, box.center().x, box.center().y))
+            text.size = 5 * units
             text.halign = db.Text.HAlignCenter
             text.valign = db.Text.VAlignCenter
             top.shapes(label_layer).insert(text)
@@ -154,8 +171,8 @@ def main():
     view.max_hier()
     width = max(x for x, y in corners) / units
     height = max(y for x, y in corners) / units
-    view.zoom_box(db.DBox(-5, -5, width + 80, height + 5))
-    view.save_image(args.png, args.width, round(args.width * (height + 10) / (width + 85)))
+    view.zoom_box(db.DBox(-5, -5, width + 90, height + 5))
+    view.save_image(args.png, args.width, round(args.width * (height + 10) / (width + 95)))
     return 0
 
 
