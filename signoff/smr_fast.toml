@@ -63,6 +63,10 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+[[goal]]
+figure = "power_mw"
+max = 72.0
+
 [power]
 workload = "test=workload"
 from_ns = "power_from_ns"
