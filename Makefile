@@ -360,13 +360,13 @@ OWN_POWER_ARGS ?=
 export SIM_RTL_RUN SIM_GATE_RUN SIM_ACTIVITY
 
 .PHONY: own-checks own-power own-gating own-slvt own-scan own-xprop own-views-lef own-views-timing own-outline
-.PHONY: check-own-bad check-own-power-bad check-own-gating-bad check-own-slvt-bad check-own-scan-bad check-own-xprop-bad
+.PHONY: check-own-bad check-own-power-bad check-own-power-gate-bad check-own-gating-bad check-own-slvt-bad check-own-scan-bad check-own-xprop-bad
 .PHONY: check-own-views-lef-bad check-own-views-timing-bad check-own-views-sdc-bad check-own-outline-bad
 
 own-checks: own-gating own-slvt own-scan own-xprop own-power own-views-lef own-views-timing own-outline
 
 # each own check on its bad input
-check-own-bad: check-own-power-bad check-own-gating-bad check-own-slvt-bad check-own-scan-bad check-own-xprop-bad \
+check-own-bad: check-own-power-bad check-own-power-gate-bad check-own-gating-bad check-own-slvt-bad check-own-scan-bad check-own-xprop-bad \
 	check-own-views-lef-bad check-own-views-timing-bad check-own-views-sdc-bad check-own-outline-bad check-spares-bad
 
 own-power:
@@ -404,6 +404,21 @@ endef
 
 check-own-power-bad:
 	$(call expect_rejection,$(PYTHON) flow/checks/own_power.py --reports $(BAD)/own_power_bad --out $(OWN_DIR)/power_bad,$(BAD)/own_power_bad)
+
+# a copy of the rtl in which the pose table's macro clock runs in every cycle, synthesized and placed in a build
+# folder of its own and judged on the idle window against the SRAMs' bound alone
+POWER_GATE_BAD ?= $(B)/gate_bad
+check-own-power-gate-bad:
+	@rm -rf $(POWER_GATE_BAD)/rtl && mkdir -p $(POWER_GATE_BAD)/rtl
+	@cp $(RTL_FILES) $(POWER_GATE_BAD)/rtl/
+	@sed "s/assign ram_gate_enable = pose_write | rd_en;/assign ram_gate_enable = 1'b1;/" $(RTL_DIR)/smr_pose_table.sv \
+		> $(POWER_GATE_BAD)/rtl/smr_pose_table.sv
+	@if cmp -s $(RTL_DIR)/smr_pose_table.sv $(POWER_GATE_BAD)/rtl/smr_pose_table.sv; then \
+		echo "the pose table's macro clock gate enable was not found"; exit 2; fi
+	$(MAKE) --no-print-directory place BUILD_DIR=$(POWER_GATE_BAD) RTL_DIR=$(POWER_GATE_BAD)/rtl
+	$(call expect_rejection,$(PYTHON) flow/checks/own_power.py --def $(POWER_GATE_BAD)/3_3_detail_place.def \
+		--window idle=+test=idle:power_from_ns:power_to_ns --ratio none --block-bound none \
+		--out $(POWER_GATE_BAD)/power,the pose table with its macro clock gate held open)
 
 check-own-gating-bad:
 	$(call expect_rejection,$(PYTHON) flow/checks/own_gating.py --netlist $(BAD)/own_gating_bad/smr.v,$(BAD)/own_gating_bad)

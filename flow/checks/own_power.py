@@ -16,11 +16,14 @@ from check_support import (BUFFER_CELLS, CLOCK_GATE_CELLS, FAILED, FLOP_CELLS, I
 WINDOWS = ['idle=+test=idle:power_from_ns:power_to_ns', 'ingest=+test=ingest:power_from_ns:power_to_ns',
            'workload=+test=workload:power_from_ns:power_to_ns']
 RATIOS = ['idle/workload:15', 'ingest/workload:30']
+SRAM_BOUNDS = ['idle:1.0']
+BLOCK_BOUNDS = ['idle:3.0', 'ingest:4.0', 'workload:32.0']
 
 SAIF_TOKEN = re.compile(r'\(|\)|"[^"]*"|(?:\\.|[^\s()\\])+')
 SCOPE = ('smr_tb', 'dut')
 
 CLOCK_PORTS = ('clk', 'axi_clk')
+MEMORY_CLOCK = 'clk'
 MACROS = re.compile(r'^fakeram7_')
 LATCH_CELLS = re.compile(r'^DLL|^DHL')
 NET_CLASSES = {'clock': 'clock network', 'register': 'register outputs', 'sram': 'SRAM read data',
@@ -112,10 +115,10 @@ def write_pin_saif(netlist, duration, nets, path):
 
 # activity by net class
 
-def clock_nets(netlist):
-    nets = {netlist.net(port) for port in CLOCK_PORTS if port in netlist.ports}
+def clock_nets(netlist, ports=CLOCK_PORTS):
+    nets = {netlist.net(port) for port in ports if port in netlist.ports}
     if not nets:
-        raise CheckError(f'{netlist.path} has none of the clock ports {", ".join(CLOCK_PORTS)}')
+        raise CheckError(f'{netlist.path} has none of the clock ports {", ".join(ports)}')
     pending = list(nets)
     while pending:
         net = pending.pop()
@@ -251,6 +254,160 @@ def gate_activity(netlist, duration, nets):
     return gates
 
 
+# edges that reach each memory's clock pin, and its chip enable, for the judgement to read beside the power report
+def write_sram_activity(netlist, directions, duration, nets, duty, path):
+    core = clock_nets(netlist, (MEMORY_CLOCK,))
+    clock = nets.get(netlist.net(MEMORY_CLOCK))
+    if clock is None:
+        raise CheckError(f'no activity for the port {MEMORY_CLOCK}')
+    lines = [f'window_ps {duration}',
+             f'clock {MEMORY_CLOCK} toggles {clock.get("TC", 0)} unknown_ps {clock.get("TX", 0)}']
+    for instance, entry in duty.items():
+        net = netlist.pin_net(instance, 'clk')
+        values = nets.get(net) if net else None
+        if values is None:
+            raise CheckError(f'no activity for {instance}/clk')
+        if net not in core:
+            raise CheckError(f'{instance}/clk is not reached from the port {MEMORY_CLOCK} through the clock network')
+        lines.append(f'sram {instance} toggles {values.get("TC", 0)} unknown_ps {values.get("TX", 0)} '
+                     f'chip_enable_pct {entry["chip_enable_pct"]:.4f}')
+
+    # the kit's LEF gives the direction of each bit of a macro's bus
+    for instance in duty:
+        master, pins = netlist.instances[instance]
+        table = directions.get(master, {})
+        for pin, bits in pins.items():
+            for position, bit in enumerate(bits):
+                label = pin if len(bits) == 1 else f'{pin}[{len(bits) - 1 - position}]'
+                if bit is None or bit.startswith("1'b") or table.get(label, table.get(pin)) != 'OUTPUT':
+                    continue
+                values = nets.get(netlist.net(bit))
+                if values is None:
+                    raise CheckError(f'no activity for {instance}/{label}')
+                lines.append(f'output {instance} {label} toggles {values.get("TC", 0)} '
+                             f'unknown_ps {values.get("TX", 0)}')
+    Path(path).write_text('\n'.join(lines) + '\n')
+
+
+def read_sram_activity(path):
+    path = Path(path)
+    if not path.exists():
+        raise CheckError(f'missing memory activity {path}')
+    duration = None
+    clock = None
+    srams = {}
+    outputs = {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == 'window_ps' and len(words) == 2:
+            duration = int(words[1])
+        elif words[0] == 'clock' and len(words) == 6 and words[2] == 'toggles' and words[4] == 'unknown_ps':
+            clock = {'toggles': int(words[3]), 'unknown_ps': int(words[5])}
+        elif words[0] == 'sram' and len(words) == 8 and words[2:7:2] == ['toggles', 'unknown_ps', 'chip_enable_pct']:
+            srams[words[1]] = {'toggles': int(words[3]), 'unknown_ps': int(words[5]),
+                               'chip_enable_pct': float(words[7])}
+        elif words[0] == 'output' and len(words) == 7 and words[3:6:2] == ['toggles', 'unknown_ps']:
+            outputs[(words[1], words[2])] = {'toggles': int(words[4]), 'unknown_ps': int(words[6])}
+        else:
+            raise CheckError(f'{path}: cannot read the line "{line}"')
+    if not duration or clock is None or not srams:
+        raise CheckError(f'{path} holds no window, clock or memory')
+    if clock['toggles'] < 2 or clock['unknown_ps'] > 0:
+        raise CheckError(f'{path}: the clock {MEMORY_CLOCK} is stopped or unknown in the window')
+    return duration, clock, srams, outputs
+
+
+# liberty views of the memories
+
+UNIT_PREFIXES = {'f': 1e-15, 'p': 1e-12, 'n': 1e-9, 'u': 1e-6, 'm': 1e-3, '': 1.0}
+
+
+def liberty_group(text, header, path):
+    match = re.search(header, text)
+    if not match:
+        raise CheckError(f'{path}: no group {header}')
+    depth = 0
+    start = text.index('{', match.end() - 1)
+    for position in range(start, len(text)):
+        if text[position] == '{':
+            depth += 1
+        elif text[position] == '}':
+            depth -= 1
+            if depth == 0:
+                return text[start + 1:position]
+    raise CheckError(f'{path}: the group {header} is not closed')
+
+
+def liberty_numbers(text):
+    return [float(value) for value in re.split(r'[\s,]+', text.strip()) if value]
+
+
+def interpolate(index, values, x):
+    # linear between the points and beyond the ends, as the timer reads a one-dimensional table
+    if len(values) == 1:
+        return values[0]
+    position = 1
+    while position < len(index) - 1 and x > index[position]:
+        position += 1
+    x0, x1 = index[position - 1], index[position]
+    y0, y1 = values[position - 1], values[position]
+    return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+
+
+# energy of the clock pin per rising and per falling edge, in J, as a function of the pin's slew in s, and the
+# supply of the view
+def memory_view(master):
+    path = platform_dir() / 'lib' / 'NLDM' / f'{master}.lib'
+    if not path.exists():
+        raise CheckError(f'missing Liberty view {path}')
+    text = re.sub(r'/\*.*?\*/', ' ', path.read_text(), flags=re.S).replace('\\\n', ' ')
+    time = re.search(r'time_unit\s*:\s*"([\d.]+)\s*(\w?)s"', text)
+    voltage = re.search(r'voltage_unit\s*:\s*"([\d.]+)\s*(\w?)V"', text)
+    capacitance = re.search(r'capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w?)f\s*\)', text, flags=re.I)
+    if not (time and voltage and capacitance):
+        raise CheckError(f'{path}: no time, voltage or capacitance unit')
+    time_unit = float(time.group(1)) * UNIT_PREFIXES[time.group(2)]
+    volt_unit = float(voltage.group(1)) * UNIT_PREFIXES[voltage.group(2)]
+    supply = re.search(r'\bnom_voltage\s*:\s*([\d.]+)\s*;', text)
+    if not supply:
+        raise CheckError(f'{path}: no nom_voltage')
+    energy_unit = float(capacitance.group(1)) * UNIT_PREFIXES[capacitance.group(2).lower()] * volt_unit ** 2
+
+    pin = liberty_group(text, r'\bpin\s*\(\s*"?clk"?\s*\)\s*\{', path)
+    groups = re.findall(r'\binternal_power\s*\(\s*\)', pin)
+    if len(groups) != 1:
+        raise CheckError(f'{path}: the clk pin has {len(groups)} internal_power groups, where one is read here')
+    power = liberty_group(pin, r'\binternal_power\s*\(\s*\)\s*\{', path)
+    if re.search(r'\bwhen\s*:', power):
+        raise CheckError(f'{path}: the clk internal_power depends on a state, which is not read here')
+    tables = {}
+    for edge in ('rise', 'fall'):
+        header = re.search(rf'\b{edge}_power\s*\(\s*(\w+)\s*\)', power)
+        if not header:
+            raise CheckError(f'{path}: no clk {edge}_power table')
+        table = liberty_group(power, rf'\b{edge}_power\s*\(\s*\w+\s*\)\s*\{{', path)
+        values = re.search(r'\bvalues\s*\(\s*"([^)]*)"\s*\)', table)
+        index = re.search(r'\bindex_1\s*\(\s*"([^"]*)"\s*\)', table)
+        template = header.group(1)
+        if template != 'scalar':
+            variables = liberty_group(text, rf'\bpower_lut_template\s*\(\s*{template}\s*\)\s*\{{', path)
+            if not re.search(r'variable_1\s*:\s*input_transition_time\s*;', variables) or 'variable_2' in variables:
+                raise CheckError(f'{path}: the clk {edge}_power table is not indexed by the input slew alone')
+            if not index:
+                index = re.search(r'\bindex_1\s*\(\s*"([^"]*)"\s*\)', variables)
+        if not values:
+            raise CheckError(f'{path}: the clk {edge}_power table has no values')
+        energies = [value * energy_unit for value in liberty_numbers(values.group(1).replace('"', ' '))]
+        slews = [value * time_unit for value in liberty_numbers(index.group(1))] if index else [0.0]
+        if len(slews) != len(energies):
+            raise CheckError(f'{path}: the clk {edge}_power table has {len(energies)} values for {len(slews)} slews')
+        tables[edge] = (slews, energies)
+    tables['supply_v'] = float(supply.group(1)) * volt_unit
+    return tables
+
+
 # windows
 
 def figure(log, name):
@@ -288,7 +445,101 @@ def read_power_report(path):
     return groups, sum(sources.values()), unannotated
 
 
-def judge(reports, limits, least_annotated):
+NUMBER = re.compile(r'[-+]?\d+(\.\d*)?([eE][-+]?\d+)?')
+
+
+def read_macro_report(path):
+    powers = {}
+    pins = {}
+    loads = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) == 5 and all(NUMBER.fullmatch(word) for word in words[:4]):
+            powers[words[4]] = dict(zip(('internal', 'switching', 'leakage', 'total'), map(float, words[:4])))
+        elif words[:1] == ['clock_pin']:
+            if len(words) != 8 or not all(NUMBER.fullmatch(word) for word in words[3:5] + words[6:8]):
+                raise CheckError(f'{path}: cannot read the line "{line}"')
+            pins[words[1]] = {'master': words[2], 'density': float(words[3]), 'duty': float(words[4]),
+                              'origin': words[5], 'slew_rise_s': float(words[6]), 'slew_fall_s': float(words[7])}
+        elif words[:1] == ['output_load']:
+            if len(words) != 4 or not NUMBER.fullmatch(words[3]):
+                raise CheckError(f'{path}: cannot read the line "{line}"')
+            loads[(words[1], words[2])] = float(words[3])
+    if not pins:
+        raise CheckError(f'{path} holds no clock pin of a memory')
+    if set(pins) != set(powers):
+        raise CheckError(f'{path}: the memories with power ({len(powers)}) are not those with a clock pin line '
+                         f'({len(pins)})')
+    return powers, pins, loads
+
+
+# the timer takes the rate of the clock for a clock pin that the clock reaches ungated, whatever the simulation
+# says, so its part is taken out again and the pin is charged with the edges that the simulation counted there;
+# unknown time on the pin is charged as a clock edge pair every cycle
+def sram_power(name, powers, pins, loads, duration, clock, activity, outputs, energies):
+    if set(loads) != set(outputs):
+        raise CheckError(f'{name}: the memory outputs with a load ({len(loads)}) are not those with activity '
+                         f'({len(outputs)})')
+    cycles = clock['toggles'] / 2
+    period = duration * 1e-12 / cycles
+    srams = {}
+    for instance, pin in pins.items():
+        if instance not in activity:
+            raise CheckError(f'{name}: no clock activity for {instance}')
+        if pin['master'] not in energies:
+            energies[pin['master']] = memory_view(pin['master'])
+        tables = energies[pin['master']]
+        rise = interpolate(*tables['rise'], pin['slew_rise_s'])
+        fall = interpolate(*tables['fall'], pin['slew_fall_s'])
+        power = powers[instance]
+        tool_clock = (rise + fall) / 2 * pin['density']
+        data = power['internal'] - tool_clock
+        if data < -1e-6:
+            raise CheckError(f'{name}: {instance} has {power["internal"]:.4e} W internal power, less than the '
+                             f'{tool_clock:.4e} W of its clock pin at the rate that the tool took')
+        data = max(0.0, data)
+        edges = activity[instance]
+        unknown_cycles = edges['unknown_ps'] * 1e-12 / period
+        clock_pin = ((rise + fall) / 2 * edges['toggles'] + (rise + fall) * unknown_cycles) / (duration * 1e-12)
+
+        # outputs, on the known toggles alone
+        bits = [key for key in loads if key[0] == instance]
+        if not bits:
+            raise CheckError(f'{name}: no output load of {instance}')
+        switching = sum(0.5 * loads[key] * tables['supply_v'] ** 2 * outputs[key]['toggles'] for key in bits) \
+            / (duration * 1e-12)
+        output_unknown = sum(outputs[key]['unknown_ps'] for key in bits) / (duration * len(bits))
+        srams[instance] = {
+            'master': pin['master'], 'clock_pin_mw': 1e3 * clock_pin, 'data_pins_mw': 1e3 * data,
+            'switching_mw': 1e3 * switching, 'leakage_mw': 1e3 * power['leakage'],
+            'total_mw': 1e3 * (clock_pin + data + switching + power['leakage']),
+            'outputs': len(bits), 'output_load_ff': 1e15 * sum(loads[key] for key in bits),
+            'output_unknown_pct': 100.0 * output_unknown, 'tool_switching_mw': 1e3 * power['switching'],
+            'clock_pct': 100.0 * edges['toggles'] / clock['toggles'],
+            'clock_unknown_pct': 100.0 * edges['unknown_ps'] / duration,
+            'chip_enable_pct': edges['chip_enable_pct'],
+            'clock_rise_pj': 1e12 * rise, 'clock_fall_pj': 1e12 * fall,
+            'clock_slew_ps': [1e12 * pin['slew_rise_s'], 1e12 * pin['slew_fall_s']],
+            'tool_clock_density': pin['density'], 'tool_clock_origin': pin['origin'],
+            'tool_internal_mw': 1e3 * power['internal']}
+    return srams
+
+
+def bounds_of(texts, defaults, kind):
+    texts = texts or defaults
+    if texts == ['none']:
+        return []
+    bounds = []
+    for text in texts:
+        name, _, limit = text.partition(':')
+        try:
+            bounds.append((kind, name, float(limit)))
+        except ValueError:
+            raise CheckError(f'cannot read the bound "{text}", which should be NAME:MW')
+    return bounds
+
+
+def judge(reports, limits, bounds, least_annotated, energies):
     figures = {}
     for name, path in reports.items():
         groups, annotated, unannotated = read_power_report(path)
@@ -298,14 +549,30 @@ def judge(reports, limits, least_annotated):
         # the groups are summed, since the total less the macros loses the digits of a small figure
         cells = sum(value for group, value in groups.items() if group not in ('Macro', 'Total'))
         clock = 1e3 * groups.get('Clock', 0.0)
+        powers, pins, loads = read_macro_report(path)
+        duration, core_clock, activity, outputs = read_sram_activity(Path(path).parent / f'{name}_sram_activity.txt')
+        srams = sram_power(name, powers, pins, loads, duration, core_clock, activity, outputs, energies)
+        srams_mw = sum(entry['total_mw'] for entry in srams.values())
         figures[name] = {'cells_mw': 1e3 * cells, 'macro_mw': 1e3 * groups['Macro'], 'clock_mw': clock,
                          'clock_share_pct': 100.0 * clock / (1e3 * cells) if cells > 0 else 0.0,
-                         'annotated_pct': share}
-    lines = [f'{"window":10} {"cells mW":>10} {"clock mW":>10} {"clock":>7} {"macros mW":>10} {"annotated":>10}']
+                         'srams_mw': srams_mw, 'block_mw': 1e3 * cells + srams_mw, 'annotated_pct': share,
+                         'srams': srams}
+    lines = [f'{"window":10} {"cells mW":>10} {"clock mW":>10} {"clock":>7} {"SRAMs mW":>10} {"block mW":>10} '
+             f'{"annotated":>10}']
     for name, values in figures.items():
         lines.append(f'{name:10} {values["cells_mw"]:10.3f} {values["clock_mw"]:10.3f} '
-                     f'{values["clock_share_pct"]:6.1f}% {values["macro_mw"]:10.3f} {values["annotated_pct"]:9.1f}%')
+                     f'{values["clock_share_pct"]:6.1f}% {values["srams_mw"]:10.3f} {values["block_mw"]:10.3f} '
+                     f'{values["annotated_pct"]:9.1f}%')
     failed = False
+    for kind, name, limit in bounds:
+        if name not in figures:
+            raise CheckError(f'no window {name} for the bound on the {kind}')
+        value = figures[name][f'{kind}_mw']
+        verdict = 'met' if value <= limit else 'MISSED'
+        figures[name][f'{kind}_bound_mw'] = limit
+        lines.append(f'{"SRAMs" if kind == "srams" else "block"} {name} {value:.3f} mW (at most {limit:.1f} mW) '
+                     f'{verdict}')
+        failed |= value > limit
     for name, reference, limit in limits:
         if name not in figures or reference not in figures:
             raise CheckError(f'no figure for the ratio {name}/{reference}')
@@ -317,6 +584,46 @@ def judge(reports, limits, least_annotated):
         lines.append(f'{name}/{reference} {ratio:.1f}% (at most {limit:.0f}%) {verdict}')
         failed |= ratio > limit
     return figures, failed, lines
+
+
+def sram_lines(figures, energies):
+    lines = ['SRAMs from their Liberty views, mW. The clock pin is charged with the rise and fall energy of the',
+             'view\'s clk internal_power at the slews that the timer gives the pin, times the edges that the',
+             'simulation counted on the net at the pin over the window, unknown time counted as clocking. The data',
+             'pins are the timer\'s internal power of the macro less its clock pin at the rate that the timer took',
+             'for it. The outputs are charged with half their load times the square of the view\'s supply for every',
+             'known toggle, since the timer gives them no activity. Clock is the share of clk cycles with an edge',
+             'at the pin, chip enable the share of the window with ce_in high.', '']
+    for name, values in figures.items():
+        lines += [f'window {name}: {values["srams_mw"]:.3f} mW, the timer\'s macro group {values["macro_mw"]:.3f} mW',
+                  f'  {"SRAM":32} {"clock pin":>10} {"data pins":>10} {"switching":>10} {"leakage":>8} '
+                  f'{"total":>8} {"clock":>8} {"clock X":>8} {"chip enable":>12}']
+        for instance, entry in values['srams'].items():
+            lines.append(f'  {instance:32} {entry["clock_pin_mw"]:10.3f} {entry["data_pins_mw"]:10.3f} '
+                         f'{entry["switching_mw"]:10.3f} {entry["leakage_mw"]:8.3f} {entry["total_mw"]:8.3f} '
+                         f'{entry["clock_pct"]:7.2f}% {entry["clock_unknown_pct"]:7.2f}% '
+                         f'{entry["chip_enable_pct"]:11.2f}%')
+        rates = {}
+        for entry in values['srams'].values():
+            key = (entry['tool_clock_density'], entry['tool_clock_origin'])
+            rates[key] = rates.get(key, 0) + 1
+        lines += [f'  timer\'s rate on the clock pins: ' +
+                  ', '.join(f'{density:.4e} edges/s ({origin}) on {count} pins'
+                            for (density, origin), count in sorted(rates.items())), '']
+    lines.append('clock pin energy per edge, at the slews of the pins')
+    masters = {}
+    for values in figures.values():
+        for entry in values['srams'].values():
+            masters.setdefault(entry['master'], []).append(entry)
+    for master, entries in sorted(masters.items()):
+        rise = [entry['clock_rise_pj'] for entry in entries]
+        fall = [entry['clock_fall_pj'] for entry in entries]
+        slews = [slew for entry in entries for slew in entry['clock_slew_ps']]
+        table = [1e12 * slew for slew in energies[master]['rise'][0] + energies[master]['fall'][0]]
+        lines.append(f'  {master}: rise {min(rise):.4f} to {max(rise):.4f} pJ, fall {min(fall):.4f} to '
+                     f'{max(fall):.4f} pJ, slews {min(slews):.1f} to {max(slews):.1f} ps (table {min(table):.1f} to '
+                     f'{max(table):.1f} ps, linear beyond)')
+    return lines + ['']
 
 
 def sram_share(activity):
@@ -358,7 +665,7 @@ def activity_lines(name, activity):
 
 
 def main():
-    parser = argparse.ArgumentParser(description='standard-cell power at TT for the bench workloads')
+    parser = argparse.ArgumentParser(description='standard-cell and SRAM power at TT for the bench workloads')
     parser.add_argument('--def', dest='def_file', help='database of the layout, as DEF (default: the final one)')
     parser.add_argument('--netlist', help='netlist written from that database (default: written here)')
     parser.add_argument('--spef', help='parasitics (default: the SPEF beside eco.def or final.def, else estimated from the '
@@ -371,7 +678,13 @@ def main():
                         '(default: $SIM_ACTIVITY)')
     parser.add_argument('--window', action='append',
                         help='NAME=PLUSARGS:FROM:TO, FROM and TO being FIGURE names of the bench or times in ns')
-    parser.add_argument('--ratio', action='append', help='NAME/REFERENCE:LIMIT in percent')
+    parser.add_argument('--ratio', action='append', help='NAME/REFERENCE:LIMIT in percent, or none')
+    parser.add_argument('--sram-bound', action='append',
+                        help=f'NAME:MW, the most that the SRAMs may draw in window NAME, or none '
+                        f'(default: {" ".join(SRAM_BOUNDS)})')
+    parser.add_argument('--block-bound', action='append',
+                        help=f'NAME:MW, the most that standard cells and SRAMs may draw in window NAME, or none '
+                        f'(default: {" ".join(BLOCK_BOUNDS)})')
     parser.add_argument('--least-annotated', type=float, default=95.0)
     parser.add_argument('--out')
     parser.add_argument('--reports', help='judge the power reports in this folder and run nothing')
@@ -381,10 +694,13 @@ def main():
     args.out = args.out or build_dir() / 'own' / 'power'
 
     limits = []
-    for text in args.ratio:
+    for text in ([] if args.ratio == ['none'] else args.ratio):
         pair, limit = text.split(':')
         name, reference = pair.split('/')
         limits.append((name, reference, float(limit)))
+    bounds = bounds_of(args.sram_bound, SRAM_BOUNDS, 'srams') + bounds_of(args.block_bound, BLOCK_BOUNDS, 'block')
+    if not limits and not bounds:
+        raise CheckError('no ratio and no bound to judge')
     windows = [parse_window(text) for text in args.window]
     if not windows:
         raise CheckError('no window given')
@@ -413,7 +729,8 @@ def main():
                 raise CheckError(f'missing {path}')
         print(f'database {args.def_file}, parasitics {args.spef or "estimated from the placement"}, bench clock {period}')
         netlist = Netlist(args.netlist)
-        netlist.connect(read_pin_directions(kit_lefs()))
+        directions = read_pin_directions(kit_lefs())
+        netlist.connect(directions)
         files = write_cell_models(out / 'cells') + [Path(args.netlist).resolve()] + macro_models()
         files.append(ROOT / os.environ.get('BENCH_TB', 'tb/smr_tb.sv'))
 
@@ -449,6 +766,7 @@ def main():
             activity[name] = {'from_ns': start, 'to_ns': end, 'nets': len(nets), 'unknown_pct': unknown,
                               'classes': classes, 'unknown_registers': registers, 'sram': duty,
                               'gates': gate_activity(netlist, duration, nets)}
+            write_sram_activity(netlist, directions, duration, nets, duty, out / f'{name}_sram_activity.txt')
 
         # one session a window, side by side on one thread each
         sessions = []
@@ -470,20 +788,26 @@ def main():
             raise CheckError(f'the power run failed (see {", ".join(failed_runs)})')
         reports = {name: out / f'{name}_power.rpt' for name in pin_saifs}
 
-    figures, failed, lines = judge(reports, limits, args.least_annotated)
+    energies = {}
+    figures, failed, lines = judge(reports, limits, bounds, args.least_annotated, energies)
     for name, values in activity.items():
         figures[name]['activity'] = values
     (out / 'power.json').write_text(json.dumps(figures, indent=2) + '\n')
 
     # full report to the file, summary here
-    verdict = 'FAIL: a power ratio is over its limit' if failed else 'PASS'
-    report = ['standard-cell power at TT, clock share = clock network / all standard cells', '', *lines, '']
+    verdict = 'FAIL: a power ratio or bound is missed' if failed else 'PASS'
+    report = ['power at TT: standard cells from the timer, clock share = clock network / all standard cells,',
+              'SRAMs as below, block = standard cells and SRAMs', '', *lines, '', *sram_lines(figures, energies)]
     for name, values in activity.items():
         report += activity_lines(name, values)
     if not activity:
         report.append(f'activity not read, since the reports come from {args.reports}')
     (out / 'power_report.txt').write_text('\n'.join(report + [verdict]) + '\n')
     print('\n'.join(lines))
+    for name, values in figures.items():
+        print(f'{name}: SRAM clock pins {sum(entry["clock_pin_mw"] for entry in values["srams"].values()):.3f} mW, '
+              f'clock ' + ' '.join(f'{instance.split(".")[0]} {entry["clock_pct"]:.1f}%'
+                                   for instance, entry in values['srams'].items()))
     for name, values in activity.items():
         enables = ' '.join(f'{instance.split(".")[0]} {duty["chip_enable_pct"]:.1f}%'
                            for instance, duty in values['sram'].items())

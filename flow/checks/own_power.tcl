@@ -22,10 +22,35 @@ if {$::env(OWN_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
-# one report a window
+# one report a window, with each memory's power and the activity and slews that the timer took for its clock pin
+set macros [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
+if {[llength $macros] == 0} {
+    error "no fakeram7 macro in the layout"
+}
 foreach {name saif} $::env(OWN_WINDOWS) {
     read_saif -scope smr_tb/dut $saif
     set report $::env(OWN_REPORTS)/${name}_power.rpt
     tee -file $report -quiet { report_activity_annotation }
     tee -file $report -append -quiet { report_power -digits 5 }
+    report_power -instances $macros -digits 6 >> $report
+    set file [open $report a]
+    foreach macro $macros {
+        set pin [get_pins [get_full_name $macro]/clk]
+        lassign [get_property $pin activity] density duty origin
+        set rise [sta::time_ui_sta [get_property $pin slew_max_rise]]
+        set fall [sta::time_ui_sta [get_property $pin slew_max_fall]]
+        puts $file "clock_pin [get_full_name $macro] [get_property $macro ref_name] $density $duty $origin $rise $fall"
+    }
+
+    # the timer leaves the memories' outputs without activity whatever the simulation says, so the load of each
+    # output goes to the report and the check charges it with the toggles of the simulation
+    foreach macro $macros {
+        foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} {
+                puts $file "output_load [get_full_name $macro] [get_property $pin lib_pin_name] [$net capacitance [sta::cmd_scene] max]"
+            }
+        }
+    }
+    close $file
 }
