@@ -34,16 +34,16 @@ smr_eco,wire_length_um,576541
 smr_fast,bench_iteration_cycles,3109
 smr_fast,bench_power_from_ns,35712
 smr_fast,bench_power_to_ns,49612
-smr_fast,cell_area_um2,9655.95
+smr_fast,cell_area_um2,9727.15
 smr_fast,core_area_um2,65102
 smr_fast,die_area_um2,65253.1
 smr_fast,excepted_endpoints,20
 smr_fast,exceptions,8
-smr_fast,hold_slack_ns,0.000262
+smr_fast,hold_slack_ns,0.004073
 smr_fast,max_delays_ns,4.737
 smr_fast,period_ns,0.909
-smr_fast,power_mw,79.2419
-smr_fast,setup_slack_ns,0.033218
-smr_fast,synth_cells,55302
-smr_fast,timed_endpoints,46168
-smr_fast,wire_length_um,568237
+smr_fast,power_mw,68.2434
+smr_fast,setup_slack_ns,0.030233
+smr_fast,synth_cells,55416
+smr_fast,timed_endpoints,46182
+smr_fast,wire_length_um,570540
