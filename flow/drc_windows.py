@@ -14,19 +14,23 @@ def window_of(path, width, height, columns, rows):
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    # a few long wires reach across the die in each stream, so the window is the median of the layers' centres
+    # shapes that touch the window are kept whole, so straps and long wires reach far beyond it; the window
+    # is placed by the median centre of the layers that stay within three windows of their own
     xs, ys = [], []
     for layer in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(layer))
         if region.is_empty():
             continue
         box = region.bbox()
+        if box.width() * layout.dbu > 3 * width / columns or box.height() * layout.dbu > 3 * height / rows:
+            continue
         xs.append((box.left + box.right) / 2 * layout.dbu)
         ys.append((box.bottom + box.top) / 2 * layout.dbu)
     if not xs:
-        raise ValueError(f'{path} holds no shapes')
-    column = math.floor(statistics.median(xs) / (width / columns))
-    row = math.floor(statistics.median(ys) / (height / rows))
+        raise ValueError(f'{path}: no layer stays near one window')
+    x, y = statistics.median(xs), statistics.median(ys)
+    column = math.floor(x / (width / columns))
+    row = math.floor(y / (height / rows))
     return min(column, columns - 1), min(row, rows - 1)
 
 
