@@ -224,3 +224,75 @@ same abstract, was reviewed before its work began.
        difference.
      - ``lock`` (3 of 3, run r20 and later); the source commit that
        applied both patches before the copy
+
+Release 3.1 plan review
+-----------------------
+
+The plan of release 3.1, which gates the clock of each SRAM by its accesses
+under the abstract of release 3.0, was reviewed before its work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The clock tree stage looks for each memory's feed among the nets
+       below the memory's own clock net, which becomes the gate's output,
+       so the memories' leads (27 to 111 ps) fall away without an error,
+       and the bank reads and the memories' input hold fail again. A gate
+       that drives the pin alone gives about 200 ps of slew.
+     - high
+     - The gate's clock pin is hung at the memory's target less the gate
+       and its buffer, a BUFx6f drives the pin, and the stage stops where a
+       memory misses its target by more than one tree step.
+     - the tree stage of run r23 (every memory within 30.3 ps of its
+       target, one step 51.3 ps); sign-off ``slack`` and ``electrical`` of
+       runs r23 to r25
+   * - H2
+     - A map bank's gate enabled by the probe's chip enable, which holds
+       ``reissue`` from the read data of the same cycle, ends the bank loop
+       at the gate's clock pin after the clock tree, about 60 ps ahead of
+       the macro's pin. The placed grade with ideal clocks cannot show it.
+     - high
+     - The bank gates open on registers alone. The bank loop and the gate
+       enables are judged after the tree and after routing.
+     - ``make timing-grade`` with ``GRADE_STAGE=cts`` and ``routed`` on the
+       layout of run r23 (classes "bank loop" and "macro clock-gate
+       enables")
+   * - H3
+     - A registered enable misses a probe that starts from the backlog in a
+       cycle after one with no issue and no read. The macro gets no edge and
+       the probe compares a stale word, which the model shows as a wrong
+       result, not as X.
+     - high
+     - The bank enable holds ``waiting != 0`` and ``read_valid``, and each
+       wrapper asserts that ``ce`` implies its gate's enable.
+     - the wrapper assertions in every bench run; ``make
+       check-ram-gate-bad`` (a bank enable without ``waiting != 0`` fails
+       the ``edges`` run)
+   * - H4
+     - The layout tool times a second mode read into a running session
+       wrongly, so a last eco round over both modes would not assure the
+       shift margin.
+     - medium
+     - One mode a session. After the functional round each mode is timed
+       afresh, and a mode under 1 ps gets a round of its own until both
+       reach 1 ps.
+     - ``reports/hold_rounds.rpt`` of run r23 (both modes +4.073 ps, no
+       round needed); run r23f (a goal of 5 ps met by one shift round);
+       sign-off hold of runs r23 to r25
+   * - H5
+     - A test enable held low leaves the macros' gates to the functional
+       enable in shift, which is decoded from shifting flops, so the macros
+       are clocked at random, and the specification and shift constraints
+       misstate it.
+     - medium
+     - The test enable of every macro gate takes ``scan_en``, as every gate
+       does.
+     - the RTL (``u_gate_ram`` in the three wrappers); the sign-off's
+       ``clocks`` and ``slack`` checks in shift mode, runs r23 to r25

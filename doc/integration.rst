@@ -748,6 +748,116 @@ The L in the top's tools
    Its settling before shift and capture is not timed by the macro (see
    Test).
 
+Release 3.1 at the top
+----------------------
+
+Release 3.1 is release 3.0 with the clock of each of the seven SRAM macros
+gated by its accesses. The function, ``ID`` (0x534D_5202), clocks, pins,
+outline and abstract are those of release 3.0: the LEF is that of release
+3.0 byte for byte, so a top that integrated release 3.0 takes release 3.1
+with new timing views, a new GDS and netlists. It is a new placement and
+routing, so every mask changes. Release 3.1 is commit d51c383, signed
+off by run r25 (Release notes, Release 3.1).
+
+.. list-table:: What release 3.1 changes for the top
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Change
+   * - ``smr.lef``
+     - none
+   * - ``smr_ss.lib``, ``smr_tt.lib``, ``smr_ff.lib``
+     - new arcs, leakage and pin loads of the new layout
+   * - ``smr_func.sdc``, ``smr_shift.sdc``
+     - the budgets of release 3.0 with the clock arrivals of the 3.1 layout
+   * - ``smr.gds``, ``smr.v``, ``smr_supply.v``, ``smr.spef``, ``smr_scan.txt``
+     - a new layout with seven more clock gates, one beside each SRAM's
+       clock pin; the grid and supply pins as in release 3.0; 8 chains of
+       1,318 or 1,319 flops in a new order
+
+The standalone SDC of release 3.1 (``views/smr_func.sdc``, run r23) adds the
+arrival at the register nearest the mean to every budget, as before:
+
+.. list-table:: Arrivals and budgets in the standalone SDC of release 3.1, run r23 (ps)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - SS (maximum delays)
+     - FF (minimum delays)
+   * - ``clk`` arrival
+     - 388.450 late (``u_deskew.feed_point[52]``)
+     - 190.854 early (``u_jacobian.product[1][30]``)
+   * - ``axi_clk`` arrival
+     - 390.344 late (``u_axi.req_wdata[31]``)
+     - 197.833 early (``u_axi.req_wdata[7]``)
+   * - point-stream inputs / ``pt_ready``
+     - 738.450 input, -38.450 output
+     - 190.854 input, -190.854 output
+   * - map-stream inputs / ``map_ready``, ``irq``
+     - 888.450 input, 111.550 output
+     - 190.854 input, -190.854 output
+   * - AXI4-Lite inputs / outputs
+     - 1,290.344 input, 509.656 output
+     - 197.833 input, -197.833 output
+   * - ``axi_rst_n`` to ``s_axi_bvalid``, ``s_axi_rvalid``
+     - 973.656 (1,364 less the late ``axi_clk`` arrival); 2,072.809 in shift
+     -
+   * - reset ports to their synchronizers
+     - 909, without clock latency
+     -
+
+The top must time each port path again with the 3.1 Liberty views and its
+own delays, as for release 3.0, and keep the 20 ps limit on the skew between
+the two clock ports.
+
+Power of the block in the three windows of the power check, at TT with the
+bench at 0.909 ns, run r24 (mW):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Window
+     - Standard cells
+     - SRAMs
+     - Block
+     - Release 3.0 block
+   * - idle
+     - 1.296
+     - 0.902
+     - 2.198
+     - 23.057
+   * - ingest-only
+     - 1.876
+     - 0.964
+     - 2.840
+     - 23.602
+   * - full load
+     - 17.266
+     - 11.109
+     - 28.375
+     - 39.287
+
+In idle no macro takes a clock edge and the SRAMs draw their leakage
+(0.129 mW each). At full load the map banks' gates open in 80.6% of cycles
+and point buffer 0's in 6.7%; the other two macros take no edge.
+
+The SRAM figures rest on the kit's views, which charge the clock pin's
+internal energy on every edge whatever the chip enable holds. That is why
+an ungated macro drew its clock power in idle, and why the gates save it. A
+memory whose own view charges less while its chip enable is low would save
+less from the gates, so the top redoes its power analysis with the views of
+the memories that it builds. The sign-off's power at full load, with 6 mW
+stated for each 256 x 256 macro and 2 mW for the pose table, is 68.243 mW
+(release 3.0: 79.242 mW).
+
+Static IR drop of the 3.1 layout, with the feed points of the same bumps and
+the current of its own power figure: ``VDD`` 1.38% and ``VSS`` 1.21%, both
+below those of release 3.0 (1.50% and 1.53%), so the top keeps at least the
+share that the release 2.1 notes leave it.
+
 Release 3.0 at the top
 ----------------------
 

@@ -425,6 +425,8 @@ core reset each bank slice writes zeros to its 256 rows, all four in
 parallel, and the map stream and ``START`` are held off until every bank has
 finished.
 
+Each macro is clocked through a gate of its own (see Clocks and resets).
+
 The map manager decodes each command into its bank, home row, key, offsets
 and normal, and hands it to that bank's slice, which reads, merges and
 writes back its own rows. Only this narrow command and the slice's done
@@ -469,6 +471,49 @@ gate enable of that domain, so every flop is clocked while its reset is
 asserted. ``pt_ready`` and ``map_ready`` are gated by the synchronized
 request, which is a register output.
 
+From release 3.1 each macro is clocked through a gate of its own
+(``u_gate_ram``, a ``smr_clock_gate``), so that ``clk`` reaches the macro
+only in cycles in which it may be read or written. The macro's chip enable is
+unchanged. Every enable is decoded from registers within the cycle, like the
+other gate enables of the block, and none takes a late valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Macro
+     - Gate enable
+     - Accesses covered
+   * - ``u_map_bank0`` to ``u_map_bank3``
+     - ``rst | (waiting != 0) | read_valid | clearing | (state != IDLE)``
+     - probe a, spill reissue and probe b, insert and delete, the clear of
+       256 cycles after reset
+   * - ``u_point_buffer0``, ``u_point_buffer1``
+     - the chip enable, ``is_fill ? pb_we : rd_en``
+     - fill writes, iteration reads
+   * - ``u_pose_table``
+     - the chip enable, ``pose_write | rd_en``
+     - writes of the staged pose, de-skew reads
+
+A map bank's gate does not take the probe's chip enable. That enable holds
+``reissue``, which is decoded from the read data of the same cycle, and
+after the clock tree the bank loop would then end at the gate's clock pin,
+ahead of the macro's by the gate and its buffer (70 to 82 ps in run r23). The bank gate
+therefore opens on registers alone: a probe waiting for the bank, a read in
+the cycle before (a spill reissue and probe b follow only from one), the
+command engine active or clearing, and reset. The cost is a clock edge in
+some cycles without an access, which the power report gives as each bank's
+clock duty beside its chip-enable duty.
+
+A stopped macro holds its output, while the simulation model makes the
+output unknown only after a clocked cycle without chip enable. A read taken
+from a stopped macro would therefore show as a stale word and not as X, so
+each wrapper asserts on the ungated ``clk`` that the chip enable implies the
+gate's enable. In shift mode the test enable of every macro gate takes
+``scan_en``, as every other gate does, so the macros are clocked in shift as
+they were up to release 3.0, and the shift constraints' statement that
+shift opens every clock gate stays true.
+
 Power
 -----
 
@@ -498,6 +543,41 @@ read data, which the memory model leaves unknown after each cycle without
 chip enable, and the logic that the data reaches before a register. A real
 macro holds its output, so the switching from one read to a read after such
 a cycle is not counted.
+
+The SRAMs' power is taken from the kit's views in the same windows. The
+views charge the clock pin's internal energy (1.345 pJ) on each rise and
+each fall of the macro's clock, whatever the chip enable holds. Up to
+release 3.0 every macro took the ungated ``clk``, so the seven macros drew
+21.6 mW in every window, idle included, against 1.5 mW of standard cells in
+idle. From release 3.1 each macro's clock is gated by its accesses (see
+Clocks and resets), and in idle the macros draw their leakage alone. The
+power check gives for each window the standard cells, the SRAMs and the
+whole block, and for each macro its clock-pin power (the view's energy times
+the edges at its pin), the rest of its internal power, the switching of its
+outputs, its leakage, and its clock duty beside its chip-enable duty. The
+limits are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Limit
+   * - standard cells, idle / full load
+     - at most 15%
+   * - standard cells, ingest-only / full load
+     - at most 30%
+   * - SRAMs in idle
+     - at most 1.0 mW, their leakage with no clock edge
+   * - whole block in idle, ingest-only and full load
+     - at most 3.0, 4.0 and 32.0 mW
+   * - sign-off power at full load, with 6 mW stated for each 256 x 256
+       macro and 2 mW for the pose table
+     - at most 72 mW (a goal of the sign-off configuration)
+
+These figures rest on the kit's SRAM views. A memory whose view charges
+less clock energy while its chip enable is low would save less from the
+gates.
 
 Timing budgets
 --------------
@@ -1338,6 +1418,21 @@ setup that the shift round's cells cost. Each round reads its own
 constraints in a session of its own, because the layout tool does not time
 a second mode read into a running session as it times a fresh one.
 
+The functional round can still take hold from a shift path: in release 3.0
+it changed a cell on the path from ``scan_in[4]``, and shift ended at
++0.262 ps. From release 3.1 the layout after the functional round is
+extracted and each mode is timed afresh in a session of its own, as ``make
+mode-hold`` times it (``flow/hold_rounds.py``). Where a mode is under 1 ps,
+shift first, a hold round in that mode alone follows
+(``flow/7_1_hold_round.tcl``, keeping the goal in hand on top of the 9 ps of
+uncertainty of the other rounds), the layout is extracted again and both
+modes are timed afresh, until both reach 1 ps. The stage stops with an
+error after four rounds, or after a round that changes no hold slack.
+``reports/hold_rounds.rpt`` lists the rounds. In run r23 both modes met the
+goal after the functional round (+4.073 ps), so no round ran. With a goal of
+5 ps on a trial layout (run r23f) one shift round took both modes from
++4.277 to +6.481 ps.
+
 In the layout tool's timer the functional repair leaves the scan inputs of
 the flops untimed, since ``scan_en`` at 0 selects the data input. In run r13
 the shift repair after the tree found no miss, and the shift eco round found
@@ -1365,10 +1460,16 @@ aligned. Each unit's coarse clock gate is moved to the centre of the flops
 that it clocks before the tree is built, so its branch grows from there.
 
 The tree builder puts SRAMs on a tree of their own, clocked well ahead of
-the flops. Their clock pins are therefore taken off before the trees are
-built, and each SRAM is then hung on the ungated ``clk`` tree through a
-buffer of its own beside its pin, fed from the tree net whose arrival comes
-nearest to the SRAM's target.
+the flops, and from release 3.1 it would do the same with the SRAMs' clock
+gates. Each SRAM's gate therefore has its clock pin taken off before the
+trees are built, and is then hung on the ungated ``clk`` tree, fed from the
+tree net whose arrival comes nearest to the SRAM's target less the delays of
+the gate and of the buffer after it. The gate and a BUFx6f stand beside the
+SRAM's clock pin, and the buffer drives the pin, since the smallest gate
+alone gives about 200 ps of slew into the pin's 25 fF. Up to release 3.0 a
+buffer alone stood there. The search looks for the SRAM's feed among the
+nets below the gate's clock net, not below the SRAM's own clock net, which
+is now the gate's output.
 
 The target follows from each SRAM's own paths. Every ps by which an SRAM's
 clock comes ahead of the flops that launch its inputs takes a ps from the
@@ -1381,67 +1482,80 @@ the fast corner falls short of 10 ps (scaled to the slow corner by the
 ratio of the mean tree arrivals) as far as the write side keeps 20 ps, and
 held to 80 ps. The SRAM is then hung again at that lead, and a second round
 corrects what the first missed. The arrivals are those of the slow corner,
-midway between early and late, as the port budgets take them.
+midway between early and late, as the port budgets take them. The stage
+stops with an error where an SRAM misses its target by more than one step
+of the tree (the mean delay from one tree level's output to the next at the
+feeding buffers, 51.3 ps in run r23).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 12 12 12 12
+   :widths: 24 11 11 11 11 11 11
 
-   * - SRAM (r08, tree stage)
+   * - SRAM (r23, tree stage)
      - Write setup (ps)
      - Read setup (ps)
      - Input hold (ps)
      - Lead (ps)
      - Missed by (ps)
+     - Gate to pin (ps)
    * - map bank 0
-     - 89.6
-     - -49.1
-     - -1.4
-     - 69.3
-     - -16.0
+     - 17.2
+     - -26.1
+     - 21.0
+     - 21.6
+     - -3.0
+     - 74.5
    * - map bank 1
-     - 113.8
-     - -45.4
-     - 8.0
-     - 79.6
-     - -2.6
+     - 25.8
+     - -61.0
+     - 17.1
+     - 43.4
+     - +16.9
+     - 70.3
    * - map bank 2
-     - 41.6
-     - -79.4
-     - 16.8
-     - 60.5
-     - +24.0
-   * - map bank 3
-     - 110.9
-     - -37.5
-     - 20.4
-     - 74.2
-     - +30.9
-   * - point buffer 0
-     - 173.3
-     - 475.5
-     - -22.0
-     - 54.7
-     - -41.6
-   * - point buffer 1
-     - 132.9
-     - 476.6
-     - -18.5
-     - 48.7
-     - +19.9
-   * - pose table
-     - 425.1
-     - 19.5
-     - -72.0
+     - 91.4
+     - -83.3
+     - 15.9
      - 80.0
-     - -28.4
+     - -17.6
+     - 82.0
+   * - map bank 3
+     - 13.2
+     - -61.7
+     - 26.3
+     - 37.5
+     - -15.5
+     - 77.1
+   * - point buffer 0
+     - 179.7
+     - 437.3
+     - 9.6
+     - 0.8
+     - -10.3
+     - 76.3
+   * - point buffer 1
+     - 181.6
+     - 441.3
+     - 8.2
+     - 3.1
+     - -10.1
+     - 75.2
+   * - pose table
+     - 227.9
+     - -30.4
+     - -64.7
+     - 80.0
+     - +30.3
+     - 77.1
 
 The slacks are those before timing repair, at the SRAM's launch mean. The
 map banks need the lead for their read side, and the point buffers and the
-pose table for the hold of their inputs. The last column is the SRAM's
-arrival less its target at the end of the tree stage: the nets of the tree
-near each SRAM offer arrivals in steps of 20 to 40 ps, which bounds how
-closely a target is met. In r03 the target was 80 ps ahead of the mean flop
+pose table for the hold of their inputs. The column "Missed by" is the
+SRAM's arrival less its target at the end of the tree stage: the nets of the
+tree near each SRAM offer arrivals in steps of 20 to 50 ps, which bounds how
+closely a target is met. The last column is the delay from the gate's clock
+pin to the SRAM's, through the gate, its buffer and their wires, which the
+first choice of a feed takes as 75 ps. In r03 the target was 80 ps ahead of the mean flop
 for every SRAM, but it was compared with an arrival averaged over the slow
 and fast corners, so the SRAMs came out near the mean flop on the routed
 layout. With the lead from each SRAM's paths, the hold buffers at SRAM

@@ -18,6 +18,282 @@ it passes the release bars. A release is made in three steps:
    README, these notes and the integration notes name it and its run, and
    later commits add the run record and documents only.
 
+Release 3.1
+-----------
+
+Release 3.1 of the ``smr`` hard macro is commit d51c383, release 3.0 with
+the clock of each of the seven SRAM macros gated by its accesses, at the
+level ``smr_fast`` and under the abstract of release 3.0. Run r25 checked out
+that commit into an empty folder, with an empty build, and ran ``make
+signoff THREADS=8 SIGNOFF_ARGS=--release``::
+
+   SIGNOFF PASS smr_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with ``record`` 18 of 18 and ``rebuilt`` 6 of 6. Every own script passed
+and the target exited 0 after 42 minutes (``runs/r25_release.rst``). Run r24 made the record that it checks (``--record`` at commit
+25f1ab4, ``runs/r24_signoff.rst``), and run r23 is the layout study and the
+first sign-off of the candidate (``runs/r23_attempts.rst``). Runs r23, r24
+and r25 built the same routed DEF byte for byte. After the release commit
+only ``flow/drc_windows.py``, which counts the DRC windows and which ``make
+signoff`` does not run, changed besides the documents and run records.
+
+Why
+~~~
+
+The power check of release 3.0, extended to the SRAMs, gave the seven
+macros 21.6 mW in every window at 0.909 ns, against 1.461 mW of standard
+cells in idle: the block drew 23.1 mW in idle, 94% of it in the SRAMs, and
+at full load the SRAMs drew no more than in idle (run r23, baseline). The
+kit's SRAM views charge the clock pin's internal energy (1.345 pJ) on every
+rise and fall of ``clk`` whatever ``ce_in`` holds, and every macro took the
+ungated ``clk``. The block idles through most of each sweep, so the idle
+figure sets most of its energy per sweep. This report is the reason for an
+RTL change after the freeze; the function, clocks, outline, pins and
+abstract stay those of release 3.0.
+
+The gates and their enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro is clocked through its own ``smr_clock_gate`` (``u_gate_ram``),
+whose enable is decoded from registers within the cycle and whose test
+enable takes ``scan_en``, as every other gate does (Design specification,
+Clocks and resets). The point buffers and the pose table use their chip
+enable, which comes from registers: at the gate's clock pin after the
+tree it has +174.5, +310.0 and +239.8 ps of setup, and +207.6, +335.6 and
++264.3 ps on the routed layout (``make timing-grade`` on the layout of run
+r23, class "macro clock-gate enables"). Each wrapper asserts on the ungated
+``clk`` that the chip enable implies the gate's enable.
+
+A map bank's gate takes no logic from the read data. The probe's chip
+enable holds ``reissue``, which the bank loop decodes from the read data of
+the same cycle, and after the clock tree that loop would end at the gate's
+clock pin, 70 to 82 ps ahead of the macro's (the gate, a BUFx6f and their
+wires in run r23), against +33.2 ps of setup in release 3.0. The bank gate
+opens on a probe waiting, a read in the cycle before, the command engine
+active or clearing, and reset. Its enable has +137.7 to +269.9 ps after the
+tree and +166.8 to +279.5 ps routed, and the bank loop keeps its slack: no
+bank-loop endpoint fails, and the worst path inside each bank is +31.8 to
++39.3 ps after the tree and +41.0 to +59.6 ps routed. At full load the bank
+gates open in 80.6% of cycles, where the banks have a chip enable in 61.7
+to 65.7%, which costs about 0.5 mW a bank (clock pin 2.38 mW where the chip
+enable alone would give 1.82 to 1.94 mW).
+
+Layout
+~~~~~~
+
+The clock tree stage takes each gate's clock pin off before the trees are
+built and hangs it on the register tree at the macro's target less the gate
+and its buffer; the buffer drives the macro's pin, and the stage stops where
+a macro misses its target by more than one tree step (every macro within
+30.3 ps of its target, a step of 51.3 ps). After the functional eco round
+each mode is timed afresh, one session each, and a mode under 1 ps gets a
+round of its own; both modes had +4.073 ps, so none ran. Four layouts of
+r23 tried to remove the global-route overflow over map bank 0 at its cause,
+and none did (Open items).
+
+Release 3.0 and 3.1 compared
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 3.0 column is from runs r21 and r22 and the power check of run r23 on
+the 3.0 layout, the 3.1 column from run r24 and the grade of run r23 on the
+same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 26 28
+
+   * - Figure
+     - 3.0 (r21, r22)
+     - 3.1 (r24)
+     - Cause of the move
+   * - setup at SS
+     - +33.2 ps (``u_probe.res_normal[18]`` to ``u_jacobian.product[0][33]``)
+     - +30.2 ps (``u_issue.issue_point[26]`` to ``u_transform.g_five.product[3][21]``)
+     - a new placement and tree; the repair aims 15 ps as before and no class fails
+   * - hold at FF, functional
+     - +2.73 ps (``s_axi_wdata[3]``)
+     - +4.073 ps (``u_map_bank1.cmd_done`` to ``u_map_bank1.near_kz[1][0]/SI``)
+     - a new layout; the rounds keep 1 ps in hand as before
+   * - hold at FF, shift
+     - +0.262 ps (``scan_in[4]``)
+     - +4.073 ps (the same endpoint)
+     - both modes are timed afresh after the functional round, and were at 1 ps or more, so no round was needed
+   * - worst scan input, shift
+     - +0.262 ps (``scan_in[4]``)
+     - +4.405 ps (``scan_in[7]`` to ``u_deskew.pb_addr[1]``)
+     - as above; no functional round changed a scan path after it was timed
+   * - scan shift setup at SS
+     - +344 ps (``axi_rst_n`` to ``s_axi_bvalid``)
+     - +341 ps (the same path)
+     - the new arrival of ``axi_clk``
+   * - standard cells: synthesized / placed / routed
+     - 55,302 / 58,644 + 693 spare / 64,227
+     - 55,416 / 58,556 + 693 spare / 64,574
+     - seven macro gates and their enables; a new placement
+   * - spare cells
+     - 693 in 33 groups, none used
+     - 693 in 33 groups, none used
+     -
+   * - cell area (sign-off)
+     - 9,656.0 um2
+     - 9,727.1 um2
+     - the cells above
+   * - utilization over the L
+     - 52.7%
+     - 52.8%
+     - the cells above
+   * - standard cells at TT, idle / ingest-only / full load
+     - 1.461 / 2.006 / 17.246 mW
+     - 1.296 / 1.876 / 17.266 mW
+     - the buffer after each macro gate and its wire to the macro's clock pin stop with the gate: the clock network fell from 1.104 to 0.938 mW in idle and from 1.312 to 1.182 mW in ingest-only
+   * - SRAMs at TT, idle / ingest-only / full load
+     - 21.595 / 21.596 / 22.041 mW
+     - 0.902 / 0.964 / 11.109 mW
+     - the macro gates: no clock edge in idle, 0.4 and 1.7% duty at point buffer 1 and the pose table in ingest-only, 80.6% at the map banks and 6.7% at point buffer 0 at full load
+   * - block at TT, idle / ingest-only / full load
+     - 23.057 / 23.602 / 39.287 mW
+     - 2.198 / 2.840 / 28.375 mW
+     - the SRAMs above
+   * - standard cells, idle / ingest-only of full load
+     - 8.5% / 11.6%
+     - 7.5% / 10.9%
+     - the lower idle and ingest-only figures
+   * - sign-off ``power_mw``, full load with the stated macro power
+     - 79.242 mW (60.504 mW in the SRAMs)
+     - 68.243 mW (49.600 mW in the SRAMs)
+     - the macro gates; the stated 38 mW stays
+   * - standard-cell leakage at TT, RVT / LVT / SLVT
+     - 4.741 / 26.313 / 0 uW
+     - 4.765 / 26.564 / 0 uW
+     - a new repair on a new placement
+   * - static IR drop, VDD / VSS
+     - 1.4996% / 1.5321%
+     - 1.3774% (map bank 1) / 1.212%
+     - less current in the SRAMs, with the same grid
+   * - flops behind clock gates
+     - 98.83% (10,423 of 10,546)
+     - 98.83% (10,423 of 10,546)
+     - the gated share counts flops, and the macro gates clock none
+   * - SLVT share
+     - 0%
+     - 0%
+     -
+   * - scan chains
+     - 8 of 1,318 or 1,319 flops
+     - 8 of 1,318 or 1,319 flops
+     -
+   * - global-route overflow after the repair
+     - 1 gcell edge, one track over, above map bank 0
+     - 7 gcell edges, one track each, at map bank 0's west face (and 61 in one row over it at the first route)
+     - map bank 1's slice placed across map bank 0, whose 304 crossing nets use M6 alone over the macro (run r23); detailed routing leaves no violation
+   * - DRC
+     - 0 judged markers on 135 windows (stock markers 82,074)
+     - 0 judged markers on 135 windows (stock markers 83,499); draws of seeds 2 to 5 on the same layout: 0 judged markers, 254 of 672 windows with the default draw
+     - a new layout
+   * - wire length
+     - 568,237 um
+     - 570,540 um
+     - a new placement
+   * - bench iteration
+     - 3,109 cycles
+     - 3,109 cycles
+     - the same function
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make views`` builds the 3.1 views in ``build/smr/views``, and their LEF,
+Liberty and SDC are committed in ``views/``, which the ``rebuilt`` check of
+``smr_fast`` compares with the ones built. The LEF is that of release 3.0
+byte for byte. The SHA-256 are those of run r24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - View
+     - Path
+     - SHA-256
+   * - GDS, with the kit's cells merged
+     - ``build/smr/views/smr.gds``
+     - ``2c2d9498bc23cd193daeb96e320b633fcb185403bcf8427d2fef373ee28d242f``
+   * - LEF abstract of the L (that of release 3.0)
+     - ``views/smr.lef``
+     - ``a2a2a3d8fedd0427876a47d5379102ebf8722c05d1d5d599c50784c25ed39210``
+   * - Liberty at SS
+     - ``views/smr_ss.lib``
+     - ``44547297249821382014099b7b912f4695e91e6d2eff0699c2bad1b6fe0fdfe0``
+   * - Liberty at TT
+     - ``views/smr_tt.lib``
+     - ``f724eb381d1e2f70a4d4e5e6ffae381e02cc744167958e243782fa4836f54018``
+   * - Liberty at FF
+     - ``views/smr_ff.lib``
+     - ``cc145b6b09ab2bbb2c2363e26695eed29a72a7d93e91db8fdd071da1662d61f3``
+   * - netlist
+     - ``build/smr/views/smr.v``
+     - ``856d60204e35379ee69b621b1e87505c967218eaf128273727f059988814f820``
+   * - netlist with supply pins
+     - ``build/smr/views/smr_supply.v``
+     - ``52e033cfc80fbab82750b8a66c3cb688ba3361d7eacf3f7740179788ba6267b5``
+   * - SPEF (the kit's one RC corner, the sign-off's extraction)
+     - ``build/smr/views/smr.spef``
+     - ``a917b3ad51de0cf11ffa170fa60af8af6f4c495b3508241b3bc2367807d3be6a``
+   * - SDC, functional mode
+     - ``views/smr_func.sdc``
+     - ``ae84e67af9ae9e646ccd20f797a6c80ffda4a731d212e1b7def05af922109a27``
+   * - SDC, shift mode
+     - ``views/smr_shift.sdc``
+     - ``a07473c9a4b2ba231cf79dc02e6187c9af371efe2ac5bca1aaa60170aff198b7``
+   * - scan chains
+     - ``build/smr/views/smr_scan.txt``
+     - ``7e2bd775b946f0ca980ed05c0e0b24e49a8e81b303812a77e40ab8a81d2ee348``
+
+Open items
+~~~~~~~~~~
+
+Release 3.1 keeps these open items of release 3.0: SRAM timing and power
+on typical-only views; no device-level LVS deck and no antenna rules in the
+kit; no ``OVERLAP`` layer in the kit's technology LEF; no two-input mux cell
+for the spares; the 66 spare flops unknown in the four-state power check;
+the placed standard cells 13% over the requirements' estimate
+(``signoff/pending``); the lock check of commits of release 2.1 or earlier;
+and ``cells = 104000`` in the locked limits. The shift-mode hold of release
+3.0 (+0.262 ps) is closed: both modes end at +4.073 ps. These stand open or
+are new:
+
+- After the repaired global route 7 gcell edges stay one track over their
+  derated capacity at map bank 0's west face, with free tracks on each, and
+  the first route had 61 in one row over the macro (release 3.0: one edge
+  after the repair). The cause is map bank 1's slice, which global
+  placement puts across map bank 0 from its pins: 304 nets cross that macro,
+  most in its upper third, where M6 is the only horizontal layer. A region
+  that held the bank's registers in its channel made placement diverge, a
+  wider keep-out at the pins moved the edges to the macro's east face, and a
+  region that held the bank's whole slice there cost 93 ps of setup after
+  the tree (run r23). Detailed routing leaves no violation.
+- The SRAM figures rest on the kit's views, which charge the clock pin on
+  every edge whatever the chip enable holds. A memory whose view charges
+  less with its chip enable low saves less from the gates, so the top must
+  redo the power analysis with its own memories' views (Integration notes).
+- The map bank gates open on registers alone, so at full load they pass an
+  edge in 80.6% of cycles against 61.7 to 65.7% with a chip enable, about
+  0.5 mW a bank.
+- The DRC deck ran on 135 of the die's 672 windows in each run. Five draws
+  on the release layout (the default of run r23 and ``--only drc --seed``
+  2 to 5, each with its own ``--out``) covered 254 windows together, as
+  ``flow/drc_windows.py`` places their streams, and judged no marker; two
+  streams each hold only part of one cell beside the notch and fall on the
+  window of another stream, so the count may be up to two low. The other
+  418 windows have not been judged.
+- Of the mutants check's two draws, the default leaves three survivors and
+  the seed-2 draw six, and no port of the bench of ``design.json`` shows
+  them. The watches and the stream bench catch all nine in the simulator,
+  but the sign-off's mutants check runs neither (tb/README.rst, Known
+  survivors).
+- The SRAM power of the check counts only known output toggles, and the
+  read data is unknown for a third or more of each window, so the output
+  switching figure is a lower bound.
+
 Release 3.0
 -----------
 

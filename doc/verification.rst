@@ -74,6 +74,22 @@ sign-off's figure in run r21); and the power check of run r21 took its
 windows at 17,763 to 22,313 ns (idle), 16,541 to 30,547 ns (ingest) and
 35,712 to 49,612 ns (full load).
 
+A second bench, ``tb/smr_stream_tb.sv``, streams three sweeps while
+iterations run on the other buffer and compares all nine results with the
+model (chapter Testbench). It runs from random starts and with the macro
+pin watch in the simulator, beside the thirteen runs; the sign-off's bench
+and mutants checks take the bench of ``design.json`` alone.
+
+From release 3.1 each SRAM macro is clocked through a gate of its own, and
+a stopped macro holds its output where the memory model leaves it unknown
+only after a clocked cycle without chip enable. A read that met a stopped
+clock would therefore show as a stale word and not as X, so each wrapper
+asserts that the chip enable implies its gate's enable, and ``make
+check-ram-gate-bad`` shows that a map bank gate blind to the waiting probes
+and a pose table gate held closed both fail. The macro pin watch checks on
+the ungated clock that no point buffer or pose table macro is clocked
+without its chip enable, which only power would otherwise show.
+
 The RTL assertions are armed in each module once its reset has been seen,
 so the runs also pass from random start states of the design. A watch bound
 into every clock gate and SRAM macro checks that gated clocks rise with
@@ -86,7 +102,7 @@ rules and the mutants that only it catches.
 Sign-off
 --------
 
-``signoff run signoff/smr_fast.toml`` is the sign-off of release 3.0 (level
+``signoff run signoff/smr_fast.toml`` is the sign-off of releases 3.0 and 3.1 (level
 ``smr_fast``, ``clk`` at 0.909 ns). It runs the testbench on
 the RTL and on the netlists, coverage and mutants, equivalence, crossings,
 timing in both modes at SS, TT and FF with extracted parasitics, the
@@ -121,9 +137,14 @@ log checks on theirs, and the trial top on the release 1.0 abstract.
    * - log check
      - no unconstrained endpoint, no constraint that matches nothing, no
        illegal macro, no unconnected supply
-   * - power ratios
+   * - power
      - standard-cell power at TT for idle and ingest-only at most 15% and
-       30% of full load
+       30% of full load; from release 3.1 the SRAMs in idle at most 1.0 mW
+       and the block (cells and SRAMs) at most 3.0, 4.0 and 32.0 mW in idle,
+       ingest-only and full load, with each macro's clock-pin power and
+       clock duty; ``make check-own-power-gate-bad`` places a copy of the
+       RTL whose pose table gate is held open, which must fail the SRAM
+       bound
    * - clock gating
      - at least 90% of flops behind a clock gate
    * - SLVT share
@@ -174,8 +195,9 @@ Continuous integration
 
 ``make ci`` runs the model tests, the sign-off groups lock, design, bench,
 coverage and mutants of ``signoff/smr_fast.toml``, the bench from random starts (``make bench-random``)
-and with the watch (``make bench-watch``) with their bad cases
-(``make check-assert-bad check-watch-bad``) and the period's bad case
+and with the watches (``make bench-watch``), the stream bench in both, with their bad cases
+(``make check-assert-bad check-watch-bad check-ram-gate-bad
+check-macro-watch-bad check-stream-bad``) and the period's bad case
 (``make check-bench-period-bad``), the flow through detailed
 placement with the floorplan and log checks, the equivalence of the placed
 netlist with the RTL, the early sign-off run of ``signoff/smr_fast.toml`` on the placed DEF, and the

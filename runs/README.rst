@@ -272,3 +272,75 @@ macros. The record of each run is beside this table.
      - 1
      - 0
      - 28,142, same DEF as r21
+   * - r23a
+     - 86ed339 and the flow of fa0b1a8
+     - GDS, ECO rounds, views, ``power`` sign-off
+     - +37.1
+     - 0
+     - +2.7 (shift)
+     - 3
+     - not run
+     - trial layout of 3.1
+   * - r23b
+     - as r23a, bank slices' registers held in a region
+     - global route, stopped
+     - -904.6
+     - -288,219
+     - -103.3
+     - 8,701
+     - not run
+     - not measured
+   * - r23c
+     - as r23a, 8 um keep-out at the pins of map banks 0 and 3
+     - global route
+     - +20.8
+     - 0
+     - -2.6
+     - 2
+     - not run
+     - not measured
+   * - r23d
+     - as r23a, bank slices held in a region with their logic
+     - global route, stopped
+     - -60.6
+     - -1,996
+     - +4.4
+     - not read (8 at the first route)
+     - not run
+     - not measured
+   * - r23e
+     - de6cab9 (working build)
+     - GDS, ECO rounds
+     - +30.2
+     - 0
+     - +4.1
+     - 7
+     - not run
+     - same DEF as r23
+   * - r23
+     - de6cab9
+     - clean checkout, 3.1 layout, views, sign-off
+     - +30.2 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 7
+     - 0
+     - 28,213
+   * - r24
+     - 25f1ab4
+     - clean checkout, 3.1 layout, views, sign-off with record
+     - +30.2 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 7
+     - 0
+     - 28,213, same DEF as r23
+   * - r25
+     - d51c383
+     - clean checkout, 3.1 layout, views, release sign-off
+     - +30.2 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 7
+     - 0
+     - 28,213, same DEF as r24
