@@ -177,11 +177,11 @@ signoff/smr.power.toml: $(B)/7_eco.odb flow/feed_points.py
 	$(PYTHON) flow/feed_points.py --def $(B)/eco.def --out $@
 
 # picture
-$(B)/smr_placed.png: $(B)/3_3_detail_place.odb flow/picture.tcl
+$(B)/smr_placed.png: $(B)/3_3_detail_place.odb flow/picture.tcl flow/macro_gate.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/3_3_detail_place.def PICTURE_PNG=$@ \
 		$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
-$(B)/smr_routed.png: $(B)/7_eco.odb flow/picture.tcl
+$(B)/smr_routed.png: $(B)/7_eco.odb flow/picture.tcl flow/macro_gate.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/eco.def PICTURE_PNG=$@ PICTURE_WIDTH=600 PICTURE_WIRES=1 PICTURE_GATES=1 \
 		$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1 || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
 

@@ -29,7 +29,7 @@ timing-grade: $(GRADE_DIR)/grade.rst
 
 # the routed sessions run in the timer, whose extraction is the sign-off's. The router's own extraction read the
 # routed 2.1 layout 22 ps worse for setup than the sign-off.
-$(GRADE_DIR)/grade.rst: $(GRADE_DB) flow/grade_sdc.py flow/grade_timing.tcl flow/grade_classes.py \
+$(GRADE_DIR)/grade.rst: $(GRADE_DB) flow/grade_sdc.py flow/grade_timing.tcl flow/macro_gate.tcl flow/grade_classes.py \
 		$(BACKEND_COMMON)
 	@mkdir -p $(GRADE_DIR) $(LOGS)
 	$(PYTHON) flow/grade_sdc.py --sdc $(SDC_FUNC) --period-ns $(GRADE_PERIOD_NS) --out $(GRADE_DIR)/func.sdc

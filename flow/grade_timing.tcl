@@ -9,18 +9,7 @@ set stage [expr {[info exists ::env(GRADE_STAGE)] ? $::env(GRADE_STAGE) : "route
 if {$stage ni {routed cts placed}} { error "GRADE_STAGE is $stage, where routed, cts or placed is due" }
 file mkdir $out
 
-proc macro_gate {pin} {
-    while {[set net [$pin getNet]] ne "NULL"} {
-        set drivers [lmap term [$net getITerms] { if {![$term isOutputSignal]} continue; set term }]
-        if {[llength $drivers] != 1} { return "" }
-        set cell [[lindex $drivers 0] getInst]
-        set master [[$cell getMaster] getName]
-        if {[string match ICG* $master]} { return $cell }
-        if {![string match BUF* $master]} { return "" }
-        set pin [$cell findITerm A]
-    }
-    return ""
-}
+source [file join [file dirname [info script]] macro_gate.tcl]
 
 proc section {dump title} {
     set file [open $dump a]

@@ -48,18 +48,7 @@ set functions {
     u_map_bank0 {map bank 0} u_map_bank1 {map bank 1} u_map_bank2 {map bank 2} u_map_bank3 {map bank 3}
     u_point_buffer0 {point buffer 0} u_point_buffer1 {point buffer 1} u_pose_table {pose table}
 }
-proc clock_gate {pin} {
-    while {[set net [$pin getNet]] ne "NULL"} {
-        set drivers [lmap term [$net getITerms] { if {![$term isOutputSignal]} continue; set term }]
-        if {[llength $drivers] != 1} { return "" }
-        set cell [[lindex $drivers 0] getInst]
-        set master [[$cell getMaster] getName]
-        if {[string match ICG* $master]} { return $cell }
-        if {![string match BUF* $master]} { return "" }
-        set pin [$cell findITerm A]
-    }
-    return ""
-}
+source [file join [file dirname [info script]] macro_gate.tcl]
 
 set labels {}
 set gates {}
@@ -77,7 +66,7 @@ foreach inst [$block getInsts] {
     foreach row [list [lindex $words 0] [lrange $words 1 end]] shift {0.5 -0.5} {
         lappend labels [list $x [expr {$y + $shift * $leading}] [join $row] center]
     }
-    set gate [clock_gate [$inst findITerm clk]]
+    set gate [macro_gate [$inst findITerm clk]]
     if {$gate eq ""} {
         lappend missing $name
         continue
