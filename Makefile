@@ -61,6 +61,7 @@ $(B)/synth.v: $(B)/synth.key
 # scripts that a stage sources besides its own
 STAGE_SOURCES_2_3_pins := flow/pins.txt
 STAGE_SOURCES_3_2_scan_stitch := flow/spares.tcl
+STAGE_SOURCES_5_1_global_route := flow/band_dump.tcl
 
 define stage
 $(B)/$(1).key: $(2) FORCE
@@ -79,7 +80,7 @@ $(foreach index,$(shell seq 1 $(words $(ALL_STAGES))),\
 # clock tree, routing and final stages, which also read the fast corner
 define backend_stage
 $(B)/$(1).key: $(2) FORCE
-	@$$(STAMP) $$@ $(2) flow/$(1).tcl $$(BACKEND_COMMON)
+	@$$(STAMP) $$@ $(2) flow/$(1).tcl $$(STAGE_SOURCES_$(1)) $$(BACKEND_COMMON)
 
 $(B)/$(1).odb: $(B)/$(1).key
 	$$(PNR) flow/$(1).tcl > $$(LOGS)/$(1).log 2>&1 || { tail -40 $$(LOGS)/$(1).log; exit 1; }
@@ -203,11 +204,14 @@ $(B)/smr_units.png: $(B)/3_3_detail_place.odb flow/unit_map.py flow/picture_unit
 $(B)/smr_vt.png: $(B)/7_eco.odb flow/picture_units.py
 	$(GDS_PYTHON) flow/picture_units.py --def $(B)/eco.def --vt $(addprefix --lef ,$(KIT_LEFS)) --png $@
 
-$(B)/smr_congestion.png: $(B)/5_1_global_route.odb flow/picture_units.py
+# M6 usage of the first global route over the placed cells, with the overflow edges of both routes
+$(B)/smr_congestion.png: $(B)/5_1_global_route.odb flow/picture_units.py flow/band_demand.py
 	@: > $(B)/no_units.txt
-	$(GDS_PYTHON) flow/picture_units.py --def $(B)/5_1_global_route.def --units $(B)/no_units.txt \
-		$(addprefix --lef ,$(KIT_LEFS)) --congestion $(B)/reports/5_1_congestion.rpt \
-		--congestion $(B)/reports/5_1_congestion_repaired.rpt --png $@
+	$(PYTHON) flow/band_demand.py --dump $(B)/reports/band_first --log $(LOGS)/5_1_global_route.log --route first \
+		--label "first global route" --heat $(B)/reports/band_first_heat.txt > $(B)/reports/band_first.txt
+	$(GDS_PYTHON) flow/picture_units.py --def $(B)/4_2_shift_hold.def --units $(B)/no_units.txt \
+		$(addprefix --lef ,$(KIT_LEFS)) --heat $(B)/reports/band_first_heat.txt \
+		--congestion $(B)/reports/5_1_congestion.rpt --congestion $(B)/reports/5_1_congestion_repaired.rpt --png $@
 
 $(B)/smr_spares.png: $(B)/7_eco.odb flow/picture_spares.py flow/picture_units.py flow/settings.tcl
 	$(GDS_PYTHON) flow/picture_spares.py --def $(B)/eco.def --settings flow/settings.tcl \
@@ -359,15 +363,17 @@ BAD := tests/cases
 OWN_POWER_ARGS ?=
 export SIM_RTL_RUN SIM_GATE_RUN SIM_ACTIVITY
 
-.PHONY: own-checks own-power own-gating own-slvt own-scan own-xprop own-views-lef own-views-timing own-outline
+.PHONY: own-checks own-power own-gating own-slvt own-scan own-xprop own-views-lef own-views-timing own-outline own-band
+.PHONY: check-own-band-bad
 .PHONY: check-own-bad check-own-power-bad check-own-power-gate-bad check-own-gating-bad check-own-slvt-bad check-own-scan-bad check-own-xprop-bad
 .PHONY: check-own-views-lef-bad check-own-views-timing-bad check-own-views-sdc-bad check-own-outline-bad
 
-own-checks: own-gating own-slvt own-scan own-xprop own-power own-views-lef own-views-timing own-outline
+own-checks: own-gating own-slvt own-scan own-xprop own-power own-views-lef own-views-timing own-outline own-band
 
 # each own check on its bad input
 check-own-bad: check-own-power-bad check-own-power-gate-bad check-own-gating-bad check-own-slvt-bad check-own-scan-bad check-own-xprop-bad \
-	check-own-views-lef-bad check-own-views-timing-bad check-own-views-sdc-bad check-own-outline-bad check-spares-bad
+	check-own-views-lef-bad check-own-views-timing-bad check-own-views-sdc-bad check-own-outline-bad check-spares-bad \
+	check-own-band-bad
 
 own-power:
 	$(PYTHON) flow/checks/own_power.py --out $(OWN_DIR)/power $(OWN_POWER_ARGS)
@@ -383,6 +389,15 @@ own-scan:
 
 own-xprop:
 	$(PYTHON) flow/checks/own_xprop.py --out $(OWN_DIR)/xprop
+
+# the global routes over the memories, from the dumps of the global-route stage
+own-band:
+	$(PYTHON) flow/checks/own_band.py
+
+# the band cases of tests/gen_band_case.py: one within capacity passes, one a track over fails
+check-own-band-bad:
+	$(PYTHON) flow/checks/own_band.py --build $(BAD)/band/pass --out $(OWN_DIR)/band_pass
+	$(call expect_rejection,$(PYTHON) flow/checks/own_band.py --build $(BAD)/band/over --out $(OWN_DIR)/band_over,$(BAD)/band/over)
 
 # drawn shapes of the stream against the L
 own-outline:

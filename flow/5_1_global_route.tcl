@@ -1,10 +1,13 @@
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] band_dump.tcl]
 
 load_corners 4_2_shift_hold
 
 # routes
 set_global_routing_layer_adjustment $signal_layers $grt_adjustment
 route_globally $reports/5_1_congestion.rpt -verbose
+# the guides and geometry of each route, for the band report over the memories (flow/band_demand.py)
+band_dump $reports/band_first $reports/5_1_congestion.rpt
 
 estimate_parasitics -global_routing
 report_timing_stage 5_1_global_route_first
@@ -18,6 +21,7 @@ repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 route_globally $reports/5_1_congestion_repaired.rpt -verbose
+band_dump $reports/band_repaired $reports/5_1_congestion_repaired.rpt
 
 # antennas
 # the kit's LEFs give no antenna ratios, so the repair finds nothing today; it stays for a kit that has them

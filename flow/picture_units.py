@@ -20,6 +20,9 @@ MACRO_COLOUR = 0x808080
 # threshold voltages of the kit's cells by the suffix of their master, and the colour of each
 VT_GROUPS = [('RVT', '_ASAP7_75t_R', 0x4363d8), ('LVT', '_ASAP7_75t_L', 0xffe119), ('SLVT', '_ASAP7_75t_SL', 0xe6194b)]
 MARK_COLOURS = [0xff8c00, 0xff0000]
+# M6 usage of a gcell edge: 80 to 95% of its derated capacity, 95 to 100%, over
+HEAT_COLOURS = [0x3060ff, 0xffff00, 0xff00ff]
+HEAT_LABELS = ['M6 80-95%', 'M6 95-100%', 'M6 over']
 FUNCTIONS = {
     'u_map_bank0': 'map bank 0', 'u_map_bank1': 'map bank 1', 'u_map_bank2': 'map bank 2',
     'u_map_bank3': 'map bank 3', 'u_point_buffer0': 'point buffer 0', 'u_point_buffer1': 'point buffer 1',
@@ -52,6 +55,8 @@ def main():
     parser.add_argument('--settings', default='flow/settings.tcl', help='die and notch of the L')
     parser.add_argument('--png', required=True)
     parser.add_argument('--width', type=int, default=1200)
+    parser.add_argument('--heat', help='M6 usage of each gcell edge over its capacity, from flow/band_demand.py: '
+                        'lines of x0 y0 x1 y1 in um and a level 1 to 3')
     parser.add_argument('--congestion', action='append', default=[],
                         help='congestion report of the router; its overflow edges are marked, first report in orange')
     args = parser.parse_args()
@@ -103,6 +108,8 @@ def main():
     upper = max(y for x, y in corners)
     entries = [(group_layers[index], label) for index, label in enumerate(group_labels)] if groups else []
     mark_layers = [layout.layer(30 + index, 0) for index in range(len(args.congestion))]
+    heat_layers = [layout.layer(40 + level, 0) for level in range(3)] if args.heat else []
+    entries += list(zip(heat_layers, HEAT_LABELS))
     entries += list(zip(mark_layers, ['first route', 'last route']))
     for index, (layer, label) in enumerate(entries):
         y = upper - (index + 1) * 12 * units
@@ -151,6 +158,19 @@ def main():
                                             round(centre_x + half), round(centre_y + half)))
         print(f'{report}: {len(boxes)} overflow edges')
 
+    # M6 usage by gcell edge, three levels
+    if args.heat:
+        count = 0
+        for line in open(args.heat):
+            words = line.split()
+            if len(words) != 5 or words[4] not in ('1', '2', '3'):
+                print(f'picture_units: unreadable heat line {line.strip()}', file=sys.stderr)
+                return 2
+            x0, y0, x1, y1 = (round(float(value) * units) for value in words[:4])
+            top.shapes(heat_layers[int(words[4]) - 1]).insert(db.Box(x0, y0, x1, y1))
+            count += 1
+        print(f'{args.heat}: {count} gcell edges drawn')
+
     view = lay.LayoutView()
     view.set_config('background-color', '#000000')
     view.set_config('grid-visible', 'false')
@@ -159,7 +179,9 @@ def main():
     index = view.show_layout(layout, False)
     for layer, colour, dither in [(outline, 0xffffff, 0)] + [(layer, colour, 0) for layer, colour in
                                                              zip(group_layers, colours)] + \
-                                 [(macro_layer, MACRO_COLOUR, 0), (label_layer, 0xffffff, 0)] + \
+                                 [(macro_layer, MACRO_COLOUR, 0)] + \
+                                 [(layer, colour, 0) for layer, colour in zip(heat_layers, HEAT_COLOURS)] + \
+                                 [(label_layer, 0xffffff, 0)] + \
                                  [(layer, colour, 0) for layer, colour in zip(mark_layers, MARK_COLOURS)]:
         properties = lay.LayerProperties()
         properties.source_layer_index = layer
