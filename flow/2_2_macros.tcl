@@ -32,7 +32,9 @@ set west_x [snap_up [expr {$die_x0 + $bank_width + $channel}] $grid_x]
 set north_y [snap_down [expr {$die_y1 - $bank_height}] $grid_y]
 set below_y [snap_down [expr {$north_y - $macro_stack_gap - $bank_height}] $grid_y]
 
-dict set anchors southeast_west [list [snap_down [expr {$east_x - $channel - $bank_width}] $grid_x] $die_y0]
+# map bank 0 against the notch's south edge, the channel to map bank 1 narrowed to its pin escapes
+dict set anchors southeast_west [list [snap_down [expr {$east_x - $channel_southeast - $bank_width}] $grid_x] \
+    [snap_down [expr {[lindex $notch 1] - $bank_height}] $grid_y]]
 dict set anchors southeast_east [list $east_x $die_y0]
 dict set anchors northwest_west [list $die_x0 $north_y]
 dict set anchors northwest_east [list $west_x $north_y]

@@ -65,6 +65,65 @@ foreach net_name {VDD VSS} {
 }
 puts "supply straps cut back to the die: $clipped"
 
+# M6 straps over the memories
+# over a memory M6 is the only horizontal signal layer; in the bands that m6_strap_free_bands names, the M6 straps
+# over the memory and its halo give way to signal tracks, and the memory keeps its supply through its M5 straps,
+# which join the M6 straps beyond the band
+proc via_touches {box layer} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} { set via [$box getBlockVia] }
+    if {$via eq "NULL"} { return 0 }
+    expr {[[$via getBottomLayer] getName] eq $layer || [[$via getTopLayer] getName] eq $layer}
+}
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+set cut_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach {pattern low high} $m6_strap_free_bands {
+        if {![string match $pattern [$inst getName]]} continue
+        set bbox [$inst getBBox]
+        lappend cut_boxes [list [expr {[$bbox xMin] - $halo_dbu}] [expr {[$bbox yMin] + round($low * $dbu)}] \
+            [expr {[$bbox xMax] + $halo_dbu}] [expr {min([$bbox yMax], [$bbox yMin] + round($high * $dbu))}]]
+    }
+}
+set m6_cut 0
+set m6_vias 0
+# a strap cut at one memory may cross another, so the passes repeat until one cuts nothing
+while {1} {
+    set before [expr {$m6_cut + $m6_vias}]
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                foreach cut $cut_boxes {
+                    lassign $cut cx0 cy0 cx1 cy1
+                    if {[$box isVia]} {
+                        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                        if {$x > $cx0 && $x < $cx1 && $y > $cy0 && $y < $cy1 && [via_touches $box M6]} {
+                            odb::dbSBox_destroy $box
+                            incr m6_vias
+                            break
+                        }
+                        continue
+                    }
+                    if {[[$box getTechLayer] getName] ne "M6"} continue
+                    if {[$box yMax] <= $cy0 || [$box yMin] >= $cy1 || [$box xMax] <= $cx0 || [$box xMin] >= $cx1} continue
+                    set layer [$box getTechLayer]
+                    set shape [$box getWireShapeType]
+                    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+                    odb::dbSBox_destroy $box
+                    if {$x0 < $cx0} { odb::dbSBox_create $swire $layer $x0 $y0 $cx0 $y1 $shape }
+                    if {$x1 > $cx1} { odb::dbSBox_create $swire $layer $cx1 $y0 $x1 $y1 $shape }
+                    incr m6_cut
+                    break
+                }
+            }
+        }
+    }
+    if {$m6_cut + $m6_vias == $before} break
+}
+puts "M6 straps cut over the memories: $m6_cut, vias to M6 removed: $m6_vias"
+
 # block pins
 # pdngen also pins the ends of the rails and lower straps where they meet the die edge, so each supply pin
 # is rebuilt from its M8 and M9 shapes alone, which are the only layers the top may join, cut back to the die

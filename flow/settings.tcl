@@ -32,6 +32,12 @@ set clock_layers M4-M7
 set macro_grid {0.432 2.16}
 set macro_halo 2.0
 set channel 30.0
+# map banks 0 and 1: bank 1 stands at the east edge from the south edge up, bank 0 against the notch's south
+# edge, so that under bank 0 a corridor of 41 um joins bank 1's pins to the core on every layer; the channel
+# between them holds only bank 1's pin escapes. With bank 0 on the south edge and a 30 um channel (release 3.1),
+# 729 of bank 1's named cells stood west of bank 0, and 257 nets crossed bank 0 on M6, the only horizontal layer
+# over a memory, which left gcell edges over their capacity at the first and the repaired global route
+set channel_southeast 10.0
 # instance, master, orientation, and the slot of its pair that it is pushed into
 # the inner bank of each pair faces the core logic and the outer one the channel between them, so that each
 # bank's slice sits beside its own pins and no bank's pin wires cross the other macro
@@ -95,6 +101,10 @@ set grid_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set grid_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
 set grid_m8 {width 1.6 spacing 1.6 pitch 25.0 offset 4.0}
 # twelve M9 pairs span the whole width, so that a bump column at either edge finds a strap of its rail
+# bands over the memories where the M6 straps give way to signal tracks: instance pattern, and the band's lower
+# and upper edge above the memory's lower edge in um. None in the release: every band tried moved the drop at
+# the memory it freed over 1.5% or left the overflow where it was (run record r26)
+set m6_strap_free_bands {}
 set grid_m9 {width 1.6 spacing 1.6 pitch 24.9 offset 1.3}
 
 # constraints

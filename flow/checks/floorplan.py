@@ -222,9 +222,9 @@ def main():
                      f"{macros[name]['master']} in {actual}")
         group, _, slot = anchor.rpartition("_") if anchor.endswith(("_west", "_east")) else (anchor, "", "single")
         placed_plan.setdefault(group, {})[slot] = boxes[name]
-    channel = float(settings["channel"])
     for group, pair in placed_plan.items():
         if set(pair) == {"west", "east"}:
+            channel = float(settings.get(f"channel_{group}", settings["channel"]))
             gap = pair["east"][0] - pair["west"][2]
             check.expect(abs(gap - channel) <= 3.0, f"pair at {group} keeps the channel between its macros",
                          f"{gap:.2f} um, planned {channel:.1f}")
@@ -233,8 +233,14 @@ def main():
         check.expect(notch[0] - box[2] <= 1.0 and die[3] - box[3] <= 2.2 and box[2] <= notch[0] + TOLERANCE,
                      "pose table on the north edge against the notch", f"{box}")
     if "southeast" in placed_plan:
-        check.expect(all(box[1] <= die[1] + 1.0 and box[0] >= notch[0] for box in placed_plan["southeast"].values()),
-                     "banks 0 and 1 at the southeast corner")
+        pair = placed_plan["southeast"]
+        check.expect(all(box[0] >= notch[0] for box in pair.values()), "banks 0 and 1 in the southeast leg")
+        if "east" in pair:
+            check.expect(pair["east"][1] <= die[1] + 1.0 and die[2] - pair["east"][2] <= 1.0,
+                         "bank 1 at the southeast corner", f"{pair['east']}")
+        if "west" in pair:
+            check.expect(0.0 <= notch[1] - pair["west"][3] <= 2.2, "bank 0 against the notch's south edge",
+                         f"{pair['west']}")
     if "northwest" in placed_plan:
         check.expect(all(box[0] <= 100.0 and box[3] >= die[3] - 2.2 for box in placed_plan["northwest"].values()),
                      "banks 2 and 3 at the northwest corner")
