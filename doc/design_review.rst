@@ -296,3 +296,71 @@ under the abstract of release 3.0, was reviewed before its work began.
        does.
      - the RTL (``u_gate_ram`` in the three wrappers); the sign-off's
        ``clocks`` and ``slack`` checks in shift mode, runs r23 to r25
+
+Release 3.2 plan review
+-----------------------
+
+The plan of release 3.2, which removes the global-route overflow over map
+bank 0 at its cause and widens the DRC draws under the abstract of release
+3.0, was reviewed before its work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - A count of the nets that cross a whole memory cannot fail: bank 0 is
+       about 147 gcell rows tall and takes some 880 crossings at six
+       derated M6 tracks a row, so 3.1's crossings would pass while 61 edges
+       overflowed in one row.
+     - high
+     - Demand is judged in each gcell row and each 5.4 um band over each
+       memory, from the router's guides, against the derated capacity.
+     - ``flow/band_demand.py`` (its capacity model checked against the
+       router on every reported edge over a memory); the own check
+       ``own_band.py`` in ``make signoff``; ``make check-own-band-bad``;
+       band tables of runs r26 and r27
+   * - J2
+     - Ideas judged at placement against sign-off targets: on 3.0 the
+       router read +25.5 ps of setup and +4.5 ps of hold where the sign-off
+       read +33.2 and +2.73 ps, and the global-route wire is not the routed
+       one.
+     - medium
+     - 3.1's own figures at each stage are measured first, ideas are
+       screened against them, and the best are taken through detailed
+       routing and the sign-off before the choice.
+     - run record r26 (section 1 and the trial table; trials d1 and j1
+       through the sign-off's timing and layout checks)
+   * - J3
+     - At most three of the six 256x256 memories can back onto an edge, the
+       others have logic on both sides, and a closed pair can leave a spare
+       group with no place.
+     - medium
+     - The arrangement states which unit stands on each side of each free
+       memory; the M6 straps over the memories are tried as a second idea;
+       the spare stage is watched.
+     - run record r26 (trial a2 stopped at the spare stage; trials b1 to i1
+       on the straps); the spare table of run r27
+   * - J4
+     - DRC over the whole die cannot be reached: notch windows hold no
+       layout, the draw favours wired windows, and "until a draw adds none"
+       would stop early while the notes claimed the die.
+     - medium
+     - Coverage counted over the 562 windows that hold layout, a stated
+       number of draws (16 beyond the default), the coverage after each
+       draw and the kinds of windows never drawn reported; no claim of the
+       whole die.
+     - ``flow/drc_windows.py``; the DRC draws of run r27 (Release notes,
+       Release 3.2)
+   * - J5
+     - Draws and fixes after the release run would change the GDS that the
+       record and views describe, and a new layout fails ``record`` and
+       ``rebuilt`` until its views and rows are committed.
+     - medium
+     - The draws and any fix are made on the candidate before ``--record``.
+     - run r27 (draws on the candidate's GDS) before run r28 (record)

@@ -687,17 +687,35 @@ shape outside the L (Verification, Sign-off).
           | B2 ch B3        de-skew   PT |
           |                              |  notch (front-end)
           |                              +------------------------+ 127.44
-          | PB0 ch PB1   issue  transform  voxel  probe            |
-          |              jacobian  accum  regs      B0 ch B1       |
+          | PB0 ch PB1   issue  transform  voxel  probe   B0 |    |
+          |              jacobian  accum  regs  corridor     | B1 |
         0 +-------------------------------------------------------+
           0        south-edge pins       167.832                279.72
 
 Every macro has its pins on its west edge on M4, and the macros keep R0 or MY
 so that those pins stay horizontal. Map banks 0 and 1 sit in the southeast
-corner and banks 2 and 3 in the northwest corner, each pair 30 um apart, so
-each leg of the L carries one bank pair. The inner bank of each pair (bank 0
-in R0, bank 3 in MY) faces the core logic, and the outer bank (bank 1 in R0,
-bank 2 in MY) faces the channel. In r03 both banks of a pair faced the
+leg and banks 2 and 3 in the northwest corner, so each leg of the L carries
+one bank pair. The inner bank of each pair (bank 0 in R0, bank 3 in MY)
+faces the core logic, and the outer bank (bank 1 in R0, bank 2 in MY) faces
+the channel. Banks 2 and 3 stand 30 um apart. Since release 3.2 map bank 1
+stands at the east edge from the south edge up (y = 0 to 84 um) and map
+bank 0 against the notch's south edge (y = 43.2 to 127.2 um), 10 um west of
+bank 1, so that the channel between them holds only bank 1's pin escapes and
+a corridor of 41 um under bank 0 joins bank 1's slice to the core on every
+layer. In release 3.1 both stood on the south edge 30 um apart: 729 of bank
+1's 1,061 named cells stood west of bank 0, 257 nets crossed bank 0 on M6,
+the only horizontal layer over a memory, and the first global route left 61
+gcell edges over their derated capacity in one row across bank 0 (7 after
+the repaired route). With the 3.2 places 109 of bank 1's cells stand beyond
+bank 0, 96 nets cross it, its highest 5.4 um band is at 76% of its derated
+M6 capacity, and no gcell edge is over after either route. Raising bank 0
+with the 30 um channel still left bank 1's logic beside bank 0 and edges over
+at its west face, and letting the M6 straps over the memories give way in
+bands raised the drop at the memory freed over 1.5% or left the overflow
+(run record r26, which gives every arrangement tried and its figures).
+``flow/band_demand.py`` measures the M6 usage over each memory from the
+router's guides after each global route, and the own check ``own_band.py``
+fails on any gcell edge or band over its derated capacity. In r03 both banks of a pair faced the
 channel, but the two bank slices did not fit in it, so the slice of the inner
 bank was placed on the far side of its macro and its 523 pin wires crossed
 the macro on M6. That was the cause of 13 of the 18 gcell edges over
@@ -1650,7 +1668,7 @@ Power grid and IR drop
 
 The grid has M1 and M2 followpins, M5 straps (0.12 um at a 5.4 um pitch) and
 M6 straps (0.288 um at 5.4 um) over the core and over every macro, M7 straps
-(0.544 um at 21.6 um), and M8 and M9 straps of 1.6 um that are the macro's
+(0.544 um at 10.8 um), and M8 and M9 straps of 1.6 um that are the macro's
 ``VDD`` and ``VSS`` pins. The M8 pairs run at a 25 um pitch from y = 4 um.
 The M9 pairs run at a 24.9 um pitch from x = 1.3 um, so that twelve pairs
 span the whole width and a bump column at either edge finds a strap of its
@@ -1673,6 +1691,18 @@ from x = 4 um and ended 22 um short of the east edge, where the VSS bump
 column found no strap, and ``VSS`` dropped 2.94%. The bump pitch and pad
 size are assumptions of this block, and the chip's own grid adds its drop on
 top (Integration notes, section Supply).
+
+Over a memory M6 is the only horizontal signal layer, and its straps take
+about one gcell row in each 5.4 um. The grid stage can let the M6 straps
+over a memory and its halo give way in named bands (``m6_strap_free_bands``
+in ``flow/settings.tcl``), the memory keeping its supply through its M5
+straps to the M6 straps beyond the band. Release 3.2 names no band: with
+whole memories freed the drop reached 29.5% at map bank 3, fed through
+170 um of M5, and with bank 0's lowest 21.6 um freed it reached 1.55% on
+VSS at bank 0, which against the notch has no bump above it (run record
+r26). With bank 0 against the notch and every strap in place the worst drop
+is 1.45% on VDD at bank 0 and 1.44% on VSS (run r27), against 1.38% and
+1.21% in release 3.1, within the 1.5% that the release holds.
 
 Scan
 ----

@@ -102,12 +102,18 @@ rules and the mutants that only it catches.
 Sign-off
 --------
 
-``signoff run signoff/smr_fast.toml`` is the sign-off of releases 3.0 and 3.1 (level
+``signoff run signoff/smr_fast.toml`` is the sign-off of releases 3.0 to 3.2 (level
 ``smr_fast``, ``clk`` at 0.909 ns). It runs the testbench on
 the RTL and on the netlists, coverage and mutants, equivalence, crossings,
 timing in both modes at SS, TT and FF with extracted parasitics, the
 layout checks, power, IR drop, DRC and LVS. Only its verdict SIGNOFF PASS
-signs the design off. Items that are not met yet stand in ``signoff/pending``
+signs the design off. Its DRC runs the kit's deck on a fifth of the die's
+672 windows of about 10 um, drawn so as to favour windows with many signal
+wires; ``--only drc --seed N`` with its own ``--out`` draws others, and
+``flow/drc_windows.py`` counts the windows that a set of draws checked
+together, over the 562 that hold layout (the 110 wholly in the notch hold
+none), after each draw, with the kinds of the windows never drawn. No set of
+draws here covers the whole die (Release notes, Release 3.2, DRC). Items that are not met yet stand in ``signoff/pending``
 with their figures. ``make signoff`` builds the layout from the RTL through
 the two ECO rounds, runs the command, and then runs the project's own
 scripts on the database after the ECO rounds, whatever the command found.
@@ -122,7 +128,10 @@ the SS Liberty, an input budget of the standalone SDC 20 ps late), the LEF
 check also on the release 1.0 abstract, and the outline check on the layout
 with one row put back on the south edge by ``tests/edge_row_back.py``.
 ``make check-spares-bad`` runs the spare-cell check on the layout with one
-group taken out by ``tests/drop_spare_group.py``. CI runs the floorplan and
+group taken out by ``tests/drop_spare_group.py``. ``make check-own-band-bad``
+runs the band check on the two cases of ``tests/gen_band_case.py``: five
+nets across a memory within capacity must pass, seven one track over must
+fail. CI runs the floorplan and
 log checks on theirs, and the trial top on the release 1.0 abstract.
 
 .. list-table::
@@ -168,6 +177,14 @@ log checks on theirs, and the trial top on the release 1.0 abstract.
      - every group of the grid present with every kind and count, gate
        inputs and flop D on the group's tie net, gate outputs open, every
        standard cell within 40 um of a group's centre
+   * - routing over the memories
+     - after the first and after the repaired global route, no gcell edge
+       over its derated capacity, and the M6 demand over each memory within
+       its derated capacity in every gcell row and every 5.4 um band
+       (``own_band.py``, through ``flow/band_demand.py``, whose model of the
+       router's capacity must agree with every capacity that the router
+       reports over a memory and with the router's count of M6 edges over,
+       or the check cannot run)
    * - hold in each mode
      - worst hold at FF of each mode and of each scan input, on the
        delivered layout with the sign-off's extraction and the constraints
