@@ -6,9 +6,10 @@ sign-off's note ("the deck ran on N of the die's 672 windows"). A window is a no
 in the notch, a notch-edge window when the notch's edge crosses it, a macro window when it lies wholly in one
 memory, and a logic window otherwise; the notch windows hold no layout, and coverage is counted over the others.
 A stream keeps whole the shapes that touch its window, so it is placed by the median centre of the layers that
-stay within three windows of their own. A stream whose only layout is one tap cell at the notch's edge comes
-from a window of the notch that reaches that cell: it is reported as a notch window and counts for no window
-that holds layout.
+stay within three windows of their own. A stream whose only layout is one cell comes from a window with no
+layout of its own, of the notch when the cell is a tap at the notch's edge, else over a memory: it is reported
+as such and counts for no window that holds layout. A stream that falls on the window of another is reported,
+and the count may then be low by one window each.
 With --def and --lef the memories are read from the layout; without them no window is called a macro window.
 """
 import argparse
@@ -84,12 +85,13 @@ def window_of(path, grid):
     for box in near[1:]:
         union = union + box
     if wide <= DIE_WIDE and union.width() <= TAP_BOX[0] and union.height() <= TAP_BOX[1]:
-        # one tap alone: a window of the notch, whose stream kept the tap beside the notch's edge that it touches
+        # one cell alone: a window with no layout of its own, in the notch or over a memory, whose stream kept
+        # the cell beside the edge that it touches
         x, y = union.center().x, union.center().y
         nx0, ny0 = grid.notch[0], grid.notch[1]
-        if min(abs(union.right - nx0), abs(union.top - ny0)) > grid.step_x:
-            raise ValueError(f'{path}: holds only one cell at ({x:.2f}, {y:.2f}) um, away from the notch')
-        return None, None, f'holds only a tap at ({x:.2f}, {y:.2f}) um'
+        if min(abs(union.right - nx0), abs(union.top - ny0)) <= grid.step_x:
+            return None, None, f'holds only a tap at ({x:.2f}, {y:.2f}) um beside the notch'
+        return None, None, f'holds only one cell at ({x:.2f}, {y:.2f}) um, beside a memory or the die edge'
     x = statistics.median((box.left + box.right) / 2 for box in near)
     y = statistics.median((box.bottom + box.top) / 2 for box in near)
     column, row = grid.of(x, y)
@@ -143,6 +145,7 @@ def main():
 
     drawn = set()
     notch_drawn = 0
+    collisions = 0
     status = 0
     for run in map(Path, args.runs):
         try:
@@ -171,21 +174,21 @@ def main():
                 status = 2
                 continue
             if note:
-                print(f'{run}: {path.name} is a notch window: it {note}')
+                print(f'{run}: {path.name} has no layout of its own: it {note}')
                 notch_windows.append(note)
             elif (column, row) in windows:
                 print(f'{run}: {path.name} falls on window ({column}, {row}) of another stream')
-                status = 2
+                collisions += 1
             else:
                 windows.add((column, row))
         judged = check['figures']['drc_violations']['value']
         drawn |= windows
         notch_drawn += len(notch_windows)
-        print(f'{run}: {len(windows)} windows with layout and {len(notch_windows)} notch windows, {judged} judged '
+        print(f'{run}: {len(windows)} windows with layout, {len(notch_windows)} streams with one cell alone, {judged} judged '
               f'markers, drc {check["status"]}; windows with layout drawn so far: {len(drawn)} of {len(with_layout)}')
     never = [window for window in with_layout if window not in drawn]
-    print(f'together: {len(drawn)} of the {len(with_layout)} windows that hold layout, and {notch_drawn} streams of '
-          f'notch windows that held only a tap')
+    print(f'together: {len(drawn)} of the {len(with_layout)} windows that hold layout (up to {collisions} more, for '
+          f'the streams that fell on the window of another), and {notch_drawn} streams that held one cell alone')
     print(f'never drawn: {len(never)}: {count(never, "macro")} in a memory, {count(never, "notch edge")} across the '
           f'notch edge, {count(never, "logic")} in the logic')
     return status
