@@ -363,4 +363,7 @@ bank 0 at its cause and widens the DRC draws under the abstract of release
        ``rebuilt`` until its views and rows are committed.
      - medium
      - The draws and any fix are made on the candidate before ``--record``.
-     - run r27 (draws on the candidate's GDS) before run r28 (record)
+     - run r27: 16 draws on the candidate's GDS, of which seeds 2 to 4
+       ended before the record run r28 and seeds 5 to 17 ran beside it (a
+       deviation that the release notes state); no draw judged a marker, so
+       no fix was due

@@ -4,11 +4,11 @@ Integration notes
 ``smr`` is delivered as a flat hard macro with its GDS, LEF, Liberty views for
 the SS, TT and FF corners, gate-level netlist, SPEF and SDC. One instance sits
 in the localization processor with the lidar front-end in its northeast
-notch. The delivered layout is that of release 3.0, the 1.1 GHz speed grade
-of release 2.1 under the same abstract, a new base-layer implementation with
-the 2.1 function in its sources (see Release 3.0 at the top, which gives
-each figure of release 3.0 that the top needs; the sections below it keep
-the figures of the runs they name). Release 2.1 was a metal-only change of
+notch. The delivered layout is that of release 3.2, a new placement of
+release 3.1 (SRAM clocks gated) with map bank 0 moved, under the abstract of
+release 3.0, the 1.1 GHz speed grade of release 2.1 (see Release 3.2, 3.1 and
+3.0 at the top, which give each figure of those releases that the top needs;
+the sections below them keep the figures of the runs they name). Release 2.1 was a metal-only change of
 release 2.0 that added the correspondence gate on spare cells (see Release
 2.1 at the top). Release 2.0 was a new placement and routing of the frozen
 RTL under the abstract of release 1.1, with spare cells for metal-only fixes
@@ -747,6 +747,116 @@ The L in the top's tools
 ``scan_en``
    Its settling before shift and capture is not timed by the macro (see
    Test).
+
+Release 3.2 at the top
+----------------------
+
+Release 3.2 is release 3.1 with map bank 0 moved against the notch's south
+edge and the channel to map bank 1 narrowed, so that no global route over a
+memory passes its capacity (Release notes, Release 3.2). The RTL, function,
+``ID`` (0x534D_5202), clocks, constraints, pins, outline and abstract are
+those of release 3.1: the LEF is that of releases 3.0 and 3.1 byte for byte,
+so a top that integrated release 3.1 takes release 3.2 with new timing
+views, a new GDS and netlists. It is a new placement and routing, so every
+mask changes. Release 3.2 is commit d0c4c7b, signed off by run r29.
+
+.. list-table:: What release 3.2 changes for the top
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Change
+   * - ``smr.lef``
+     - none
+   * - ``smr_ss.lib``, ``smr_tt.lib``, ``smr_ff.lib``
+     - new arcs, leakage and pin loads of the new layout
+   * - ``smr_func.sdc``, ``smr_shift.sdc``
+     - the budgets of release 3.0 with the clock arrivals of the 3.2 layout
+   * - ``smr.gds``, ``smr.v``, ``smr_supply.v``, ``smr.spef``, ``smr_scan.txt``
+     - a new layout: map bank 0 at x = 202.608 to 235.858 um, y = 43.2 to
+       127.2 um (3.1: x = 182.736, y = 0); the other memories, the grid and
+       the supply pins as in release 3.1; 8 chains of 1,318 or 1,319 flops
+       in a new order
+
+The memories are black boxes to the top, so the new place of map bank 0
+changes nothing it keeps clear; the macro ends 0.24 um below the notch's
+south edge, and the notch stays free on every layer.
+
+.. list-table:: Arrivals and budgets in the standalone SDC of release 3.2, run r27 (ps)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - SS (maximum delays)
+     - FF (minimum delays)
+   * - ``clk`` arrival
+     - 368.238 late (``u_map_bank1.g_entry[2].word[6]``)
+     - 182.430 early (``u_map_bank1.read_kz[2]``)
+   * - ``axi_clk`` arrival
+     - 377.916 late (``u_axi.req_wdata[26]``)
+     - 191.029 early (``u_axi.req_wdata[26]``)
+   * - point-stream inputs / ``pt_ready``
+     - 718.238 input, -18.238 output
+     - 182.430 input, -182.430 output
+   * - map-stream inputs / ``map_ready``, ``irq``
+     - 868.238 input, 131.762 output
+     - 182.430 input, -182.430 output
+   * - AXI4-Lite inputs / outputs
+     - 1,277.916 input, 522.084 output
+     - 191.029 input, -191.029 output
+   * - ``axi_rst_n`` to ``s_axi_bvalid``, ``s_axi_rvalid``
+     - 986.084 (1,364 less the late ``axi_clk`` arrival); 2,086.399 in shift
+     -
+   * - reset ports to their synchronizers
+     - 909, without clock latency
+     -
+
+The top must time each port path again with the 3.2 Liberty views and its
+own delays, as for release 3.1, and keep the 20 ps limit on the skew between
+the two clock ports.
+
+Power of the block in the three windows of the power check, at TT with the
+bench at 0.909 ns, run r27 (mW):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Window
+     - Standard cells
+     - SRAMs
+     - Block
+     - Release 3.1 block
+   * - idle
+     - 1.270
+     - 0.902
+     - 2.172
+     - 2.198
+   * - ingest-only
+     - 1.836
+     - 0.964
+     - 2.801
+     - 2.840
+   * - full load
+     - 17.059
+     - 11.079
+     - 28.139
+     - 28.375
+
+The macros' clock duty is that of release 3.1: none in idle, 0.4% and 1.7%
+at point buffer 1 and the pose table in ingest-only, 80.5 to 80.8% at the
+map banks and 6.7% at point buffer 0 at full load. The SRAM figures rest on
+the kit's views, as the notes of release 3.1 say. The sign-off's power at
+full load, with 6 mW stated for each 256 x 256 macro and 2 mW for the pose
+table, is 67.909 mW (release 3.1: 68.243 mW).
+
+Static IR drop of the 3.2 layout, with the feed points of the same bumps and
+the current of its own power figure: ``VDD`` 1.45% (10.2 mV, at map bank 0)
+and ``VSS`` 1.44% (10.1 mV, at a clock buffer beside map bank 0), against
+1.38% and 1.21% in release 3.1. Map bank 0 now stands against the notch,
+where no bump feeds it from above. Both stay below those of release 3.0
+(1.50% and 1.53%), so the top keeps at least the share that the release 2.1
+notes leave it.
 
 Release 3.1 at the top
 ----------------------

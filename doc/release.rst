@@ -18,6 +18,350 @@ it passes the release bars. A release is made in three steps:
    README, these notes and the integration notes name it and its run, and
    later commits add the run record and documents only.
 
+Release 3.2
+-----------
+
+Release 3.2 of the ``smr`` hard macro is commit d0c4c7b, release 3.1 with
+map bank 0 moved against the notch's south edge and the channel between map
+banks 0 and 1 narrowed from 30 to 10 um, at the level ``smr_fast`` and under
+the abstract of releases 3.0 and 3.1. The RTL, function, clocks,
+constraints, outline and pins are those of release 3.1. Run r29 checked out
+that commit into an empty folder, with an empty build, and ran ``make
+signoff THREADS=8 SIGNOFF_ARGS=--release``::
+
+   SIGNOFF PASS smr_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with ``record`` 18 of 18 and ``rebuilt`` 6 of 6. Every own script passed and
+the target exited 0 after 59 minutes (``runs/r29_release.rst``). Run r28 made the record that it
+checks (``--record`` at commit 090c524, ``runs/r28_signoff.rst``). Run r27
+is the first sign-off of the candidate, commit e917f8b, and the 16 further
+DRC draws on its GDS (``runs/r27_candidate.rst``); run r26 is the study that
+measured the 3.1 layout and screened the arrangements
+(``runs/r26_study.rst``). Runs r27, r28 and r29 built the same routed DEF
+byte for byte.
+
+Why
+~~~
+
+After the first global route of the 3.1 layout 61 gcell edges stood one
+track over their derated capacity, 59 of them on M6 in one row across map
+bank 0, and after the repaired route 7 at bank 0's west face. Over a memory
+M6 is the only horizontal layer. Map bank 1 stood at the east edge facing a
+30 um channel, with bank 0 between that channel and the core: 729 of bank
+1's 1,061 named cells stood west of bank 0, and 257 nets crossed it, most in
+its upper third, where the bands of 5.4 um reached 100% of their derated
+capacity (run r26, section 1, which also gives the band demand over the other
+six memories: map bank 3 92%, point buffer 1 78%, the others lower but for
+the pose table's lowest band, which the notch's edge leaves with few
+tracks).
+
+The arrangements tried and the one chosen
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r26 screened seventeen trials at placement, after the tree and at both
+global routes against 3.1's figures at the same stages, and took two
+through detailed routing and the sign-off's timing and layout checks. Three
+ideas were tried, alone and together:
+
+- Map bank 0 against the notch's south edge, so that a 41 um corridor under
+  it joins map bank 1's pins to the core. With the 30 um channel it halved
+  the nets across bank 0 but bank 1's logic still stood beside bank 0, and
+  edges stayed over at its west face (trial a1: 3 and 2).
+- The M6 straps over a memory giving way to signal tracks, over whole
+  memories or over the bands at 75% or more. Whole memories fed through M5
+  alone dropped 12% to 29.5% (b1); bands over bank 0 raised its drop to
+  1.55% on VSS (d1, h1) and left edges over at its face or in the logic
+  (d1, h1, i1, j2).
+- Other places: map bank 1 in MY against bank 0's back left a spare group no
+  place (a2); bank 0 at half height and one band arrangement missed a
+  memory's clock target by more than a tree step (e1, g2); bank 1 raised
+  left 9 and 6 edges (c3). A lower placement density cleared both routes
+  but cost 2.7% of wire (f1).
+
+The chosen arrangement (trial j1) narrows the channel to 10 um, which leaves
+room between the banks for bank 1's pin escapes alone, so that its slice
+stands in the corridor: 109 of its cells stand beyond bank 0 (3.1: 729), 96
+nets cross bank 0 (257), and its highest band is at 76% (100%). No gcell
+edge is over after the first or the repaired global route, the routed wire
+is the shortest of the trials taken to the sign-off, and every other target
+holds. The Design specification (Floorplan, and Power grid and IR drop) says
+why.
+
+Release 3.1 and 3.2 compared
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 3.1 column is from run r24 and the measurements of run r26 on the same
+layout, the 3.2 column from run r28 (the sign-off and own scripts) and run
+r27 (grades, band tables and DRC draws on the same DEF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 26 28
+
+   * - Figure
+     - 3.1 (r24)
+     - 3.2 (r28)
+     - Cause of the move
+   * - setup at SS
+     - +30.2 ps (``u_issue.issue_point[26]`` to ``u_transform.g_five.product[3][21]``)
+     - +29.5 ps (``u_probe.res_normal[33]`` to ``u_jacobian.product[1][27]``)
+     - a new placement and tree; the repair aims 15 ps as before
+   * - setup by class, routed (grade at 0.850 ns, shifted by 59 ps)
+     - multipliers +30.2, bank loop +41.0 (banks 0 to 3 inside: +41.0, +49.3, +52.7, +59.6), macro gate enables +166.8, rest +40.7 ps; SRAM inputs and outputs and every port group above +59 ps
+     - multipliers +29.5, bank loop +36.4 (+36.4, +63.1, +44.9, +36.8), macro gate enables +162.3, rest +35.6 ps; SRAM inputs and outputs and every port group above +59 ps
+     - bank 0's slice now stands beside its pins under the notch and bank 1's in the corridor under bank 0, which shortens bank 1's loop and lengthens bank 0's and bank 3's
+   * - hold at FF, functional
+     - +4.073 ps (``u_map_bank1.cmd_done`` to ``u_map_bank1.near_kz[1][0]/SI``)
+     - +5.305 ps (``u_map_bank3.g_entry[2].word[94]`` to ``u_map_bank3.near_kz[1][6]/SI``)
+     - a new layout; the rounds keep 1 ps in hand as before, and none was needed
+   * - hold at FF, shift
+     - +4.073 ps (the same endpoint)
+     - +5.305 ps (the same endpoint)
+     - both modes are timed afresh after the functional round, and were at 1 ps or more
+   * - worst scan input, shift
+     - +4.405 ps (``scan_in[7]``)
+     - +8.273 ps (``scan_in[7]`` to ``u_pose_table.g_staging[7].value[2]``)
+     - a new chain order
+   * - scan shift setup at SS
+     - +341 ps (``axi_rst_n`` to ``s_axi_bvalid``)
+     - +342.6 ps (``axi_rst_n`` to ``s_axi_rvalid``)
+     - the new arrival of ``axi_clk``
+   * - memory clocks against their targets after the tree
+     - within 30.3 ps (tree step 51.3 ps)
+     - within 21.8 ps (map bank 3; tree step 52.8 ps)
+     - a new tree
+   * - standard cells: synthesized / placed / routed
+     - 55,416 / 58,556 + 693 spare / 64,574
+     - 55,416 / 58,605 + 693 spare / 63,937
+     - the same netlist; a new placement, whose repair after the tree and on the global routes added fewer cells
+   * - spare cells
+     - 693 in 33 groups, none used
+     - 693 in 33 groups, none used (``doc/spare_cells.rst``, renewed)
+     -
+   * - cell area (sign-off)
+     - 9,727.1 um2
+     - 9,622.5 um2
+     - the cells above
+   * - utilization over the L
+     - 52.8%
+     - 52.6%
+     - the cells above
+   * - wire length, routed
+     - 570,540 um
+     - 563,692 um
+     - bank 1's nets reach the core through the corridor rather than round or over bank 0
+   * - global-route overflow, first / repaired route
+     - 61 gcell edges (59 on M6 in one row across map bank 0, 2 on M3) / 7 (M6, bank 0's west face)
+     - 0 / 0
+     - the new places of banks 0 and 1 (Why)
+   * - band demand over each memory, highest 5.4 um band at the first route
+     - bank 0 100%, bank 1 16%, bank 2 24%, bank 3 92%, point buffer 0 0%, point buffer 1 78%, pose table 100%
+     - bank 0 76%, bank 1 6%, bank 2 22%, bank 3 91%, point buffer 0 0%, point buffer 1 89%, pose table 100%; no row or band over in either route
+     - bank 1's slice no longer crosses bank 0; point buffer 1 carries 151 nets of bank 2's slice and the logic beside it (132); the pose table's lowest band has few tracks at the notch's edge in both
+   * - standard cells at TT, idle / ingest-only / full load
+     - 1.296 / 1.876 / 17.266 mW
+     - 1.270 / 1.836 / 17.059 mW
+     - shorter wires and fewer cells
+   * - SRAMs at TT, idle / ingest-only / full load
+     - 0.902 / 0.964 / 11.109 mW
+     - 0.902 / 0.964 / 11.079 mW
+     - the same gates and duty (80.5 to 80.8% at the map banks against a chip enable in 61.7 to 65.7% of cycles, 6.7% at point buffer 0 at full load); shorter output wires
+   * - block at TT, idle / ingest-only / full load
+     - 2.198 / 2.840 / 28.375 mW
+     - 2.172 / 2.801 / 28.139 mW
+     - the cells above
+   * - standard cells, idle / ingest-only of full load
+     - 7.5% / 10.9%
+     - 7.4% / 10.8%
+     -
+   * - sign-off ``power_mw``, full load with the stated macro power
+     - 68.243 mW (49.600 mW in the SRAMs)
+     - 67.909 mW (49.528 mW in the SRAMs)
+     - shorter wires
+   * - standard-cell leakage at TT, RVT / LVT / SLVT
+     - 4.765 / 26.564 / 0 uW
+     - 4.761 / 25.661 / 0 uW
+     - 595 fewer LVT cells from the repair
+   * - static IR drop, VDD / VSS
+     - 1.3774% (map bank 1) / 1.212%
+     - 1.4531% (map bank 0) / 1.4377% (beside map bank 0)
+     - map bank 0 against the notch, where no bump feeds it from above; the grid is that of 3.1
+   * - flops behind clock gates
+     - 98.83% (10,423 of 10,546)
+     - 98.83% (10,423 of 10,546)
+     -
+   * - SLVT share
+     - 0%
+     - 0%
+     -
+   * - scan chains
+     - 8 of 1,318 or 1,319 flops
+     - 8 of 1,318 or 1,319 flops
+     -
+   * - DRC
+     - 0 judged markers on 135 windows (stock markers 83,499); with seeds 2 to 5, 250 of the 562 windows that hold layout (254 of 672 by the count of release 3.1)
+     - 0 judged markers in the default draw (stock markers 82,615); with 16 further draws (seeds 2 to 17): 0 judged markers, 320 of the 562 windows that hold layout (up to 325)
+     - a new layout; more draws
+   * - bench iteration
+     - 3,109 cycles
+     - 3,109 cycles
+     - the same function
+
+DRC
+~~~
+
+The sign-off's DRC runs the kit's deck on 135 windows of about 10 um in
+each run, a fifth of the die's 672, drawn so as to favour windows with many
+signal wires. The 110 windows wholly in the notch hold no layout, so
+coverage is counted over the other 562: 22 across the notch's edge, 113
+wholly in a memory and 427 in the logic (``flow/drc_windows.py``, which
+takes the memories from the layout). Before the record (run r27), the
+candidate's GDS was checked with ``signoff run signoff/smr_fast.toml -j 2
+--only drc --seed N`` for N from 2 to 17, each with its own ``--out``, beside
+the default draw of its sign-off.
+
+.. list-table:: Windows that hold layout drawn after each draw (of 562), run r27
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Draw (seed)
+     - Together so far
+   * - default
+     - 134
+   * - 2
+     - 188
+   * - 3
+     - 218
+   * - 4
+     - 237
+   * - 5
+     - 249
+   * - 6
+     - 262
+   * - 7
+     - 273
+   * - 8
+     - 281
+   * - 9
+     - 286
+   * - 10
+     - 294
+   * - 11
+     - 301
+   * - 12
+     - 305
+   * - 13
+     - 307
+   * - 14
+     - 309
+   * - 15
+     - 314
+   * - 16
+     - 315
+   * - 17
+     - 320
+
+No draw judged a marker; the stock-rule markers, which are not judged, were
+80,519 to 86,472 a draw. Together the 17 draws checked 320 of the 562
+windows that hold layout; five streams fall on the window of another
+stream, so the union may be up to 325. Coverage levels off: the first five
+draws reached 249, the last eight added 26. The 242 windows never drawn are
+113 wholly in a memory, whose streams would hold the routes and straps over
+it, 13 across the notch's edge and 116 in the logic. 29 streams held one
+cell alone (a tap beside the notch, or once a cell beside the pose table),
+from windows with no layout of their own. Thirteen of the draws (seeds 5 to
+17) ran beside the record run r28 rather than before it; since none found a
+marker, no fix was due and the record and views stand. No claim is made for
+the windows never drawn. The five draws on the 3.1 layout, counted the same
+way, reached 250 of the 562.
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make views`` builds the 3.2 views in ``build/smr/views``, and their LEF,
+Liberty and SDC are committed in ``views/``, which the ``rebuilt`` check of
+``smr_fast`` compares with the ones built. The LEF is that of releases 3.0
+and 3.1 byte for byte. The SHA-256 are those of run r28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - View
+     - Path
+     - SHA-256
+   * - GDS, with the kit's cells merged
+     - ``build/smr/views/smr.gds``
+     - ``10866e3bbec9a5891add3c94218119ca206a0091b87fcafb5cbe42de5b1ccfd8``
+   * - LEF abstract of the L (that of releases 3.0 and 3.1)
+     - ``views/smr.lef``
+     - ``a2a2a3d8fedd0427876a47d5379102ebf8722c05d1d5d599c50784c25ed39210``
+   * - Liberty at SS
+     - ``views/smr_ss.lib``
+     - ``3d62b6d37310a420ebc6110cf842dbef511aa7192cd1e7812f63c8095fb2251c``
+   * - Liberty at TT
+     - ``views/smr_tt.lib``
+     - ``c647c0e5fb4e84f8d07f0b668e34688cbd8f4e56f48942e10988bbc835e2d562``
+   * - Liberty at FF
+     - ``views/smr_ff.lib``
+     - ``01be6eafa42c11b1afdb6deaa9a56055b49df79d48777a14e109b79ee13ecc7d``
+   * - netlist
+     - ``build/smr/views/smr.v``
+     - ``18b9a18b4be70eac11056625896a89dae645be408f9a30f4244549b6dc56ad5e``
+   * - netlist with supply pins
+     - ``build/smr/views/smr_supply.v``
+     - ``58766cd144e1d9bb8ea60584ac2eb1f9df1aad77a3b0c71cdaf58c38b2cc488a``
+   * - SPEF (the kit's one RC corner, the sign-off's extraction)
+     - ``build/smr/views/smr.spef``
+     - ``7ad53b2b95c4c9b593250ab653914d0e6245d82c45e52b21b576705001dc6e8d``
+   * - SDC, functional mode
+     - ``views/smr_func.sdc``
+     - ``ab557413eb0485defbb33cd03ed2501668a309243a6f139d2dd964f35b49c223``
+   * - SDC, shift mode
+     - ``views/smr_shift.sdc``
+     - ``cad1a1663be2a1874ac52dac4adc446c37680ad80cfd4cc0240bf836a6440309``
+   * - scan chains
+     - ``build/smr/views/smr_scan.txt``
+     - ``8c0cc70258b8be002a77dc49e90f2f84260fdf7d273b66cea07f00857ab4eef9``
+
+Open items
+~~~~~~~~~~
+
+The global-route overflow of releases 3.0 and 3.1 is closed: no gcell edge
+is over its derated capacity after the first or the repaired global route,
+and no row or band over any memory is. Release 3.2 keeps these open items of
+release 3.1: SRAM timing and power on typical-only views, whose clock pin is
+charged on every edge whatever the chip enable holds; no device-level LVS
+deck and no antenna rules in the kit; no ``OVERLAP`` layer in the kit's
+technology LEF; no two-input mux cell for the spares; the 66 spare flops
+unknown in the four-state power check; the mutant survivors that only the
+watches and the stream bench catch; the lock check of commits of release 2.1
+or earlier; and the output switching of the SRAMs as a lower bound. These
+stand open or are new:
+
+- The placed standard cells, 58,605 functional cells, are 13% over the
+  requirements' estimate of about 52,000 (``signoff/pending``). The locked
+  limits give ``cells = 104000``, a ceiling at twice the planned size; the
+  planned size is checked by ``make cell-budget`` against the Design
+  specification (Cell budget).
+- The map bank gates open on registers alone: at full load they pass an
+  edge in 80.5 to 80.8% of cycles against a chip enable in 61.7 to 65.7%
+  (3.1: 80.6% against the same), about 0.5 mW a bank.
+- The static drop rose to 1.45% (VDD) and 1.44% (VSS), at map bank 0, which
+  against the notch has no bump above it; it stays within the 1.5% of this
+  release, the 3% of the limits and release 3.0's figures.
+- Point buffer 1 and map bank 3, which map bank 2's slice crosses, keep
+  bands at 89% and 91% of their derated M6 capacity at the first route; a
+  layout that adds routes there has that margin.
+- The tree stage stops on a memory clock more than one step off its target,
+  which stopped two arrangements of the study (run r26); the stage was not
+  changed.
+- The DRC deck judged no marker on 320 (up to 325) of the 562 windows that
+  hold layout in 17 draws on the release layout; the other 242 (113 wholly
+  in a memory, 13 across the notch's edge, 116 in the logic) were never
+  drawn, and the draws had levelled off. Thirteen draws ran beside the
+  record run rather than before it.
+
 Release 3.1
 -----------
 

@@ -344,3 +344,40 @@ macros. The record of each run is beside this table.
      - 7
      - 0
      - 28,213, same DEF as r24
+   * - r26
+     - 26e70b8 plus each trial's change
+     - study: 3.1 band by band, seventeen trials to placement, the tree or
+       the global routes, two through the sign-off's timing and layout
+     - +29.5 (j1, sign-off)
+     - 0
+     - +5.3 (j1, sign-off)
+     - 0 and 0 (j1)
+     - not run
+     - per trial (``r26_study.rst``)
+   * - r27
+     - e917f8b
+     - clean checkout, 3.2 candidate, views, sign-off; 16 DRC draws
+     - +29.5 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 28,106
+   * - r28
+     - 090c524
+     - clean checkout, 3.2 layout, views, sign-off with record
+     - +29.5 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 28,106, same DEF as r27
+   * - r29
+     - d0c4c7b
+     - clean checkout, 3.2 layout, views, release sign-off
+     - +29.5 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 28,106, same DEF as r28

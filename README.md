@@ -2,7 +2,7 @@
 
 Suitable-SMR is the lidar scan-to-map registration engine of a robotaxi
 localization processor, delivered as the flat ASAP7 hard macro `smr` at
-1.1 GHz (release 3.1; releases 1.0 to 2.1 ran at 1.0 GHz). It de-skews each
+1.1 GHz (release 3.2; releases 1.0 to 2.1 ran at 1.0 GHz). It de-skews each
 lidar sweep into one of two point buffers, and on each iteration transforms
 every point by the current pose, finds the nearest surfel among the eight
 voxels around it in a hashed map of four SRAM banks, and adds the
@@ -10,27 +10,33 @@ point-to-plane normal equations into 27 exact sums that a CPU reads over
 AXI4-Lite. It holds seven SRAM macros in an L-shaped outline whose northeast
 notch takes the lidar front-end.
 
-<img src="runs/r24_layout.png" alt="Routed layout of smr, release 3.1, run r24, with the seven SRAM clock gates marked" width="360"> <img src="runs/r24_vt.png" alt="Standard cells of release 3.1 by threshold voltage, run r24" width="420">
+<img src="runs/r27_layout.png" alt="Routed layout of smr, release 3.2, run r27, with the seven SRAM clock gates marked" width="360"> <img src="runs/r27_vt.png" alt="Standard cells of release 3.2 by threshold voltage, run r27" width="420">
 
 ## Release
 
-**Release 3.1 is commit d51c383.** It is release 3.0 with the clock of
-each of the seven SRAM macros gated by its accesses, signed off at the
-level `smr_fast` (`clk` at 0.909 ns, `axi_clk` at 1.818 ns) under the
-abstract of release 3.0, whose LEF it equals byte for byte, with new timing
-views (Integration notes, Release 3.1 at the top; Release notes, Release
-3.1). The kit's SRAM views charge the clock pin on every edge, so the
-ungated macros of 3.0 drew 21.6 mW in every window, idle included; in 3.1
-they draw their leakage alone in idle. Run r25, `make signoff THREADS=8
-SIGNOFF_ARGS=--release` from a clean checkout of that commit with an empty
-build, gave `SIGNOFF PASS smr_fast: 30 passed; not applicable: frozen, antenna, levels, faults`, with `record` 18 of 18, and every own script passed
-(`runs/r25_release.rst`).
+**Release 3.2 is commit d0c4c7b.** It is release 3.1 with map bank 0 moved
+against the notch's south edge and the channel between map banks 0 and 1
+narrowed from 30 to 10 um, so that map bank 1's logic reaches the core
+through a corridor under bank 0 rather than across it on M6: no gcell edge
+is over its derated capacity after either global route (release 3.1: 61
+and 7), and no band over any memory is (`own_band.py`). The RTL, function,
+clocks, constraints, pins, outline and abstract are those of release 3.1,
+signed off at the level `smr_fast` (`clk` at 0.909 ns, `axi_clk` at
+1.818 ns); the LEF is that of releases 3.0 and 3.1 byte for byte, with new
+timing views (Integration notes, Release 3.2 at the top; Release notes,
+Release 3.2). Run r29, `make signoff THREADS=8 SIGNOFF_ARGS=--release` from
+a clean checkout of that commit with an empty build, gave `SIGNOFF PASS smr_fast: 30 passed; not applicable: frozen, antenna, levels, faults`, with `record` 18 of 18, and every own script passed
+(`runs/r29_release.rst`).
 
-Run r24, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean
-checkout of commit 25f1ab4 with an empty build, made the record that the
-release run checks (`runs/r24_signoff.rst`). Run r23 is the layout study
-and the first sign-off of the candidate (`runs/r23_attempts.rst`).
+Run r28, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean
+checkout of commit 090c524 with an empty build, made the record that the
+release run checks (`runs/r28_signoff.rst`). Run r27 is the first sign-off
+of the candidate and the DRC draws on it (`runs/r27_candidate.rst`), and run
+r26 the study that measured the 3.1 layout and screened seventeen
+arrangements (`runs/r26_study.rst`).
 
+**Release 3.1 is commit d51c383** (run r25, `runs/r25_release.rst`), release
+3.0 with the clock of each SRAM macro gated by its accesses.
 **Release 3.0 is commit d89d5df** (run r22, `runs/r22_release.rst`), the
 1.1 GHz speed grade of release 2.1 with the 2.1 function in the sources.
 **Release 2.1 is commit 45f3c46** (run r16, `runs/r16_release.rst`), the
@@ -50,8 +56,9 @@ targets that only releases 2.0 and 2.1 need are no longer in the head. The
 lock of today holds the locked limits and testbench of `smr_fast`, which a
 commit of release 2.1 or earlier lacks, so the `lock` check fails when such
 a release is rebuilt today; its layout, views and every other check are
-unaffected. Release 3.0 rebuilds from d89d5df with every check passing,
-`lock` included, since the lock has not changed.
+unaffected. Releases 3.0 and 3.1 rebuild from d89d5df and d51c383 with every
+check passing, `lock` included, since the lock has not changed (runs r22 and
+r25).
 
 [doc/release.rst](doc/release.rst) lists the changes, the delivered views
 with their SHA-256 and the open items of each release, and says how a
@@ -61,46 +68,49 @@ named here.
 
 ## Status
 
-**Signed off at 1.1 GHz with gated SRAM clocks.** Run r25 gave SIGNOFF PASS
-for `smr_fast` with `--release` on a clean clone of commit d51c383, and
-every own script passed. The commits after d51c383 are documents, run
-records and `flow/drc_windows.py`, a report script that `make signoff` does
-not run. CI (`.ci/run`, empty HOME) on a clean clone of 635205b passed 11 of 11 steps in 10 minutes; the later commits change documents and run records only.
+**Signed off at 1.1 GHz with gated SRAM clocks and no global-route
+overflow.** Run r29 gave SIGNOFF PASS for `smr_fast` with `--release` on a
+clean clone of commit d0c4c7b, and every own script passed. The commits after
+d0c4c7b are documents, run records and `flow/drc_windows.py`, a report script
+that `make signoff` does not run. CI (`.ci/run`, empty HOME) on a clean clone
+of d0c4c7b passed 12 of 12 steps in 10 minutes.
 
 The RTL keeps the freeze of commit 19a0819 with two changes since then: the
 two patches of release 2.1, and the SRAM clock gates of release 3.1 (each
 macro's gate opens on registers alone, and each wrapper asserts that the
-chip enable implies the gate's enable). The figures below are those of run
-r24 on the 3.1 layout, which runs r23 and r25 built byte for byte; the
-release notes give the 3.0 figure beside each, with the cause of each move.
+chip enable implies the gate's enable). Release 3.2 changes the layout
+alone. The figures below are those of run r28 on the 3.2 layout, which runs
+r27 and r29 built byte for byte; the release notes give the 3.1 figure
+beside each, with the cause of each move.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 1.1 GHz (0.909 ns), setup slack >= 0 | +30.2 ps (`u_issue.issue_point[26]` to `u_transform.g_five.product[3][21]`) | r24 sign-off |
-| register clock `axi_clk` | 550 MHz (1.818 ns) | met within the same figure | r24 sign-off |
-| hold at FF, 8 ps uncertainty | >= 0 | +4.073 ps in both modes (`u_map_bank1.near_kz[1][0]`), worst scan input +4.405 ps (`scan_in[7]`); `make mode-hold` gives the same | r24 sign-off |
-| scan shift at SS, worst setup | 100 MHz | +341 ps (`axi_rst_n` to `s_axi_bvalid`) | r24 sign-off |
-| SRAM macro clock gates | each macro clocked only in cycles with an access; gate enables from registers | enables +166.8 ps at worst (map bank 3), bank loop inside each bank +41.0 ps at worst, routed | r23 timing grade |
-| SRAMs in idle, TT | at most 1.0 mW | 0.902 mW (leakage, no clock edge) | r24 own check |
-| whole block at TT, idle / ingest-only / full load | at most 3.0 / 4.0 / 32.0 mW | 2.198 / 2.840 / 28.375 mW (3.0: 23.057 / 23.602 / 39.287) | r24 own check |
-| idle power / full load, standard cells at TT | at most 15% | 7.5% (1.296 of 17.266 mW) | r24 own check |
-| ingest-only power / full load | at most 30% | 10.9% (1.876 of 17.266 mW) | r24 own check |
-| sign-off power at full load, stated macro power included | goal: at most 72 mW | 68.243 mW, of it 49.600 mW in SRAMs (3.0: 79.242 mW) | r24 sign-off |
-| one 1,024-point iteration, half-full map | 4,000 cycles at an issue interval of 3 | 3,109 cycles at 0.909 ns | r24 sign-off bench |
+| core clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 1.1 GHz (0.909 ns), setup slack >= 0 | +29.5 ps (`u_probe.res_normal[33]` to `u_jacobian.product[1][27]`) | r28 sign-off |
+| register clock `axi_clk` | 550 MHz (1.818 ns) | met within the same figure | r28 sign-off |
+| hold at FF, 8 ps uncertainty | >= 0 | +5.305 ps in both modes (`u_map_bank3.near_kz[1][6]`), worst scan input +8.273 ps (`scan_in[7]`); `make mode-hold` gives the same | r28 sign-off |
+| scan shift at SS, worst setup | 100 MHz | +342.6 ps (`axi_rst_n` to `s_axi_rvalid`) | r28 sign-off |
+| SRAM macro clock gates | each macro clocked only in cycles with an access; gate enables from registers | enables +162.3 ps at worst, bank loop inside each bank +36.4 ps at worst, routed | r27 timing grade |
+| SRAMs in idle, TT | at most 1.0 mW | 0.902 mW (leakage, no clock edge) | r28 own check |
+| whole block at TT, idle / ingest-only / full load | at most 3.0 / 4.0 / 32.0 mW | 2.172 / 2.801 / 28.139 mW (3.1: 2.198 / 2.840 / 28.375) | r28 own check |
+| idle power / full load, standard cells at TT | at most 15% | 7.4% (1.270 of 17.059 mW) | r28 own check |
+| ingest-only power / full load | at most 30% | 10.8% (1.836 of 17.059 mW) | r28 own check |
+| sign-off power at full load, stated macro power included | goal: at most 72 mW | 67.909 mW, of it 49.528 mW in SRAMs (3.1: 68.243 mW) | r28 sign-off |
+| one 1,024-point iteration, half-full map | 4,000 cycles at an issue interval of 3 | 3,109 cycles at 0.909 ns | r28 sign-off bench |
 | latency, point-buffer read to accumulator | 20 cycles at most | 20 cycles | testbench assertion |
-| placed standard cells | about 52,000 (planned 57,000, Design specification, Cell budget) | 55,416 synthesized, 58,556 placed and 693 spare (none used), 64,574 routed | r23 cell budget, r24 |
-| utilization over the L core, routed | 52 to 54% | 52.8% of 53,411 um2 | r24 floorplan check |
-| die area (bounding box of the L) | at most 66,600 um2 | 65,253 um2 (279.72 x 233.28 um), LEF that of 3.0 byte for byte | r24 sign-off |
-| signal layers | M1 to M7 | M2 to M7 used | r24 sign-off |
-| SLVT share of cells | at most 25% | 0% (RVT 35,635, LVT 28,939) | r24 own check, r23 grade |
-| flops behind clock gates | at least 90% | 98.83% (10,423 of 10,546) | r24 own check |
-| static IR drop per rail | 3%, and at most release 3.0's (1.50%, 1.53%) | VDD 1.38%, VSS 1.21% | r24 sign-off |
-| DRC and LVS | clean | 0 judged DRC markers; LVS matched (wiring traced to the cell pins, since the kit has no device-level deck) | r24 sign-off |
-| drawn shapes outside the L | none | none | r24 own check |
-| scan | 8 chains | 8 chains of 1,318 or 1,319 flops, spare flops included, all flushed | r24 own check |
-| spare cells | about 1% of placed cells, every cell near a group | 693 in 33 groups (1.2%), none used | r24 spare check |
-| global-route overflow before detailed routing | 0 | 7 gcell edges one track over their derated capacity at map bank 0, with free tracks; none after detailed routing | r24 |
-| routed over placed standard cells | about 10% | +9.0% (64,574 over 59,249) | r24 |
+| placed standard cells | about 52,000 (planned 57,000, Design specification, Cell budget) | 55,416 synthesized, 58,605 placed and 693 spare (none used), 63,937 routed | r27 cell budget, r28 |
+| utilization over the L core, routed | 52 to 54% | 52.6% of 53,411 um2 | r28 floorplan check |
+| die area (bounding box of the L) | at most 66,600 um2 | 65,253 um2 (279.72 x 233.28 um), LEF that of 3.0 byte for byte | r28 sign-off |
+| signal layers | M1 to M7 | M2 to M7 used | r28 sign-off |
+| SLVT share of cells | at most 25% | 0% (RVT 35,593, LVT 28,344) | r28 own check, r27 grade |
+| flops behind clock gates | at least 90% | 98.83% (10,423 of 10,546) | r28 own check |
+| static IR drop per rail | 3%, and at most 1.5% for this release | VDD 1.45%, VSS 1.44% (3.1: 1.38%, 1.21%) | r28 sign-off |
+| DRC and LVS | clean | 0 judged DRC markers in the default draw and 16 further draws on the same GDS, 320 of the 562 windows that hold layout together (up to 325); LVS matched (wiring traced to the cell pins, since the kit has no device-level deck) | r28 sign-off, r27 draws |
+| drawn shapes outside the L | none | none | r28 own check |
+| scan | 8 chains | 8 chains of 1,318 or 1,319 flops, spare flops included, all flushed | r28 own check |
+| spare cells | about 1% of placed cells, every cell near a group | 693 in 33 groups (1.2%), none used | r28 spare check |
+| global-route overflow, first and repaired route | 0 | 0 and 0 gcell edges; every row and 5.4 um band over each memory within its derated capacity (map bank 0 at most 76%) | r28 own check |
+| routed over placed standard cells | about 10% | +7.8% (63,937 over 59,298) | r28 |
+| routed wire length | at most 3.1's 570,540 um | 563,692 um | r28 sign-off |
 
 SRAM timing and power rest on the kit's typical-only views, whose clock pin
 is charged on every edge whatever the chip enable holds, and the sign-off's
@@ -108,12 +118,14 @@ SRAM power on the stated 6 mW and 2 mW, so those figures are estimates.
 
 ## Open items
 
-- After the repaired global route 7 gcell edges stay one track over their
-  derated capacity at map bank 0's west face, with free tracks on each
-  (release 3.0: one). Global placement puts map bank 1's slice across map
-  bank 0 from its pins, and the 304 crossing nets use M6 alone over the
-  macro; three placements aimed at that cause did not remove it
-  (`runs/r23_attempts.rst`). Detailed routing leaves no violation.
+- The global-route overflow over map bank 0 of releases 3.0 and 3.1 is
+  closed in 3.2 (none after either route). The memories that bank 2's slice
+  crosses keep bands near their capacity: point buffer 1 at 89% and map bank
+  3 at 91% of their derated M6 capacity at the first route
+  (`runs/r26_study.rst`).
+- The static drop rose from 1.38% and 1.21% to 1.45% and 1.44%, at map bank
+  0, which against the notch has no bump above it; it is within the 1.5% of
+  this release and the 3% of the limits.
 - The SRAM power rests on the kit's views, which charge the clock pin on
   every edge whatever the chip enable holds; a memory whose view charges
   less while disabled saves less from the gates (Integration notes, Release
@@ -121,16 +133,20 @@ SRAM power on the stated 6 mW and 2 mW, so those figures are estimates.
 - The map bank gates open on registers alone, so at full load they pass an
   edge in 80.6% of cycles against 61.7 to 65.7% with a chip enable, about
   0.5 mW a bank.
-- The placed cell count, 58,556 functional cells, is 13% above the
+- The placed cell count, 58,605 functional cells, is 13% above the
   requirements' estimate of about 52,000 at the chosen issue interval of 3
   (run r01 chose the interval nearer the estimate), and the 693 spare cells
   come on top. It stands in `signoff/pending`, the project's list of open
-  items. The locked limits give `cells = 104000`, where the requirements
-  plan about 52,000 placed cells; no check fails under it.
+  items. The locked limits give `cells = 104000`, a ceiling at twice the
+  planned size; the planned size is checked by `make cell-budget` against
+  the Design specification (Cell budget).
 - The DRC deck of the sign-off command runs on 135 of the die's 672 windows
-  in each run, as the command draws them. Five draws on the release layout
-  (seeds 1 to 5) judged no marker on 254 windows together; the other 418
-  have not been judged (Release notes, Release 3.1).
+  in each run, as the command draws them. On the 3.2 layout the default
+  draw and 16 further draws judged no marker on 320 (up to 325) of the 562 windows that hold
+  layout; the 242 never drawn are 113 wholly in a memory, 13 across the
+  notch's edge and 116 in the logic, and thirteen of the draws ran beside the
+  record run rather than before it (Release notes, Release 3.2, DRC). No
+  claim is made for the windows never drawn.
 - The IR feed points assume a 50 um bump grid with 16 um pads for each rail,
   centred on the block; the chip's own grid adds its drop (Integration notes).
 - The sign-off's mutants check leaves three survivors in its default draw and
@@ -177,7 +193,8 @@ takes their commands from `tools/tools.mk`.
 | `make clocks` | insertion delay and skew of flops, SRAMs and clock gates of each clock at SS and FF |
 | `make path-classes` | worst setup and hold path of each class, placed and after the ECO rounds |
 | `make repair-classes` | cells added after detailed placement, by class |
-| `make picture-units`, `make picture-vt`, `make picture-congestion`, `make picture-spares` | the placed cells coloured by unit, the routed cells coloured by threshold voltage, the overflow edges of the global routes, and the spare groups over the layout |
+| `make picture-units`, `make picture-vt`, `make picture-congestion`, `make picture-spares` | the placed cells coloured by unit, the routed cells coloured by threshold voltage, the M6 usage of the first global route with the overflow edges of both routes, and the spare groups over the layout |
+| `make own-band`, `make check-own-band-bad` | the M6 demand over each memory in every gcell row and 5.4 um band after both global routes, against its derated capacity (`flow/band_demand.py`), and the band check on the two cases of `tests/gen_band_case.py` |
 | `make check-own-bad`, `make check-utilization-bad`, `make check-notch-blockage-bad` | each own check on a bad input, which it must reject (the spare check among them, and the power check on a placed copy of the RTL whose pose table gate is held open) |
 | `make trial-top` | the committed abstract and a stand-in front-end in its notch, placed and routed in a small top (`TRIAL_LEF`, `TRIAL_LIB`) |
 | `make check-trial-top-bad` | the same on the release 1.0 abstract, which it must reject |
