@@ -13,6 +13,7 @@ they disagree by more than the stated tolerance.
 Bands: each gcell row, and each 5.4 um period of the M6 straps (the sum over its rows).
 """
 import argparse
+import bisect
 import collections
 import math
 import re
@@ -161,6 +162,11 @@ def read_congestion(path):
     return entries
 
 
+def cell_of(bounds, count, value):
+    """the gcell among count ones whose lower bound is the last at or below value"""
+    return max(0, min(bisect.bisect_right(bounds, value) - 1, count - 1))
+
+
 class Grid:
     def __init__(self, geo):
         self.geo = geo
@@ -189,24 +195,10 @@ class Grid:
         self.keep = keep
 
     def column_of(self, x):
-        low, high = 0, self.columns - 1
-        while low < high:
-            mid = (low + high + 1) // 2
-            if self.xs[mid] <= x:
-                low = mid
-            else:
-                high = mid - 1
-        return low
+        return cell_of(self.xs, self.columns, x)
 
     def row_of(self, y):
-        low, high = 0, self.rows - 1
-        while low < high:
-            mid = (low + high + 1) // 2
-            if self.ys[mid] <= y:
-                low = mid
-            else:
-                high = mid - 1
-        return low
+        return cell_of(self.ys, self.rows, y)
 
     def free_tracks(self, row, column):
         """tracks across the edge between column and column + 1 that no strap covers: a strap takes a track
@@ -395,7 +387,7 @@ def main():
               f"{um(grid.ys[row_worst[0]]):.2f} um with {row_worst[1][0]} of {row_worst[1][1]} tracks; "
               f"{len(bands)} bands of 5.4 um, {len(band_over)} over, highest demand {band_share:.0%} of capacity")
         print(f"  nets across the whole width on M6: {len(across)}; by named unit of their pins: "
-              + "; ".join(f"{unit} {count}" for unit, count in units.most_common(6)))
+              + "; ".join(f"{unit} {count}" for unit, count in sorted(units.items(), key=lambda item: (-item[1], item[0]))[:6]))
         # where the nets across it end: the named units of their pins on each side
         sides = {"west": collections.Counter(), "east": collections.Counter()}
         for net in across:
@@ -405,7 +397,7 @@ def main():
                 elif x > mx1:
                     sides["east"][unit_of(pin)] += 1
         for side, units_here in sides.items():
-            print(f"  their pins {side} of it: " + "; ".join(f"{unit} {count}" for unit, count in units_here.most_common(5)))
+            print(f"  their pins {side} of it: " + "; ".join(f"{unit} {count}" for unit, count in sorted(units_here.items(), key=lambda item: (-item[1], item[0]))[:5]))
         # the memory's own unit: its named cells in front of its pins, behind it and beyond its ends
         own = name
         facing_west = memory["orient"] in ("R0", "MX")
