@@ -71,9 +71,11 @@ named here.
 **Signed off at 1.1 GHz with gated SRAM clocks and no global-route
 overflow.** Run r29 gave SIGNOFF PASS for `smr_fast` with `--release` on a
 clean clone of commit d0c4c7b, and every own script passed. The commits after
-d0c4c7b are documents, run records and `flow/drc_windows.py`, a report script
-that `make signoff` does not run. CI (`.ci/run`, empty HOME) on a clean clone
-of d0c4c7b passed 12 of 12 steps in 10 minutes.
+d0c4c7b are documents, run records, `flow/drc_windows.py`, a report script
+that `make signoff` does not run, and a change of `flow/band_demand.py` that
+leaves its reports' figures as they were (one bisection for rows and columns,
+units of equal count listed by name). CI (`.ci/run`, empty HOME) passed 12 of
+12 steps in 10 minutes on a clean clone of d0c4c7b, and @CI2@.
 
 The RTL keeps the freeze of commit 19a0819 with two changes since then: the
 two patches of release 2.1, and the SRAM clock gates of release 3.1 (each
