@@ -75,7 +75,8 @@ d0c4c7b are documents, run records, `flow/drc_windows.py`, a report script
 that `make signoff` does not run, and a change of `flow/band_demand.py` that
 leaves its reports' figures as they were (one bisection for rows and columns,
 units of equal count listed by name). CI (`.ci/run`, empty HOME) passed 12 of
-12 steps in 10 minutes on a clean clone of d0c4c7b, and @CI2@.
+12 steps in 10 minutes on a clean clone of d0c4c7b, and again 12 of 12 in
+11 minutes on a clean clone of 364d848, the head but for this line.
 
 The RTL keeps the freeze of commit 19a0819 with two changes since then: the
 two patches of release 2.1, and the SRAM clock gates of release 3.1 (each
