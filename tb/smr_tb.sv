@@ -1721,6 +1721,16 @@ module smr_tb;
       read_expect_resp(16'hfe00 | 16'(4 * k), SLVERR, "aliased read");
     end
 
+    // writes to unmapped and unaligned aliases of the next-pose words change nothing
+    for (int j = 0; j < 12; j++) reg_write(ADDR_NEXT + 16'(4 * j), 32'h0000_0a50 + 32'(j));
+    for (int j = 0; j < 12; j++) begin
+      write_expect(ADDR_NEXT + 16'(4 * j) + 16'h0200, 32'hffff_ffff, 4'hf, SLVERR, "write to an alias of NEXT_*");
+      write_expect(ADDR_NEXT + 16'(4 * j) + 16'h8000, 32'hffff_ffff, 4'hf, SLVERR, "write to an alias of NEXT_*");
+      write_expect(ADDR_NEXT + 16'(4 * j) + 16'(1 + j % 3), 32'hffff_ffff, 4'hf, SLVERR, "unaligned write to NEXT_*");
+    end
+    for (int j = 0; j < 12; j++)
+      reg_expect(ADDR_NEXT + 16'(4 * j), 32'h0000_0a50 + 32'(j), 32'hffff_ffff, "NEXT_* after writes to its aliases");
+
     // staging words read back every bit as 0 and as 1
     for (int k = 0; k < 8; k++) reg_expect(ADDR_POSE_DATA + 16'(4 * k), 32'ha5a5_0001 + 32'(k), 32'hffff_ffff, "POSE_DATA");
     for (int k = 0; k < 8; k++) reg_write(ADDR_POSE_DATA + 16'(4 * k), ~(32'ha5a5_0001 + 32'(k)));
@@ -2122,6 +2132,7 @@ module smr_tb;
     int unsigned accept_edge;
     int unsigned taken;
     int unsigned in_flight;
+    int unsigned ready_cuts;
     bit cut;
     bit irq_rose;
     load_case("ingest");
@@ -2222,6 +2233,53 @@ module smr_tb;
       if (value !== old_value && value !== new_value)
         err($sformatf("NEXT_R3 reads %h after a cut write of %h over %h", value, new_value, old_value));
     end
+
+    // a master drops its valids as the reset port falls; a write that had no handshake changes
+    // nothing, also when the slave's readys were already up, and the idle lines then name NEXT_R4
+    ready_cuts = 0;
+    for (int trial = 0; trial < 10; trial++) begin
+      logic [31:0] kept_r3;
+      logic [31:0] kept_r4;
+      bit taken;
+      kept_r3 = 32'h0000_5500 + 32'(trial);
+      kept_r4 = 32'h0000_6600 + 32'(trial);
+      reg_write(ADDR_NEXT + 16'hc, kept_r3);
+      reg_write(ADDR_NEXT + 16'h10, kept_r4);
+      axi_acquire();
+      drive_axi();
+      s_axi_awaddr = ADDR_NEXT + 16'hc;
+      s_axi_wdata = 32'h0000_7700 + 32'(trial);
+      s_axi_wstrb = 4'hf;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      w_offer_edge = edge_n;
+      w_offered = 1;
+      taken = 0;
+      for (int k = 0; k < trial % 5; k++) begin
+        @(negedge clk);
+        if (axi_clk === 1'b0 && s_axi_awready === 1'b1) taken = 1;
+        @(posedge clk);
+      end
+      #(period_ns * 0.25);
+      if (!taken && s_axi_awready === 1'b1) ready_cuts++;
+      axi_rst_n = 1'b0;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      w_offered = 0;
+      s_axi_awaddr = ADDR_NEXT + 16'h10;
+      s_axi_wdata = 32'h0000_8800 + 32'(trial);
+      s_axi_wstrb = 4'hf;
+      wait_cycles(8);
+      axi_reset_rise();
+      axi_busy = 0;
+      reg_read(ADDR_NEXT + 16'hc, value);
+      if (value !== kept_r3 && !(taken && value === 32'h0000_7700 + 32'(trial)))
+        err($sformatf("NEXT_R3 reads %h after a write of %h over %h that %s the reset", value, 32'h0000_7700 + 32'(trial), kept_r3,
+                      taken ? "was taken before" : "lost its valids in"));
+      reg_expect(ADDR_NEXT + 16'h10, kept_r4, 32'hffff_ffff, "NEXT_R4, named only by idle lines after a register-port reset");
+    end
+    if (ready_cuts == 0) err("no register-port reset fell while the slave's readys were up");
+    else note($sformatf("%0d register-port resets fell while the readys were up and the valids fell", ready_cuts));
 
     // irq and the core carry on through a quiet register-port reset
     write_next(0);
