@@ -41,6 +41,8 @@ module smr_axi (
 
   logic       write_ready;
   logic       read_ready;
+  logic       write_take;
+  logic       read_take;
   logic       bvalid;
   logic       rvalid;
   logic       hold_next;
@@ -60,6 +62,11 @@ module smr_axi (
   assign idle = ~write_ready & ~read_ready & ~req_valid & ~bvalid & ~rvalid & ~resp_valid;
   assign answer = req_valid & (resp_valid | hold_next);
 
+  // a transfer takes place only at an edge where its valids and readys are all 1: a valid
+  // can fall before its handshake only as the master enters reset, and nothing is taken then
+  assign write_take = write_ready & s_axi_awvalid & s_axi_wvalid;
+  assign read_take = read_ready & s_axi_arvalid;
+
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       write_ready <= 1'b0;
@@ -76,14 +83,14 @@ module smr_axi (
 
       // a transaction still open when the core hold rises gets SLVERR, even if the
       // core answers at that same edge
-      if (write_ready | read_ready) begin
-        req_write <= write_ready;
+      if (write_take | read_take) begin
+        req_write <= write_take;
         req_valid <= ~hold_next;
       end else if (answer) begin
         req_valid <= 1'b0;
       end
 
-      if (write_ready & hold_next) begin
+      if (write_take & hold_next) begin
         bvalid <= 1'b1;
         s_axi_bresp <= SLVERR;
       end else if (answer & req_write) begin
@@ -93,7 +100,7 @@ module smr_axi (
         bvalid <= 1'b0;
       end
 
-      if (read_ready & hold_next) begin
+      if (read_take & hold_next) begin
         rvalid <= 1'b1;
         s_axi_rresp <= SLVERR;
       end else if (answer & ~req_write) begin
@@ -108,13 +115,13 @@ module smr_axi (
   // request fields
   smr_clock_gate u_request_gate (
     .clk        (axi_clk),
-    .enable     (axi_rst | write_ready | read_ready),
+    .enable     (axi_rst | write_take | read_take),
     .test_enable(scan_en),
     .gated_clk  (request_gclk)
   );
 
   always_ff @(posedge request_gclk) begin
-    req_addr <= write_ready ? s_axi_awaddr : s_axi_araddr;
+    req_addr <= write_take ? s_axi_awaddr : s_axi_araddr;
     req_wdata <= s_axi_wdata;
     req_wstrb <= s_axi_wstrb;
   end
@@ -122,7 +129,7 @@ module smr_axi (
   // read data
   smr_clock_gate u_response_gate (
     .clk        (axi_clk),
-    .enable     (axi_rst | req_valid | read_ready),
+    .enable     (axi_rst | req_valid | read_take),
     .test_enable(scan_en),
     .gated_clk  (response_gclk)
   );
@@ -130,7 +137,7 @@ module smr_axi (
   always_ff @(posedge response_gclk) begin
     if (axi_rst) begin
       s_axi_rdata <= '0;
-    end else if (read_ready & hold_next) begin
+    end else if (read_take & hold_next) begin
       s_axi_rdata <= '0;
     end else if (answer & ~req_write) begin
       s_axi_rdata <= (resp_valid & ~hold_next) ? resp_rdata : '0;

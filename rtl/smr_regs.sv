@@ -79,6 +79,7 @@ module smr_regs (
   endfunction
 
   logic [6:0]   request_word;
+  logic         request_aligned;
   logic         request_mapped;
   logic [6:0]   word;
   logic         write_allowed;
@@ -122,7 +123,8 @@ module smr_regs (
 
   // address decode
   assign request_word = req_addr[8:2];
-  assign request_mapped = (req_addr[15:9] == 7'd0) & (req_addr[1:0] == 2'd0)
+  assign request_aligned = (req_addr[15:9] == 7'd0) & (req_addr[1:0] == 2'd0);
+  assign request_mapped = request_aligned
                         & ((request_word <= WORD_ITER_CYCLES)
                          | ((request_word >= WORD_POSE_DATA) & (request_word <= WORD_POSE_WRITE))
                          | ((request_word >= WORD_NEXT) & (request_word <= WORD_NEXT + 7'd11))
@@ -146,7 +148,7 @@ module smr_regs (
     word <= request_word;
     write_allowed <= req_write & request_mapped & (req_wstrb == 4'hF);
     refused <= ~request_mapped | (req_write & (req_wstrb != 4'hF));
-    gate_word <= (req_addr[15:9] == 7'd0) & (req_addr[1:0] == 2'd0) & (request_word == WORD_MATCH_GATE);
+    gate_word <= request_aligned & (request_word == WORD_MATCH_GATE);
   end
 
   for (genvar index = 0; index < WORDS; index++) begin : g_select
@@ -154,8 +156,7 @@ module smr_regs (
       logic selected;
 
       always_ff @(posedge decode_gclk) begin
-        selected <= ~req_write & (req_addr[15:9] == 7'd0) & (req_addr[1:0] == 2'd0)
-                  & (request_word == 7'(index));
+        selected <= ~req_write & request_aligned & (request_word == 7'(index));
       end
 
       assign read_select[index] = selected;
@@ -177,7 +178,8 @@ module smr_regs (
         resp_valid <= 1'b0;
       end
       for (int k = 0; k < 12; k++) begin
-        next_write[k] <= request_new & req_write & (req_wstrb == 4'hF) & (request_word == WORD_NEXT + 7'(k));
+        next_write[k] <= request_new & req_write & request_aligned & (req_wstrb == 4'hF)
+                       & (request_word == WORD_NEXT + 7'(k));
       end
     end
   end
