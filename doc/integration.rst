@@ -295,8 +295,10 @@ Resets
 two-flop synchronizer in its own domain, and the flops are reset
 synchronously, because the kit's scan flops have no asynchronous reset. A
 reset therefore takes effect only while its clock runs. After
-power-up both resets must be held low for at least four ``axi_clk`` cycles
-with both clocks running. The exact edges of every case below are in
+power-up both resets must be held low with both clocks running, and every
+reset pulse of either port lasts at least four ``axi_clk`` cycles. No source
+may offer a transfer before E2 (A2 on the register port), since the ready
+outputs are undefined until then. The exact edges of every case below are in
 Interface, Resets.
 
 Either reset can be asserted alone at any time. A core reset (``rst_n``)

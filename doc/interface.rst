@@ -168,7 +168,8 @@ iteration buffer is still held, ``SWAP_PENDING`` is set and the swap waits for
 ``TABLE_VALID`` is 1, no swap is pending and the de-skew unit has room. Every
 iteration of a sweep therefore reads the same points, and no point is moved
 with a pose table that the CPU is rewriting. Between two markers the stream
-takes one point every two cycles at most. A marker holds ``pt_ready`` low for
+takes one point every three cycles in the delivered macro (every two at
+``ISSUE_INTERVAL`` 2), never two on consecutive edges. A marker holds ``pt_ready`` low for
 a few cycles while the pose pair is fetched. The testbench must not depend on
 that number.
 
@@ -220,9 +221,9 @@ of a key that is not in the map changes nothing and sets ``DELETE_MISSED``.
 The normal of a delete is ignored. Commands take effect in stream order.
 
 ``map_ready`` is 1 only while the core is out of reset, the map clear after
-reset has finished, and no iteration is running or waiting to start. A
-command already accepted when ``START`` is written is completed before the
-iteration reads the map. Commands never change the map during an iteration.
+reset has finished, and no iteration is running or waiting to start. Every
+command taken while ``map_ready`` is 1 completes before the iteration reads
+the map. Commands never change the map during an iteration.
 
 Register port
 -------------
@@ -232,7 +233,9 @@ transaction at a time. When a write address and write data are both valid it
 takes them together, and a write is taken before a read offered in the same
 cycle. ``awready`` and ``wready`` rise together for one cycle, and so do
 ``arready`` alone for a read. The response follows within 12 cycles of
-``axi_clk``.
+``axi_clk``. A write acts at the second rising edge of ``clk`` after its
+handshake, and a ``CTRL`` command, a staging word and ``POSE_WRITE`` take
+effect one edge later.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +250,7 @@ cycle. ``awready`` and ``wready`` rise together for one cycle, and so do
    * - mapped register, any other ``wstrb``
      - SLVERR
      - nothing written
-   * - write to a read-only register
+   * - write to a read-only register, ``wstrb`` 1111
      - OKAY
      - nothing written
    * - unmapped or unaligned address
@@ -281,7 +284,9 @@ bits, with 0 above.
      - ``CTRL``
      - WO
      - bit 0 ``START``, bit 1 ``RELEASE``, bit 2 ``TABLE_VALID``, each acting
-       when written as 1. Reads return 0.
+       when written as 1. With ``START`` and ``RELEASE`` both 1, an accepted
+       ``START`` refuses the ``RELEASE`` (``COMMAND_REJECTED``), and
+       ``TABLE_VALID`` acts on its own. Reads return 0.
    * - 0x008
      - ``STATUS``
      - RO
@@ -315,11 +320,13 @@ bits, with 0 above.
    * - 0x020
      - ``SWEEP_POINTS``
      - RO
-     - bits 10:0, points in the iteration buffer
+     - bits 10:0, points in the iteration buffer, kept after ``RELEASE``
+       until the next swap
    * - 0x024
      - ``FILL_POINTS``
      - RO
-     - bits 10:0, points stored in the fill buffer so far
+     - bits 10:0, points stored in the fill buffer so far; from a sweep end
+       until the swap it holds that sweep's count, and the swap clears it
    * - 0x028
      - ``ITER_CYCLES``
      - RO
@@ -337,7 +344,8 @@ bits, with 0 above.
    * - 0x060
      - ``POSE_WRITE``
      - WO
-     - bits 5:0 entry index; copies the staging words into that entry
+     - bits 5:0 entry index; copies the staging words into that entry.
+       Reads return 0.
    * - 0x080 to 0x0A0
      - ``NEXT_R0`` to ``NEXT_R8``
      - RW
@@ -399,7 +407,8 @@ The sums and ``MATCHED`` are final from ``ITER_DONE`` until the next accepted
 ``START``. Read during an iteration they give the partial value at that
 moment, and the two halves of one sum can then come from different points.
 
-``ERROR`` bits are sticky. Setting any of them sets ``IRQ_STATUS.ERROR``.
+``ERROR`` bits are sticky. Every error event sets ``IRQ_STATUS.ERROR``, also
+when its ``ERROR`` bit is already set.
 ``irq`` is the registered OR of ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit by bit,
 so it follows a change of either one cycle of ``clk`` later.
 
@@ -445,8 +454,8 @@ Where requests meet
      - the marker is taken; the swap and the next sweep's points wait for
        ``RELEASE``
    * - map command and ``START``
-     - a command accepted before ``START`` completes first; later commands
-       wait for ``ITER_DONE``
+     - every command taken while ``map_ready`` is 1 completes first; later
+       commands wait for ``ITER_DONE``
    * - ``START`` during an iteration, while pending, before the map clear
        has finished, or with no buffer held
      - refused, ``COMMAND_REJECTED``
@@ -465,6 +474,14 @@ Where requests meet
    * - register write and a status event in the same ``clk`` cycle on one
        W1C bit
      - the event wins and the bit stays set
+   * - write to ``DROPPED_INSERTS`` or ``DISCARDED_POINTS`` and an event of
+       that counter in the same ``clk`` cycle
+     - the count is 1
+   * - sweep-end marker and a CPU command (``START``, ``RELEASE``,
+       ``TABLE_VALID``, ``POSE_WRITE``) that acts before ``TABLE_RELEASED``
+       is raised
+     - order free: the command may act before or after the marker clears
+       ``TABLE_VALID`` and swaps the buffers
 
 Resets
 ------
@@ -505,8 +522,11 @@ Register-port reset alone:
   before a new transaction is accepted.
 - The core, both streams, the map and ``irq`` carry on unchanged.
 
-Both resets together act as each alone. After power-up both must be asserted
-for at least four ``axi_clk`` cycles.
+Both resets together act as each alone. After power-up both must be
+asserted, and every reset pulse of either port lasts at least four
+``axi_clk`` cycles. After power-up the ready outputs are undefined until E2
+(A2 for ``awready``, ``wready`` and ``arready``), since their flops have a
+synchronous reset, and no source may offer a transfer before that edge.
 
 Scan
 ----

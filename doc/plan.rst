@@ -61,8 +61,9 @@ The RTL parameter ``ISSUE_INTERVAL`` is the number of cycles between two
 points at peak rate, 2 or 3. It sets how many multipliers each arithmetic
 stage shares. Its default is 3: the trial synthesis (run r01) counted 61,979
 cells at 2 and 56,400 at 3, and the placed estimate at 3 lies nearer the
-52,000-cell target. The iteration bound of the specification is then 4,000
-cycles, and the block also meets the tighter bound of 3,400.
+52,000-cell target. The iteration bound on a half-full map of spread keys
+(Data flow and pipeline, Iteration) is then 4,000 cycles, and the block also
+meets the tighter bound of 3,400 there.
 
 Arithmetic
 ----------
@@ -242,7 +243,8 @@ The distance of a found surfel with centroid c is the L1 distance
 ``|q_x - c_x| + |q_y - c_y| + |q_z - c_z|``. Each bank keeps the nearer of its
 probes A and B (A on a tie), and the nearest of the four banks is kept (the
 lower bank on a tie). A point with no surfel in any of its eight voxels is
-unmatched. It adds nothing to the sums and sets no status bit.
+unmatched. It adds nothing to the sums and sets no status bit of its own;
+``SATURATED`` from its transform still stands.
 
 From release 2.1 the nearest surfel is also gated by its distance
 (Interface, ``MATCH_GATE``). With ``GATE`` at 1, 2 or 3 the surfel is taken
@@ -308,8 +310,9 @@ normal is stored as given.
 The next row is read when the home row's spill count is non-zero, and also
 for an insert of a new key whose home row is full. With uniformly spread keys,
 filling an empty map to half drops about 3% of the inserts on average, while
-an insert of a new key into a map that is already half full drops about 11%
-of the time (reference model, 50 random maps). Every word is written back
+an insert of a new key into a map that is already half full drops about 13%
+of the time when the map was just filled to half, and about 11% after two
+turnovers (reference model, 50 random maps). Every word is written back
 whole, so a row's own spill count and its other slot are kept.
 
 Data flow and pipeline
@@ -318,9 +321,9 @@ Data flow and pipeline
 Ingest
 ~~~~~~
 
-De-skew takes one point word every two cycles at most. A marker reads pose
-table entries e and e+1 and forms the interpolated pose before the next point
-is taken. Each point then passes the shared multipliers in
+De-skew takes one point word every ``ISSUE_INTERVAL`` cycles at most. A
+marker reads pose table entries e and e+1 and forms the interpolated pose
+before the next point is taken. Each point then passes the shared multipliers in
 ``ISSUE_INTERVAL`` cycles. Four de-skewed points (60 bits each, in bits
 59:0 of their 64-bit slot) are packed into one 256-bit word, slot j of word w
 holding point 4w + j. A word is written when it is full and when the sweep
@@ -394,10 +397,12 @@ At an interval of 2 the arithmetic uses 29 multipliers: 5 of 20 x 16 bits in
 de-skew, 5 in transform, 5 in the Jacobian, and 14 of 12-bit operands in the
 accumulator. At 3, de-skew uses 3 and the accumulator 9.
 
-A 1,024-point iteration on a half-full map ends within 3,400 cycles at an
-interval of 2 (4,000 at 3). Each bank spends two read cycles on every point
-plus one for each spill reissue, so the bound leaves room for about 1,350
-reissues in the busiest bank.
+A 1,024-point iteration on a half-full map of spread keys ends within 3,400
+cycles at an interval of 2 (4,000 at 3), while the busiest bank makes at most
+about 1,350 spill reissues at an interval of 2 (about 1,900 at 3). Each bank
+spends two read cycles on every point plus one for each spill reissue. When
+every probe of every point reissues, the iteration takes up to about 4,120
+cycles at either interval.
 
 Memories
 --------

@@ -98,7 +98,7 @@ beside each, with the cause of each move.
 | idle power / full load, standard cells at TT | at most 15% | 7.4% (1.270 of 17.059 mW) | r28 own check |
 | ingest-only power / full load | at most 30% | 10.8% (1.836 of 17.059 mW) | r28 own check |
 | sign-off power at full load, stated macro power included | goal: at most 72 mW | 67.909 mW, of it 49.528 mW in SRAMs (3.1: 68.243 mW) | r28 sign-off |
-| one 1,024-point iteration, half-full map | 4,000 cycles at an issue interval of 3 | 3,109 cycles at 0.909 ns | r28 sign-off bench |
+| one 1,024-point iteration, half-full map of spread keys (busiest bank at most about 1,900 spill reissues; up to about 4,120 cycles when every probe reissues) | 4,000 cycles at an issue interval of 3 | 3,109 cycles at 0.909 ns | r28 sign-off bench |
 | latency, point-buffer read to accumulator | 20 cycles at most | 20 cycles | testbench assertion |
 | placed standard cells | about 52,000 (planned 57,000, Design specification, Cell budget) | 55,416 synthesized, 58,605 placed and 693 spare (none used), 63,937 routed | r27 cell budget, r28 |
 | utilization over the L core, routed | 52 to 54% | 52.6% of 53,411 um2 | r28 floorplan check |
