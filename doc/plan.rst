@@ -1503,8 +1503,11 @@ its launching registers, and its three slacks are read. The lead is half
 the gap between write and read setup slack, raised where the input hold at
 the fast corner falls short of 10 ps (scaled to the slow corner by the
 ratio of the mean tree arrivals) as far as the write side keeps 20 ps, and
-held to 80 ps. The SRAM is then hung again at that lead, and a second round
-corrects what the first missed. The arrivals are those of the slow corner,
+held to 80 ps. The SRAM is then hung again at that lead. Each hanging takes
+up to four rounds, each correcting its aim by what the last one missed, and
+stops at a round within half a buffer delay (11 ps) of the target; the SRAM
+ends on the net whose measured arrival came nearest, since a correction can
+overshoot onto a net a whole tree step away. The arrivals are those of the slow corner,
 midway between early and late, as the port budgets take them. The stage
 stops with an error where an SRAM misses its target by more than one step
 of the tree (the mean delay from one tree level's output to the next at the

@@ -118,17 +118,33 @@ proc feed_net {inst net_name target} {
 }
 
 # the first choice goes by a rough delay of the gate, the buffer and the wire; later rounds correct each
-# memory's target by what the last one missed. Nets driven from within macro_feed_radius come first, because a
-# long branch to the memory loads the trunk and delays every flop below it.
+# memory's aim by what the last one missed, until a round lands within half a buffer delay or four rounds
+# have run. A correction can overshoot onto a net a whole tree step away, so the memory ends on the net whose
+# measured arrival came nearest its target in any round. Nets driven from within macro_feed_radius come
+# first, because a long branch to the memory loads the trunk and delays every flop below it.
 proc hang_memories {targets} {
     foreach entry $::macro_clocks {
         lassign $entry inst net_name gate
-        set aim [dict get $targets [$inst getName]]
-        foreach round {1 2} {
+        set target [dict get $targets [$inst getName]]
+        set aim $target
+        set best_net ""
+        set best_miss inf
+        foreach round {1 2 3 4} {
+            set net [feed_net $inst $net_name $aim]
             [$gate findITerm CLK] disconnect
-            [$gate findITerm CLK] connect [feed_net $inst $net_name $aim]
+            [$gate findITerm CLK] connect $net
             estimate_parasitics -placement
-            set aim [expr {$aim + [dict get $targets [$inst getName]] - [slow_arrival [get_pins [$inst getName]/clk]]}]
+            set miss [expr {[slow_arrival [get_pins [$inst getName]/clk]] - $target}]
+            puts [format "memory %s round %d: net %s, aim %.1f, miss %.1f ps" [$inst getName] $round \
+                [$net getName] $aim $miss]
+            if {abs($miss) < abs($best_miss)} { set best_net $net; set best_miss $miss }
+            if {abs($miss) <= $::macro_buffer_delay / 2.0} break
+            set aim [expr {$aim - $miss}]
+        }
+        if {$net ne $best_net} {
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect $best_net
+            estimate_parasitics -placement
         }
     }
 }
