@@ -42,39 +42,39 @@ set_load 5 [all_outputs]
 # is added to each input delay and taken from each output delay: the late one at SS for
 # maximum delays and the early one at FF for minimum delays
 set_propagated_clock [all_clocks]
-# clk at SS: u_map_bank1.g_entry[2].word[6]$_DFF_P_/CLK 314.068 early, 368.238 late
-# clk at FF: u_map_bank1.read_kz[2]$_DFFE_PP_/CLK 182.430 early, 211.217 late
-# axi_clk at SS: u_axi.req_wdata[26]$_DFF_P_/CLK 332.103 early, 377.916 late
-# axi_clk at FF: u_axi.req_wdata[26]$_DFF_P_/CLK 191.029 early, 216.170 late
+# clk at SS: u_map_bank1.g_entry[0].common[2]$_DFF_P_/CLK 316.635 early, 370.548 late
+# clk at FF: u_transform.held_z[16]$_DFF_P_/CLK 177.924 early, 205.418 late
+# axi_clk at SS: u_axi.req_wdata[6]$_DFF_P_/CLK 334.743 early, 380.061 late
+# axi_clk at FF: u_axi.req_wdata[16]$_DFF_P_/CLK 192.363 early, 217.823 late
 
 # point stream
-set_input_delay -clock clk -max 718.238 [get_ports {pt_valid pt_data[*]}]
-set_input_delay -clock clk -min 182.430 [get_ports {pt_valid pt_data[*]}]
-set_output_delay -clock clk -max -18.238 [get_ports pt_ready]
-set_output_delay -clock clk -min -182.430 [get_ports pt_ready]
+set_input_delay -clock clk -max 720.548 [get_ports {pt_valid pt_data[*]}]
+set_input_delay -clock clk -min 177.924 [get_ports {pt_valid pt_data[*]}]
+set_output_delay -clock clk -max -20.548 [get_ports pt_ready]
+set_output_delay -clock clk -min -177.924 [get_ports pt_ready]
 
 # map stream
-set_input_delay -clock clk -max 868.238 [get_ports {map_valid map_data[*]}]
-set_input_delay -clock clk -min 182.430 [get_ports {map_valid map_data[*]}]
-set_output_delay -clock clk -max 131.762 [get_ports map_ready]
-set_output_delay -clock clk -min -182.430 [get_ports map_ready]
+set_input_delay -clock clk -max 870.548 [get_ports {map_valid map_data[*]}]
+set_input_delay -clock clk -min 177.924 [get_ports {map_valid map_data[*]}]
+set_output_delay -clock clk -max 129.452 [get_ports map_ready]
+set_output_delay -clock clk -min -177.924 [get_ports map_ready]
 
 # interrupt
-set_output_delay -clock clk -max 131.762 [get_ports irq]
-set_output_delay -clock clk -min -182.430 [get_ports irq]
+set_output_delay -clock clk -max 129.452 [get_ports irq]
+set_output_delay -clock clk -min -177.924 [get_ports irq]
 
 # axi4-lite
-set_input_delay -clock axi_clk -max 1277.916 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
-set_input_delay -clock axi_clk -min 191.029 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
-set_output_delay -clock axi_clk -max 522.084 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_output_delay -clock axi_clk -min -191.029 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay -clock axi_clk -max 1280.061 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set_input_delay -clock axi_clk -min 192.363 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set_output_delay -clock axi_clk -max 519.939 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_output_delay -clock axi_clk -min -192.363 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
 
 # scan ports
 # the chains do not move in functional operation; the ports get core budgets so that no port is left untimed
-set_input_delay -clock clk -max 868.238 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 182.430 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 131.762 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -182.430 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 870.548 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 177.924 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 129.452 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -177.924 [get_ports {scan_out[*]}]
 
 # resets
 # rst_n and axi_rst_n are asynchronous at the ports and enter reset synchronizers, so they get a bound of
@@ -86,4 +86,4 @@ set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 # axi_rst_n also gates s_axi_bvalid and s_axi_rvalid through one gate, so that both fall while the port is low;
 # the path has no clock at its start. The bound is three quarters of the axi_clk period, as it was at 2000 ps,
 # and leaves 464 ps inside the block after the 900 ps that the output delay takes outside it
-set_max_delay 986.084 -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
+set_max_delay 983.939 -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]

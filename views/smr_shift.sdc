@@ -39,32 +39,32 @@ set_load 5 [all_outputs]
 # is added to each input delay and taken from each output delay: the late one at SS for
 # maximum delays and the early one at FF for minimum delays
 set_propagated_clock [all_clocks]
-# clk at SS: u_deskew.fill_points[4]$_DFFE_PP_/CLK 316.096 early, 363.473 late
-# clk at FF: u_regs.error_status[4]$_DFF_P_/CLK 186.212 early, 212.756 late
-# axi_clk at SS: u_axi.s_axi_bresp[0]$_DFFE_PP_/CLK 335.078 early, 377.601 late
-# axi_clk at FF: u_axi.read_ready$_SDFF_PP0_/CLK 194.444 early, 218.435 late
+# clk at SS: u_regs.next_write[3]$_DFF_P_/CLK 320.639 early, 365.703 late
+# clk at FF: u_regs.next_write[3]$_DFF_P_/CLK 184.127 early, 208.854 late
+# axi_clk at SS: u_axi_reset_sync.u_sync.q$_DFF_P_/CLK 337.548 early, 381.449 late
+# axi_clk at FF: u_axi.s_axi_rresp[0]$_DFFE_PP_/CLK 195.308 early, 219.771 late
 
 # scan ports
-set_input_delay -clock clk -max 2363.473 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 186.212 [get_ports {scan_in[*]}]
-set_input_delay -clock axi_clk -max 2377.601 -add_delay [get_ports {scan_in[*]}]
-set_input_delay -clock axi_clk -min 194.444 -add_delay [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 1636.527 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -186.212 [get_ports {scan_out[*]}]
-set_output_delay -clock axi_clk -max 1622.399 -add_delay [get_ports {scan_out[*]}]
-set_output_delay -clock axi_clk -min -194.444 -add_delay [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 2365.703 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 184.127 [get_ports {scan_in[*]}]
+set_input_delay -clock axi_clk -max 2381.449 -add_delay [get_ports {scan_in[*]}]
+set_input_delay -clock axi_clk -min 195.308 -add_delay [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 1634.297 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -184.127 [get_ports {scan_out[*]}]
+set_output_delay -clock axi_clk -max 1618.551 -add_delay [get_ports {scan_out[*]}]
+set_output_delay -clock axi_clk -min -195.308 -add_delay [get_ports {scan_out[*]}]
 
 # functional ports
 # the other ports keep quiet in shift, and get the scan budget so that every port is still timed
-set_input_delay -clock clk -max 2363.473 [get_ports {pt_valid pt_data[*] map_valid map_data[*]}]
-set_input_delay -clock clk -min 186.212 [get_ports {pt_valid pt_data[*] map_valid map_data[*]}]
-set_output_delay -clock clk -max 1636.527 [get_ports {pt_ready map_ready irq}]
-set_output_delay -clock clk -min -186.212 [get_ports {pt_ready map_ready irq}]
+set_input_delay -clock clk -max 2365.703 [get_ports {pt_valid pt_data[*] map_valid map_data[*]}]
+set_input_delay -clock clk -min 184.127 [get_ports {pt_valid pt_data[*] map_valid map_data[*]}]
+set_output_delay -clock clk -max 1634.297 [get_ports {pt_ready map_ready irq}]
+set_output_delay -clock clk -min -184.127 [get_ports {pt_ready map_ready irq}]
 
-set_input_delay -clock axi_clk -max 2377.601 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
-set_input_delay -clock axi_clk -min 194.444 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
-set_output_delay -clock axi_clk -max 1622.399 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_output_delay -clock axi_clk -min -194.444 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay -clock axi_clk -max 2381.449 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set_input_delay -clock axi_clk -min 195.308 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set_output_delay -clock axi_clk -max 1618.551 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_output_delay -clock axi_clk -min -195.308 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
 
 # resets
 # rst_n and axi_rst_n are asynchronous at the ports and enter reset synchronizers, so they get a bound of
@@ -76,4 +76,4 @@ set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 # axi_rst_n also gates s_axi_bvalid and s_axi_rvalid through one gate, so that both fall while the port is low.
 # The path has no clock at its start, and the bound is counted against the 2000 ps output delay of shift, so it
 # leaves the same 464 ps inside the block as the functional bound does after its 900 ps outside.
-set_max_delay 2086.399 -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
+set_max_delay 2082.551 -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
