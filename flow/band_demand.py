@@ -6,7 +6,7 @@ the global-route stage, which holds the router's own resource table. Over a memo
 so M6 is the only horizontal layer there; this report counts, at every vertical gcell edge over a memory and
 its halo, the nets whose M6 guide runs across the edge (the router's usage of the edge), and sets it against
 the edge's derated capacity: the M6 tracks of the gcell row that no supply strap covers, times one less the
-layer adjustment, rounded down. The capacity is a model of the router's; the report checks it against the
+layer adjustment, rounded down but at least one where a track is free. The capacity is a model of the router's; the report checks it against the
 router's M6 totals in the log and against every capacity printed in the congestion report, and fails when
 they disagree by more than the stated tolerance.
 
@@ -162,6 +162,13 @@ def read_congestion(path):
     return entries
 
 
+def derated(free, keep):
+    """the router's derated capacity of an edge with free tracks: rounded down, but an edge that has a track
+    keeps at least one unless the layer is wholly taken"""
+    capacity = math.floor(free * keep + 1e-9)
+    return max(capacity, 1) if free > 0 and keep > 0 else capacity
+
+
 def cell_of(bounds, count, value):
     """the gcell among count ones whose lower bound is the last at or below value"""
     return max(0, min(bisect.bisect_right(bounds, value) - 1, count - 1))
@@ -212,7 +219,7 @@ class Grid:
         return len(self.row_tracks[row]) - len(taken)
 
     def capacity(self, row, column):
-        return math.floor(self.free_tracks(row, column) * self.keep + 1e-9)
+        return derated(self.free_tracks(row, column), self.keep)
 
 
 def unit_of(pin_name):
@@ -254,7 +261,7 @@ def main():
         for column in range(grid.columns - 1):
             free = grid.free_tracks(row, column)
             model_raw += free
-            model_derated += math.floor(free * grid.keep + 1e-9)
+            model_derated += derated(free, grid.keep)
     print(f"band report of {args.label}")
     print(f"gcells {grid.columns} x {grid.rows}; M6 tracks {len(geo['m6_tracks_y'])}; "
           f"supply straps on M6 {len(geo['straps'])}; layer adjustment {geo['adjustment']}")
