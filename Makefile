@@ -496,7 +496,8 @@ bench-watch:
 	$(call bench_run,$(call SIM_BENCH,smr_stream_tb) $(STREAM_FILES) tb/smr_macro_watch.sv $$period,$(BENCH_OUT)/watch/stream.log); \
 	exit $$status
 
-# the watch on a copy of the rtl in which the read-stage gate of every map bank stays open
+# the watch on a copy of the rtl in which the read-stage gate of every map bank stays open, and on one in which
+# the de-skew unit's gate stays open with the point stream stopped
 WATCH_BAD := $(BENCH_OUT)/watch_bad
 check-watch-bad:
 	@rm -rf $(WATCH_BAD) && mkdir -p $(WATCH_BAD)/rtl
@@ -506,6 +507,7 @@ check-watch-bad:
 	@$(BENCH_PERIOD); status=0; $(call bench_run,$(call SIM_BENCH,smr_tb) $(sort $(wildcard sim/*.sv)) $(WATCH_BAD)/rtl/*.sv tb/smr_tb.sv tb/smr_watch.sv +test=edges $$period,$(WATCH_BAD)/edges.log); \
 	if [ $$status -eq 1 ]; then echo "the watch rejects a map bank read-stage gate held open, as it should"; \
 	else echo "the watch gave status $$status on a read-stage gate held open, where 1 is due"; exit 1; fi
+	$(call bench_bad,$(BENCH_OUT)/watch_bad_deskew,smr_deskew.sv,s/ | (inflight != 2'd0);/ | 1'b1;/,smr_tb,tb/smr_tb.sv tb/smr_watch.sv +test=idle,the idle run with the watch on a de-skew unit gate held open by its busy term)
 
 # one run on a copy of the rtl with one sed applied, which must fail: folder, file, sed, bench top,
 # bench files and plusargs, and what the sed breaks
