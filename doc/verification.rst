@@ -40,8 +40,9 @@ in Design review shows.
    * - ``map_ops``, ``spill_bank``, ``edges``, ``ground``
      - map commands, spills in one bank, range edges, ground and wall maps
    * - ``errors``, ``sweeps``
-     - refused commands, overflow, saturation, sweep and pose-table
-       hand-over
+     - refused commands, unmapped and unaligned addresses (writes to the
+       aliases of every ``NEXT_*`` word among them), overflow, saturation,
+       sweep and pose-table hand-over
    * - ``nearest``
      - nearest-surfel choices on y distances near 512 units in every bank,
        and an upper bound on the iteration's cycles from the model's
@@ -50,8 +51,9 @@ in Design review shows.
      - each ``GATE`` on nearest surfels at and beside each bound, a
        ``MATCH_GATE`` write during an iteration, reset value and field
    * - ``reset_core``, ``reset_axi``
-     - each reset alone in mid-traffic and in idle, and an access in the
-       first cycle after it ends
+     - each reset alone in mid-traffic and in idle, an access in the first
+       cycle after it ends, and register-port resets that drop the valids
+       of a write after the slave's readies rose
 
 The workload, ingest and idle runs also give the activity for the three
 power figures.
