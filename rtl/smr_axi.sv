@@ -120,9 +120,8 @@ module smr_axi (
     .gated_clk  (request_gclk)
   );
 
-  // the gate loads only at a taken transfer, where the registered write_ready alone tells a write from a read
   always_ff @(posedge request_gclk) begin
-    req_addr <= write_ready ? s_axi_awaddr : s_axi_araddr;
+    req_addr <= write_take ? s_axi_awaddr : s_axi_araddr;
     req_wdata <= s_axi_wdata;
     req_wstrb <= s_axi_wstrb;
   end
