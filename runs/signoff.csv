@@ -34,16 +34,16 @@ smr_eco,wire_length_um,576541
 smr_fast,bench_iteration_cycles,3109
 smr_fast,bench_power_from_ns,35712
 smr_fast,bench_power_to_ns,49612
-smr_fast,cell_area_um2,9622.48
+smr_fast,cell_area_um2,9763.64
 smr_fast,core_area_um2,65102
 smr_fast,die_area_um2,65253.1
 smr_fast,excepted_endpoints,20
 smr_fast,exceptions,8
-smr_fast,hold_slack_ns,0.005305
+smr_fast,hold_slack_ns,0.003123
 smr_fast,max_delays_ns,4.737
 smr_fast,period_ns,0.909
-smr_fast,power_mw,67.9087
-smr_fast,setup_slack_ns,0.029503
-smr_fast,synth_cells,55416
+smr_fast,power_mw,68.5017
+smr_fast,setup_slack_ns,0.031401
+smr_fast,synth_cells,55815
 smr_fast,timed_endpoints,46182
-smr_fast,wire_length_um,563693
+smr_fast,wire_length_um,565041
