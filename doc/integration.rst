@@ -4,11 +4,13 @@ Integration notes
 ``smr`` is delivered as a flat hard macro with its GDS, LEF, Liberty views for
 the SS, TT and FF corners, gate-level netlist, SPEF and SDC. One instance sits
 in the localization processor with the lidar front-end in its northeast
-notch. The delivered layout is that of release 3.2, a new placement of
-release 3.1 (SRAM clocks gated) with map bank 0 moved, under the abstract of
-release 3.0, the 1.1 GHz speed grade of release 2.1 (see Release 3.2, 3.1 and
-3.0 at the top, which give each figure of those releases that the top needs;
-the sections below them keep the figures of the runs they name). Release 2.1 was a metal-only change of
+notch. The delivered layout is that of release 3.3, release 3.2 with two
+faults of the register port mended and a new placement of the same
+floorplan, under the abstract of release 3.0, the 1.1 GHz speed grade of
+release 2.1. Release 3.2 moved map bank 0, and release 3.1 gated the SRAM
+clocks (see Release 3.3, 3.2, 3.1 and 3.0 at the top, which give each figure
+of those releases that the top needs; the sections below them keep the
+figures of the runs they name). Release 2.1 was a metal-only change of
 release 2.0 that added the correspondence gate on spare cells (see Release
 2.1 at the top). Release 2.0 was a new placement and routing of the frozen
 RTL under the abstract of release 1.1, with spare cells for metal-only fixes
@@ -749,6 +751,121 @@ The L in the top's tools
 ``scan_en``
    Its settling before shift and capture is not timed by the macro (see
    Test).
+
+Release 3.3 at the top
+----------------------
+
+Release 3.3 is release 3.2 with two faults of the register port mended in
+the RTL (Release notes, Release 3.3). A write to an unmapped or unaligned
+alias of a ``NEXT_*`` word now answers SLVERR and writes nothing, and the
+slave takes a transfer only at an edge where its valids and readies are all
+1, so a master that drops its valids as it enters reset with
+``axi_rst_n`` leaves every register as it was, whatever its address and data
+lines then carry (Interface, Register port and Resets). Nothing that a
+correct master does is answered differently. ``ID`` still reads 0x534D_5202,
+so software cannot tell release 3.3 from 3.2 by it. The clocks, constraints,
+pins, outline and abstract are those of release 3.2: the LEF is that of
+releases 3.0 to 3.2 byte for byte, so a top that integrated release 3.2 takes
+release 3.3 with new timing views, a new GDS and netlists. It is a new
+placement and routing of the same floorplan, so every mask changes. Release
+3.3 is commit 38778be, signed off by run r32.
+
+.. list-table:: What release 3.3 changes for the top
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Change
+   * - ``smr.lef``
+     - none
+   * - ``smr_ss.lib``, ``smr_tt.lib``, ``smr_ff.lib``
+     - new arcs, leakage and pin loads of the new layout; the AXI valids now
+       reach the slave's commit registers and its request gate within the
+       cycle
+   * - ``smr_func.sdc``, ``smr_shift.sdc``
+     - the budgets of release 3.0 with the clock arrivals of the 3.3 layout
+   * - ``smr.gds``, ``smr.v``, ``smr_supply.v``, ``smr.spef``, ``smr_scan.txt``
+     - a new layout in the floorplan of release 3.2 (every memory, the grid
+       and the supply pins in place); 8 chains of 1,318 or 1,319 flops in a
+       new order
+
+.. list-table:: Arrivals and budgets in the standalone SDC of release 3.3, run r30 (ps)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - SS (maximum delays)
+     - FF (minimum delays)
+   * - ``clk`` arrival
+     - 370.548 late (``u_map_bank1.g_entry[0].common[2]``)
+     - 177.924 early (``u_transform.held_z[16]``)
+   * - ``axi_clk`` arrival
+     - 380.061 late (``u_axi.req_wdata[6]``)
+     - 192.363 early (``u_axi.req_wdata[16]``)
+   * - point-stream inputs / ``pt_ready``
+     - 720.548 input, -20.548 output
+     - 177.924 input, -177.924 output
+   * - map-stream inputs / ``map_ready``, ``irq``
+     - 870.548 input, 129.452 output
+     - 177.924 input, -177.924 output
+   * - AXI4-Lite inputs / outputs
+     - 1,280.061 input, 519.939 output
+     - 192.363 input, -192.363 output
+   * - ``axi_rst_n`` to ``s_axi_bvalid``, ``s_axi_rvalid``
+     - 983.939 (1,364 less the late ``axi_clk`` arrival)
+     -
+   * - reset ports to their synchronizers
+     - 909, without clock latency
+     -
+
+The top must time each port path again with the 3.3 Liberty views and its
+own delays, as for release 3.2, and keep the 20 ps limit on the skew between
+the two clock ports. The Liberty hold of ``s_axi_araddr[3]`` is 14.8 ps (SS),
+10.4 ps (TT) and 7.6 ps (FF) more pessimistic than the layout itself (run
+r31, own view check); other bits of the AXI inputs, which the check does not
+sample, may be off in the same way. A top that meets hold with the views
+meets it on the layout there, with up to that much more hold delay than it
+needs.
+
+Power of the block in the three windows of the power check, at TT with the
+bench at 0.909 ns, run r31 (mW):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Window
+     - Standard cells
+     - SRAMs
+     - Block
+     - Release 3.2 block
+   * - idle
+     - 1.317
+     - 0.902
+     - 2.220
+     - 2.172
+   * - ingest-only
+     - 1.868
+     - 0.964
+     - 2.832
+     - 2.801
+   * - full load
+     - 17.535
+     - 11.071
+     - 28.606
+     - 28.139
+
+The macros' clock duty is that of release 3.2: none in idle, 0.4% and 1.7%
+at point buffer 1 and the pose table in ingest-only, 80.5 to 80.8% at the
+map banks and 6.7% at point buffer 0 at full load. The sign-off's power at
+full load, with 6 mW stated for each 256 x 256 macro and 2 mW for the pose
+table, is 68.502 mW (release 3.2: 67.909 mW).
+
+Static IR drop of the 3.3 layout, with the feed points of the same bumps and
+the current of its own power figure: ``VDD`` 1.46% (10.3 mV, at map bank 0)
+and ``VSS`` 1.43% (10.0 mV, at a clock buffer beside map bank 0), against
+1.45% and 1.44% in release 3.2, so the top keeps at least the share that the
+release 2.1 notes leave it.
 
 Release 3.2 at the top
 ----------------------

@@ -232,7 +232,8 @@ The registers are 32 bits wide at 16-bit byte addresses. The slave handles one
 transaction at a time. When a write address and write data are both valid it
 takes them together, and a write is taken before a read offered in the same
 cycle. ``awready`` and ``wready`` rise together for one cycle, and so do
-``arready`` alone for a read. The response follows within 12 cycles of
+``arready`` alone for a read. A transfer takes place only at a rising edge
+of ``axi_clk`` at which its valids and readies are all 1. The response follows within 12 cycles of
 ``axi_clk``. A write acts at the second rising edge of ``clk`` after its
 handshake, and a ``CTRL`` command, a staging word and ``POSE_WRITE`` take
 effect one edge later.
@@ -518,7 +519,9 @@ Register-port reset alone:
 - The slave is in reset from A2, and its ready outputs are 0 from A2 until
   AX2.
 - A transaction accepted before A2 gets no response. A write among them
-  may or may not have taken effect. Its response from the core is discarded
+  may or may not have taken effect. A write or read whose valids fall before
+  its handshake, as a master entering reset drops them, is not taken,
+  whatever the address and data lines then carry. Its response from the core is discarded
   before a new transaction is accepted.
 - The core, both streams, the map and ``irq`` carry on unchanged.
 

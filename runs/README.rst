@@ -381,3 +381,21 @@ macros. The record of each run is beside this table.
      - 0
      - 0
      - 28,106, same DEF as r28
+   * - r30
+     - f22eb52 to 32935fd
+     - working checkout, layout of the register-port fix (stopped once at the tree stage), views; trial r30b
+     - +31.4 (routed grade)
+     - 0
+     - +3.1 (sign-off extraction)
+     - 0
+     - not run
+     - 28,247
+   * - r31
+     - 37444fa
+     - clean checkout, 3.3 layout, views, sign-off with record
+     - +31.4 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - 0
+     - 0
+     - 28,247, same DEF as r30
