@@ -18,6 +18,272 @@ it passes the release bars. A release is made in three steps:
    README, these notes and the integration notes name it and its run, and
    later commits add the run record and documents only.
 
+Release 3.3
+-----------
+
+Release 3.3 of the ``smr`` hard macro is commit 38778be, release 3.2 with
+two faults of the register port mended in the RTL, at the level
+``smr_fast`` and under the abstract of releases 3.0 to 3.2. The clocks,
+constraints, outline, pins and floorplan are those of release 3.2. Run r32
+checked out that commit into an empty folder, with an empty build, and ran
+``make signoff THREADS=8 SIGNOFF_ARGS=--release``::
+
+   SIGNOFF PASS smr_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with ``record`` 18 of 18 and ``rebuilt`` 6 of 6 (``runs/r32_release.rst``).
+Every own script passed but the view check, whose miss is an open item
+below, so the target exited 2 on that check alone; the release is made with
+that item open, which the steps above otherwise exclude. Run r31 made the
+record that it checks (``--record`` at commit 37444fa,
+``runs/r31_signoff.rst``), and run r30 is the first layout of the fix, with a
+trial that followed the view check (``runs/r30_layout.rst``). Runs r30, r31
+and r32 built the same routed DEF byte for byte.
+
+Changes
+~~~~~~~
+
+- Register decode: a write of a ``NEXT_*`` word needs an aligned address
+  with bits 15:9 zero, as every other write does. In release 3.2 its strobe
+  was decoded from address bits 8:2 alone, so a write to an unmapped or
+  unaligned alias (0x0280, 0x1080, 0x0081 and the like) answered SLVERR and
+  still wrote the word.
+- Register slave: a write or read is committed only at an edge where its
+  valids are 1 with its readies, for the request fields, ``req_valid`` and
+  the SLVERR answer to a core reset alike. In release 3.2 the commit followed
+  the registered ready alone, so a register-port reset that fell after
+  ``awready`` and ``wready`` rose, with the master's valids already low,
+  committed a write from the idle address and data lines.
+- Testbench (from the lock): the ``errors`` run writes to unmapped and
+  unaligned aliases of every ``NEXT_*`` word, and the ``reset_axi`` run drops
+  the valids of a write with a register-port reset at five offsets, with the
+  idle lines naming ``NEXT_R4``. On the RTL of release 3.2 the first failed on
+  all twelve words and the second in 4 of 10 trials; both pass on 3.3.
+- Tree stage: each memory is hung in up to four rounds and ends on the net
+  whose measured arrival came nearest its target; with two rounds the new
+  netlist stopped the stage (map bank 0 40.5 ps off, over a tree step).
+- Band report: an M6 edge with a free track keeps a derated capacity of at
+  least one, as the router keeps it, so the report agrees with the router on
+  the repaired route of the new layout.
+
+Release 3.2 and 3.3 compared
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 3.2 column is from run r28, the 3.3 column from run r31 (the sign-off
+and own scripts) and run r30 (grades and the tree stage on the same DEF).
+Every move comes from the new netlist, whose synthesis and placement differ
+as a whole; the floorplan, grid and settings are those of release 3.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 26 24
+
+   * - Figure
+     - 3.2 (r28)
+     - 3.3 (r31)
+     - Cause of the move
+   * - setup at SS
+     - +29.5 ps (``u_probe.res_normal[33]`` to ``u_jacobian.product[1][27]``)
+     - +31.4 ps (``u_probe.res_normal[33]`` to ``u_jacobian.product_3[32]``)
+     - a new placement and tree; the repair aims 15 ps as before
+   * - macro gate enables / worst path inside a map bank, routed grade at 0.909 ns
+     - +162.3 / +36.4 ps
+     - +187.1 / +42.5 ps (banks 0 to 3: +47.1, +62.0, +47.9, +42.5)
+     - a new placement
+   * - hold at FF, functional and shift
+     - +5.305 ps
+     - +3.123 ps (``u_jacobian.dz[5]`` to ``u_inflight.head_point[8]/SI``)
+     - a new layout; the rounds keep 1 ps in hand, and none was needed
+   * - worst scan input, shift
+     - +8.273 ps (``scan_in[7]``)
+     - +5.111 ps (``scan_in[3]`` to ``u_map_bank0.g_entry[1].word[68]``)
+     - a new chain order
+   * - scan shift setup at SS
+     - +342.6 ps
+     - +344.1 ps (``axi_rst_n`` to ``s_axi_rvalid``)
+     - the new arrival of ``axi_clk``
+   * - memory clocks against their targets after the tree
+     - within 21.8 ps (tree step 52.8 ps)
+     - within 16.0 ps (map bank 0; tree step 44.9 ps)
+     - up to four rounds per memory
+   * - standard cells: synthesized / placed / routed
+     - 55,416 / 58,605 + 693 spare / 63,937
+     - 55,815 / 59,165 + 693 spare / 64,558
+     - the new logic of the register port and a new synthesis
+   * - utilization over the L
+     - 52.6%
+     - 52.9%
+     - the cells above
+   * - wire length, routed
+     - 563,692 um
+     - 565,041 um
+     - a new placement
+   * - global-route overflow, first / repaired route
+     - 0 / 0
+     - 0 / 0
+     -
+   * - band demand over each memory, highest 5.4 um band, first / repaired route
+     - bank 0 76%, bank 3 91%, point buffer 1 89% at the first route
+     - bank 0 87% / 91%, bank 1 16% / 14%, bank 2 18% / 18%, bank 3 88% / 82%, point buffer 0 0% / 0%, point buffer 1 89% / 93%, pose table 100% / 100%
+     - more of map bank 1's slice west of bank 0 (305 of its named cells beyond it)
+   * - block at TT, idle / ingest-only / full load
+     - 2.172 / 2.801 / 28.139 mW
+     - 2.220 / 2.832 / 28.606 mW (cells 1.317 / 1.868 / 17.535, SRAMs 0.902 / 0.964 / 11.071)
+     - more cells and wire
+   * - standard cells, idle / ingest-only of full load
+     - 7.4% / 10.8%
+     - 7.5% / 10.7%
+     -
+   * - sign-off ``power_mw``, full load with the stated macro power
+     - 67.909 mW
+     - 68.502 mW (49.507 mW in the SRAMs)
+     - the cells above
+   * - static IR drop, VDD / VSS
+     - 1.4531% / 1.4377%
+     - 1.4646% (map bank 0) / 1.428% (beside map bank 0)
+     - the same grid and bumps, a new current map
+   * - flops behind clock gates, SLVT share, scan chains
+     - 98.83%, 0%, 8 of 1,318 or 1,319
+     - the same
+     -
+   * - DRC
+     - 0 judged markers in 17 draws, 320 of 562 windows
+     - 0 judged markers in the default draw (stock markers 80,040); with 6 further draws (seeds 2 to 7): 0 judged markers, 277 of the 562 windows that hold layout (up to 280)
+     - a new layout
+   * - mutants, default draw
+     - 27 of 30 and 20 of 20
+     - 26 of 30 and 20 of 20; the new survivor (``inflight != 0`` held at 1 in the de-skew unit gate's busy term) changes power alone and is caught by the watch
+     - new mutation sites in the changed RTL
+   * - bench iteration
+     - 3,109 cycles
+     - 3,109 cycles
+     - the same function outside the register port
+
+DRC
+~~~
+
+The sign-off's DRC runs the kit's deck on 135 windows of about 10 um in each
+run, drawn so as to favour windows with many signal wires; coverage is
+counted over the 562 windows that hold layout, as for release 3.2
+(``flow/drc_windows.py``). The GDS of run r31, which runs r30 and r32 built
+byte for byte, was checked with ``signoff run signoff/smr_fast.toml -j 2
+--only drc --seed N`` for N from 2 to 7, each with its own ``--out``, after
+the record run and beside the release run.
+
+.. list-table:: Windows that hold layout drawn after each draw (of 562), 3.3 layout
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Draw (seed)
+     - Together so far
+   * - default
+     - 134
+   * - 2
+     - 193
+   * - 3
+     - 225
+   * - 4
+     - 243
+   * - 5
+     - 255
+   * - 6
+     - 267
+   * - 7
+     - 277
+
+No draw judged a marker; the stock-rule markers, which are not judged, were
+77,640 to 82,076 a draw. Together the 7 draws checked 277 of the 562 windows
+that hold layout; three streams fall on the window of another stream, so the
+union may be up to 280, and 11 streams held a tap alone beside the notch.
+The 285 windows never drawn are 113 wholly in a memory, 16 across the
+notch's edge and 156 in the logic. The draws ran after the record run, on
+its GDS; since none found a marker, no fix was due. No claim is made for the
+windows never drawn.
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make views`` builds the 3.3 views in ``build/smr/views``, and their LEF,
+Liberty and SDC are committed in ``views/``, which the ``rebuilt`` check of
+``smr_fast`` compares with the ones built. The LEF is that of releases 3.0
+to 3.2 byte for byte. The SHA-256 are those of run r31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - View
+     - Path
+     - SHA-256
+   * - GDS, with the kit's cells merged
+     - ``build/smr/views/smr.gds``
+     - ``eda42820a4cdf2ea9e0e4baaa881ab70d898b3c4816d2119bd420537e24abf8e``
+   * - LEF abstract of the L (that of releases 3.0 to 3.2)
+     - ``views/smr.lef``
+     - ``a2a2a3d8fedd0427876a47d5379102ebf8722c05d1d5d599c50784c25ed39210``
+   * - Liberty at SS
+     - ``views/smr_ss.lib``
+     - ``66079194744b8ec2adf59278ed836b2f2d05a6c08aac59281423e25815393e13``
+   * - Liberty at TT
+     - ``views/smr_tt.lib``
+     - ``edafe0deb8d802bdcd9871adb22cf5168dfea3512259cb359a6064bfce3d058e``
+   * - Liberty at FF
+     - ``views/smr_ff.lib``
+     - ``b225b49ccdb03f547d6b96b296f223f39335b1e3a163ebead0d2541620b9a33c``
+   * - netlist
+     - ``build/smr/views/smr.v``
+     - ``235de105581deb71b40dd5cd07989ab19a1e2eb61b524da7b2dc310e60190a08``
+   * - netlist with supply pins
+     - ``build/smr/views/smr_supply.v``
+     - ``30b1a9492285c87d8be1055f1982ff85171714b09069881b69806c1386951f12``
+   * - SPEF (the kit's one RC corner, the sign-off's extraction)
+     - ``build/smr/views/smr.spef``
+     - ``5a4ff27c118126af1e395d074a73a4e83ab04643a5f68ca5e8a33aac573160e3``
+   * - SDC, functional mode
+     - ``views/smr_func.sdc``
+     - ``cadb42fae9ddf840d6b3b00c19db9648dd83590ab3fe97deb0e5305ac8b427bc``
+   * - SDC, shift mode
+     - ``views/smr_shift.sdc``
+     - ``a1585586f46dc777b7c0ae1442d4703e5f9810324021e5c5dc930e4fb3a6cd67``
+   * - scan chains
+     - ``build/smr/views/smr_scan.txt``
+     - ``d7b6b37d703c737ffd2086f38629064e07833f9dc7fb71ee3d3ec6e936330979``
+
+Open items
+~~~~~~~~~~
+
+Release 3.3 keeps these open items of release 3.2: SRAM timing and power on
+typical-only views, whose clock pin is charged on every edge whatever the
+chip enable holds; no device-level LVS deck and no antenna rules in the
+kit; no ``OVERLAP`` layer in the kit's technology LEF; no two-input mux cell
+for the spares; the 66 spare flops unknown in the four-state power check;
+the mutant survivors that only the watches and the stream bench catch; the
+map bank gates that open on registers alone; the static drop at map bank 0
+(1.46% and 1.43%, within the 1.5% of this release); the placed cells over
+the estimate (59,165 functional, 14% over, ``signoff/pending``); and the
+output switching of the SRAMs as a lower bound. These are new or changed:
+
+- The view check finds the Liberty hold of ``s_axi_araddr[3]`` 14.78 ps
+  (SS), 10.43 ps (TT) and 7.62 ps (FF) more pessimistic than the layout
+  (tolerance 5 ps); the other 105 sampled port paths agree within 2.08 ps.
+  The view errs on the safe side for the top there. Its cause is not found;
+  with the address select from a register (trial r30b) ``s_axi_awvalid`` was
+  13.7 ps off instead. It stands in ``signoff/pending``.
+- Point buffer 1 and map bank 0 keep bands at 93% and 91% of their derated
+  M6 capacity at the repaired route; in trial r30b a placement with more of
+  map bank 1's slice west of bank 0 put one edge over bank 0 one track over
+  at the first route.
+- The tree stage still stops where no net of the tree lies within one step
+  of a memory's target; map bank 0 ends 16.0 ps early, its next net 53.4 ps
+  late.
+- The mutants check's default draw leaves a fourth survivor on the 3.3 RTL
+  (the de-skew unit gate held open), which a new rule of the watch catches;
+  the seed-2 draw leaves the six of the 3.1 RTL, each caught by the watches
+  or the stream bench on a copy of the release RTL (run r32).
+- The DRC deck judged no marker on 277 (up to 280) of the 562 windows that
+  hold layout in 7 draws on the release layout; the other 285 (113 wholly in
+  a memory, 16 across the notch's edge, 156 in the logic) were never drawn.
+  The draws ran after the record run.
+
 Release 3.2
 -----------
 

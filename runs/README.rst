@@ -399,3 +399,12 @@ macros. The record of each run is beside this table.
      - 0
      - 0
      - 28,247, same DEF as r30
+   * - r32
+     - 38778be
+     - clean checkout, 3.3 layout, views, release sign-off
+     - +31.4 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - 0
+     - 0
+     - 28,247, same DEF as r31

@@ -2,7 +2,7 @@
 
 Suitable-SMR is the lidar scan-to-map registration engine of a robotaxi
 localization processor, delivered as the flat ASAP7 hard macro `smr` at
-1.1 GHz (release 3.2; releases 1.0 to 2.1 ran at 1.0 GHz). It de-skews each
+1.1 GHz (release 3.3; releases 1.0 to 2.1 ran at 1.0 GHz). It de-skews each
 lidar sweep into one of two point buffers, and on each iteration transforms
 every point by the current pose, finds the nearest surfel among the eight
 voxels around it in a hashed map of four SRAM banks, and adds the
@@ -10,31 +10,38 @@ point-to-plane normal equations into 27 exact sums that a CPU reads over
 AXI4-Lite. It holds seven SRAM macros in an L-shaped outline whose northeast
 notch takes the lidar front-end.
 
-<img src="runs/r27_layout.png" alt="Routed layout of smr, release 3.2, run r27, with the seven SRAM clock gates marked" width="360"> <img src="runs/r27_vt.png" alt="Standard cells of release 3.2 by threshold voltage, run r27" width="420">
+<img src="runs/r31_layout.png" alt="Routed layout of smr, release 3.3, run r31, with the seven SRAM clock gates marked" width="360"> <img src="runs/r31_vt.png" alt="Standard cells of release 3.3 by threshold voltage, run r31" width="420">
 
 ## Release
 
-**Release 3.2 is commit d0c4c7b.** It is release 3.1 with map bank 0 moved
-against the notch's south edge and the channel between map banks 0 and 1
-narrowed from 30 to 10 um, so that map bank 1's logic reaches the core
-through a corridor under bank 0 rather than across it on M6: no gcell edge
-is over its derated capacity after either global route (release 3.1: 61
-and 7), and no band over any memory is (`own_band.py`). The RTL, function,
-clocks, constraints, pins, outline and abstract are those of release 3.1,
-signed off at the level `smr_fast` (`clk` at 0.909 ns, `axi_clk` at
-1.818 ns); the LEF is that of releases 3.0 and 3.1 byte for byte, with new
-timing views (Integration notes, Release 3.2 at the top; Release notes,
-Release 3.2). Run r29, `make signoff THREADS=8 SIGNOFF_ARGS=--release` from
-a clean checkout of that commit with an empty build, gave `SIGNOFF PASS smr_fast: 30 passed; not applicable: frozen, antenna, levels, faults`, with `record` 18 of 18, and every own script passed
-(`runs/r29_release.rst`).
+**Release 3.3 is commit 38778be.** It is release 3.2 with two faults of the
+register port mended in the RTL: a write to an unmapped or unaligned alias of
+a `NEXT_*` word answered SLVERR but wrote the word, and a register-port reset
+that fell after `awready` and `wready` rose committed a write from the lines
+of a master that had already dropped its valids. Now every write needs an
+aligned address with bits 15:9 zero, and the slave takes a transfer only at
+an edge where its valids and readies are all 1 (Interface, Register port and
+Resets). The function is otherwise that of release 3.2, and so are `ID`
+(0x534D_5202), the clocks, constraints, pins, outline and floorplan. The
+layout is new; the LEF is that of releases 3.0 to 3.2 byte for byte, with
+new timing views (Integration notes, Release 3.3 at the top; Release notes,
+Release 3.3). Run r32, `make signoff THREADS=8 SIGNOFF_ARGS=--release` from
+a clean checkout of that commit with an empty build, gave `SIGNOFF PASS
+smr_fast: 30 passed; not applicable: frozen, antenna, levels, faults`, with
+`record` 18 of 18 (`runs/r32_release.rst`). Every own script passed but the
+view check, which finds the Liberty hold of `s_axi_araddr[3]` up to 14.8 ps
+more pessimistic than the routed layout (tolerance 5 ps), so the target
+exited 2 on that check alone; it is an open item (`signoff/pending`).
 
-Run r28, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean
-checkout of commit 090c524 with an empty build, made the record that the
-release run checks (`runs/r28_signoff.rst`). Run r27 is the first sign-off
-of the candidate and the DRC draws on it (`runs/r27_candidate.rst`), and run
-r26 the study that measured the 3.1 layout and screened seventeen
-arrangements (`runs/r26_study.rst`).
+Run r31, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean
+checkout of commit 37444fa with an empty build, made the record that the
+release run checks (`runs/r31_signoff.rst`). Run r30 is the first layout of
+the fix and the trial that followed the view check (`runs/r30_layout.rst`).
+Runs r30, r31 and r32 built the same routed DEF byte for byte.
 
+**Release 3.2 is commit d0c4c7b** (run r29, `runs/r29_release.rst`), release
+3.1 with map bank 0 moved against the notch's south edge so that no global
+route over a memory passes its capacity.
 **Release 3.1 is commit d51c383** (run r25, `runs/r25_release.rst`), release
 3.0 with the clock of each SRAM macro gated by its accesses.
 **Release 3.0 is commit d89d5df** (run r22, `runs/r22_release.rst`), the
@@ -53,12 +60,12 @@ signoff THREADS=8`, which rebuilds that release's layout and views from the
 RTL and signs them off (at 45f3c46 it builds release 2.0 and then the 2.1
 change on it, and signs off both). The configurations, views, scripts and
 targets that only releases 2.0 and 2.1 need are no longer in the head. The
-lock of today holds the locked limits and testbench of `smr_fast`, which a
-commit of release 2.1 or earlier lacks, so the `lock` check fails when such
-a release is rebuilt today; its layout, views and every other check are
-unaffected. Releases 3.0 and 3.1 rebuild from d89d5df and d51c383 with every
-check passing, `lock` included, since the lock has not changed (runs r22 and
-r25).
+lock of today holds a testbench whose `errors` and `reset_axi` runs check the
+two faults that release 3.3 mends, and every commit before release 3.3 holds
+the earlier testbench, so the `lock` check fails when such a release is
+rebuilt today; its layout, views and every other check are unaffected, and
+its RTL fails those two runs of today's testbench. A commit of release 2.1 or
+earlier also lacks the locked limits of `smr_fast`.
 
 [doc/release.rst](doc/release.rst) lists the changes, the delivered views
 with their SHA-256 and the open items of each release, and says how a
@@ -68,52 +75,52 @@ named here.
 
 ## Status
 
-**Signed off at 1.1 GHz with gated SRAM clocks and no global-route
-overflow.** Run r29 gave SIGNOFF PASS for `smr_fast` with `--release` on a
-clean clone of commit d0c4c7b, and every own script passed. The commits after
-d0c4c7b are documents, run records, `flow/drc_windows.py`, a report script
-that `make signoff` does not run, and a change of `flow/band_demand.py` that
-leaves its reports' figures as they were (one bisection for rows and columns,
-units of equal count listed by name). CI (`.ci/run`, empty HOME) passed 12 of
-12 steps in 10 minutes on a clean clone of d0c4c7b, and again 12 of 12 in
-11 minutes on a clean clone of 364d848, the head but for this line.
+**Signed off at 1.1 GHz with the register-port fix; one own check open.**
+Run r32 gave SIGNOFF PASS for `smr_fast` with `--release` on a clean clone
+of commit 38778be. Every own script passed but the view check of the
+Liberty hold at `s_axi_araddr[3]` (open items). The head holds, beside the
+release commit, documents and run records, a watch rule with its bad case
+(`tb/smr_watch.sv`, `make check-watch-bad`) that catches the new survivor of
+the sign-off's mutants draw, and a trial pair of RTL commits (d0be7ad and its
+revert 89c7f0e) that leaves the RTL as released. CI (`.ci/run`, empty HOME)
+is given in the last line of this section.
 
-The RTL keeps the freeze of commit 19a0819 with two changes since then: the
-two patches of release 2.1, and the SRAM clock gates of release 3.1 (each
+The RTL keeps the freeze of commit 19a0819 with three changes since then:
+the two patches of release 2.1, the SRAM clock gates of release 3.1 (each
 macro's gate opens on registers alone, and each wrapper asserts that the
-chip enable implies the gate's enable). Release 3.2 changes the layout
-alone. The figures below are those of run r28 on the 3.2 layout, which runs
-r27 and r29 built byte for byte; the release notes give the 3.1 figure
+chip enable implies the gate's enable), and the register-port fix of release
+3.3. The figures below are those of run r31 on the 3.3 layout, which runs
+r30 and r32 built byte for byte; the release notes give the 3.2 figure
 beside each, with the cause of each move.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 1.1 GHz (0.909 ns), setup slack >= 0 | +29.5 ps (`u_probe.res_normal[33]` to `u_jacobian.product[1][27]`) | r28 sign-off |
-| register clock `axi_clk` | 550 MHz (1.818 ns) | met within the same figure | r28 sign-off |
-| hold at FF, 8 ps uncertainty | >= 0 | +5.305 ps in both modes (`u_map_bank3.near_kz[1][6]`), worst scan input +8.273 ps (`scan_in[7]`); `make mode-hold` gives the same | r28 sign-off |
-| scan shift at SS, worst setup | 100 MHz | +342.6 ps (`axi_rst_n` to `s_axi_rvalid`) | r28 sign-off |
-| SRAM macro clock gates | each macro clocked only in cycles with an access; gate enables from registers | enables +162.3 ps at worst, bank loop inside each bank +36.4 ps at worst, routed | r27 timing grade |
-| SRAMs in idle, TT | at most 1.0 mW | 0.902 mW (leakage, no clock edge) | r28 own check |
-| whole block at TT, idle / ingest-only / full load | at most 3.0 / 4.0 / 32.0 mW | 2.172 / 2.801 / 28.139 mW (3.1: 2.198 / 2.840 / 28.375) | r28 own check |
-| idle power / full load, standard cells at TT | at most 15% | 7.4% (1.270 of 17.059 mW) | r28 own check |
-| ingest-only power / full load | at most 30% | 10.8% (1.836 of 17.059 mW) | r28 own check |
-| sign-off power at full load, stated macro power included | goal: at most 72 mW | 67.909 mW, of it 49.528 mW in SRAMs (3.1: 68.243 mW) | r28 sign-off |
-| one 1,024-point iteration, half-full map of spread keys (busiest bank at most about 1,900 spill reissues; up to about 4,120 cycles when every probe reissues) | 4,000 cycles at an issue interval of 3 | 3,109 cycles at 0.909 ns | r28 sign-off bench |
+| core clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 1.1 GHz (0.909 ns), setup slack >= 0 | +31.4 ps (`u_probe.res_normal[33]` to `u_jacobian.product_3[32]`) | r31 sign-off |
+| register clock `axi_clk` | 550 MHz (1.818 ns) | met within the same figure | r31 sign-off |
+| hold at FF, 8 ps uncertainty | >= 0 | +3.123 ps in both modes (`u_inflight.head_point[8]`), worst scan input +5.111 ps (`scan_in[3]`); `make mode-hold` gives the same | r31 sign-off |
+| scan shift at SS, worst setup | 100 MHz | +344.1 ps (`axi_rst_n` to `s_axi_rvalid`) | r31 sign-off |
+| SRAM macro clock gates | each macro clocked only in cycles with an access; gate enables from registers | enables +187.1 ps at worst, worst path inside a map bank +42.5 ps, routed | r30 timing grade |
+| SRAMs in idle, TT | at most 1.0 mW | 0.902 mW (leakage, no clock edge) | r31 own check |
+| whole block at TT, idle / ingest-only / full load | at most 3.0 / 4.0 / 32.0 mW | 2.220 / 2.832 / 28.606 mW (3.2: 2.172 / 2.801 / 28.139) | r31 own check |
+| idle power / full load, standard cells at TT | at most 15% | 7.5% (1.317 of 17.535 mW) | r31 own check |
+| ingest-only power / full load | at most 30% | 10.7% (1.868 of 17.535 mW) | r31 own check |
+| sign-off power at full load, stated macro power included | goal: at most 72 mW | 68.502 mW, of it 49.507 mW in SRAMs (3.2: 67.909 mW) | r31 sign-off |
+| one 1,024-point iteration, half-full map of spread keys (busiest bank at most about 1,900 spill reissues; up to about 4,120 cycles when every probe reissues) | 4,000 cycles at an issue interval of 3 | 3,109 cycles at 0.909 ns | r31 sign-off bench |
 | latency, point-buffer read to accumulator | 20 cycles at most | 20 cycles | testbench assertion |
-| placed standard cells | about 52,000 (planned 57,000, Design specification, Cell budget) | 55,416 synthesized, 58,605 placed and 693 spare (none used), 63,937 routed | r27 cell budget, r28 |
-| utilization over the L core, routed | 52 to 54% | 52.6% of 53,411 um2 | r28 floorplan check |
-| die area (bounding box of the L) | at most 66,600 um2 | 65,253 um2 (279.72 x 233.28 um), LEF that of 3.0 byte for byte | r28 sign-off |
-| signal layers | M1 to M7 | M2 to M7 used | r28 sign-off |
-| SLVT share of cells | at most 25% | 0% (RVT 35,593, LVT 28,344) | r28 own check, r27 grade |
-| flops behind clock gates | at least 90% | 98.83% (10,423 of 10,546) | r28 own check |
-| static IR drop per rail | 3%, and at most 1.5% for this release | VDD 1.45%, VSS 1.44% (3.1: 1.38%, 1.21%) | r28 sign-off |
-| DRC and LVS | clean | 0 judged DRC markers in the default draw and 16 further draws on the same GDS, 320 of the 562 windows that hold layout together (up to 325); LVS matched (wiring traced to the cell pins, since the kit has no device-level deck) | r28 sign-off, r27 draws |
-| drawn shapes outside the L | none | none | r28 own check |
-| scan | 8 chains | 8 chains of 1,318 or 1,319 flops, spare flops included, all flushed | r28 own check |
-| spare cells | about 1% of placed cells, every cell near a group | 693 in 33 groups (1.2%), none used | r28 spare check |
-| global-route overflow, first and repaired route | 0 | 0 and 0 gcell edges; every row and 5.4 um band over each memory within its derated capacity (map bank 0 at most 76%) | r28 own check |
-| routed over placed standard cells | about 10% | +7.8% (63,937 over 59,298) | r28 |
-| routed wire length | at most 3.1's 570,540 um | 563,692 um | r28 sign-off |
+| placed standard cells | about 52,000 (planned 57,000, Design specification, Cell budget) | 55,815 synthesized, 59,165 placed and 693 spare (none used), 64,558 routed | r30 cell budget, r31 |
+| utilization over the L core, routed | 52 to 54% | 52.9% of 53,411 um2 | r31 floorplan check |
+| die area (bounding box of the L) | at most 66,600 um2 | 65,253 um2 (279.72 x 233.28 um), LEF that of 3.0 byte for byte | r31 sign-off |
+| signal layers | M1 to M7 | M2 to M7 used | r31 sign-off |
+| SLVT share of cells | at most 25% | 0% (RVT 34,227, LVT 30,331) | r31 own check |
+| flops behind clock gates | at least 90% | 98.83% (10,423 of 10,546) | r31 own check |
+| static IR drop per rail | 3%, and at most 1.5% for this release | VDD 1.46%, VSS 1.43% (3.2: 1.45%, 1.44%) | r31 sign-off |
+| DRC and LVS | clean | 0 judged DRC markers in the default draw and 6 further draws on the same GDS, 277 of the 562 windows that hold layout together (up to 280); LVS matched (wiring traced to the cell pins, since the kit has no device-level deck) | r31 sign-off, DRC draws on its GDS |
+| drawn shapes outside the L | none | none | r31 own check |
+| scan | 8 chains | 8 chains of 1,318 or 1,319 flops, spare flops included, all flushed | r31 own check |
+| spare cells | about 1% of placed cells, every cell near a group | 693 in 33 groups (1.2%), none used | r31 spare check |
+| global-route overflow, first and repaired route | 0 | 0 and 0 gcell edges; every row and 5.4 um band over each memory within its derated capacity (point buffer 1 at most 93%, map bank 0 91%) | r31 own check |
+| routed over placed standard cells | about 10% | +7.9% (64,558 over 59,858) | r31 |
+| routed wire length | at most 3.1's 570,540 um | 565,041 um (3.2: 563,692 um) | r31 sign-off |
 
 SRAM timing and power rest on the kit's typical-only views, whose clock pin
 is charged on every edge whatever the chip enable holds, and the sign-off's
@@ -121,22 +128,33 @@ SRAM power on the stated 6 mW and 2 mW, so those figures are estimates.
 
 ## Open items
 
-- The global-route overflow over map bank 0 of releases 3.0 and 3.1 is
-  closed in 3.2 (none after either route). The memories that bank 2's slice
-  crosses keep bands near their capacity: point buffer 1 at 89% and map bank
-  3 at 91% of their derated M6 capacity at the first route
-  (`runs/r26_study.rst`).
-- The static drop rose from 1.38% and 1.21% to 1.45% and 1.44%, at map bank
-  0, which against the notch has no bump above it; it is within the 1.5% of
-  this release and the 3% of the limits.
+- The view check (`flow/checks/own_views_timing.py`) finds the Liberty hold
+  of `s_axi_araddr[3]` 14.78 ps (SS), 10.43 ps (TT) and 7.62 ps (FF) more
+  pessimistic than the routed layout under the same constraints, against its
+  tolerance of 5 ps; the other 105 sampled port paths agree within 2.08 ps.
+  The view asks more hold of the top than the layout needs there, so it errs
+  on the safe side, but its cause is not found: with the address select taken
+  from a register (trial r30b) the same check found `s_axi_awvalid` 13.7 ps
+  off instead. The check samples one bit of each AXI bus, so other bits may
+  be off as well. It stands in `signoff/pending`, and `make signoff` exits 2
+  on it alone.
+- The memories that bank 2's slice crosses keep bands near their capacity:
+  point buffer 1 at 89% and 93% of its derated M6 capacity after the first
+  and the repaired route, map bank 0 at 87% and 91% (`runs/r31_signoff.rst`).
+  In the trial r30b a different placement of map bank 1's slice put one M6
+  edge over bank 0 one track over its capacity at the first route, so the
+  margin depends on where the placer puts that slice.
+- The static drop is 1.46% (VDD) and 1.43% (VSS), at map bank 0, which
+  against the notch has no bump above it; it is within the 1.5% of this
+  release and the 3% of the limits.
 - The SRAM power rests on the kit's views, which charge the clock pin on
   every edge whatever the chip enable holds; a memory whose view charges
   less while disabled saves less from the gates (Integration notes, Release
   3.1 at the top).
 - The map bank gates open on registers alone, so at full load they pass an
-  edge in 80.6% of cycles against 61.7 to 65.7% with a chip enable, about
-  0.5 mW a bank.
-- The placed cell count, 58,605 functional cells, is 13% above the
+  edge in 80.5 to 80.8% of cycles against 61.7 to 65.7% with a chip enable,
+  about 0.5 mW a bank.
+- The placed cell count, 59,165 functional cells, is 14% above the
   requirements' estimate of about 52,000 at the chosen issue interval of 3
   (run r01 chose the interval nearer the estimate), and the 693 spare cells
   come on top. It stands in `signoff/pending`, the project's list of open
@@ -144,20 +162,23 @@ SRAM power on the stated 6 mW and 2 mW, so those figures are estimates.
   planned size; the planned size is checked by `make cell-budget` against
   the Design specification (Cell budget).
 - The DRC deck of the sign-off command runs on 135 of the die's 672 windows
-  in each run, as the command draws them. On the 3.2 layout the default
-  draw and 16 further draws judged no marker on 320 (up to 325) of the 562 windows that hold
-  layout; the 242 never drawn are 113 wholly in a memory, 13 across the
-  notch's edge and 116 in the logic, and thirteen of the draws ran beside the
-  record run rather than before it (Release notes, Release 3.2, DRC). No
-  claim is made for the windows never drawn.
+  in each run, as the command draws them. On the 3.3 layout the default
+  draw and 6 further draws judged no marker on 277 (up to 280) of the 562
+  windows that hold layout; the 285 never drawn are 113 wholly in a memory,
+  16 across the notch's edge and 156 in the logic, and the draws ran after
+  the record run (Release notes, Release 3.3, DRC). No claim is made for the
+  windows never drawn.
+- The tree stage stops where a memory's clock misses its target by more than
+  one step of the tree. It now tries up to four nets and keeps the nearest;
+  on the 3.3 layout map bank 0 ends 16.0 ps early on the nearest net it has,
+  the next lying 53.4 ps late (`runs/r30_layout.rst`).
 - The IR feed points assume a 50 um bump grid with 16 um pads for each rail,
   centred on the block; the chip's own grid adds its drop (Integration notes).
-- The sign-off's mutants check leaves three survivors in its default draw and
-  six in the seed-2 draw. None changes a port behaviour that the bench of
-  `design.json` reads. The watches and the stream bench catch all nine, but
-  run in the simulator only, since the sign-off's bench may not reach inside
-  the design and its mutants check takes one bench (tb/README.rst, Known
-  survivors).
+- The sign-off's mutants check leaves four survivors in its default draw and
+  six in the seed-2 draw on the 3.3 RTL. None changes a port behaviour that
+  the bench of `design.json` reads. The watches and the stream bench catch all ten, but run in the
+  simulator only, since the sign-off's bench may not reach inside the design
+  and its mutants check takes one bench (tb/README.rst, Known survivors).
 - The kit's technology LEF defines no `OVERLAP` layer, so a top sees the L
   only with a technology LEF that adds one, as the trial top does; without
   it a placer takes the macro as its box (Integration notes, Checks left to
@@ -170,7 +191,7 @@ SRAM power on the stated 6 mW and 2 mW, so those figures are estimates.
   unknown, since their clock gate's enable starts unknown, where silicon
   closes the gate at the first clock edge. Their nets count as unknown net
   time, within the 10.6% of idle.
-- A commit of release 2.1 or earlier fails the `lock` check when rebuilt
+- A commit of a release before 3.3 fails the `lock` check when rebuilt
   today (see Release).
 
 ## Using it
