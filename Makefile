@@ -491,7 +491,7 @@ bench-random:
 bench-watch:
 	@mkdir -p $(BENCH_OUT)/watch
 	@$(BENCH_PERIOD); status=0; for test in $(BENCH_TESTS); do \
-		$(call bench_run,$(call SIM_BENCH,smr_tb) $(BENCH_FILES) tb/smr_watch.sv tb/smr_macro_watch.sv +test=$$test $$period,$(BENCH_OUT)/watch/$$test.log); \
+		$(call bench_run,$(call SIM_BENCH,smr_tb) $(BENCH_FILES) tb/smr_watch.sv tb/smr_unit_watch.sv tb/smr_macro_watch.sv +test=$$test $$period,$(BENCH_OUT)/watch/$$test.log); \
 	done; \
 	$(call bench_run,$(call SIM_BENCH,smr_stream_tb) $(STREAM_FILES) tb/smr_macro_watch.sv $$period,$(BENCH_OUT)/watch/stream.log); \
 	exit $$status
@@ -507,7 +507,7 @@ check-watch-bad:
 	@$(BENCH_PERIOD); status=0; $(call bench_run,$(call SIM_BENCH,smr_tb) $(sort $(wildcard sim/*.sv)) $(WATCH_BAD)/rtl/*.sv tb/smr_tb.sv tb/smr_watch.sv +test=edges $$period,$(WATCH_BAD)/edges.log); \
 	if [ $$status -eq 1 ]; then echo "the watch rejects a map bank read-stage gate held open, as it should"; \
 	else echo "the watch gave status $$status on a read-stage gate held open, where 1 is due"; exit 1; fi
-	$(call bench_bad,$(BENCH_OUT)/watch_bad_deskew,smr_deskew.sv,s/ | (inflight != 2'd0);/ | 1'b1;/,smr_tb,tb/smr_tb.sv tb/smr_watch.sv +test=idle,the idle run with the watch on a de-skew unit gate held open by its busy term)
+	$(call bench_bad,$(BENCH_OUT)/watch_bad_deskew,smr_deskew.sv,s/ | (inflight != 2'd0);/ | 1'b1;/,smr_tb,tb/smr_tb.sv tb/smr_unit_watch.sv +test=idle,the idle run with the unit-gate watch on a de-skew unit gate held open by its busy term)
 
 # one run on a copy of the rtl with one sed applied, which must fail: folder, file, sed, bench top,
 # bench files and plusargs, and what the sed breaks

@@ -6,11 +6,9 @@ module smr_watch;
   localparam int GATE_SLAVE = 2;
   localparam int GATE_BANK_READ = 3;
   localparam int GATE_BANK_NEXT = 4;
-  localparam int GATE_DESKEW = 5;
 
   int unsigned start_write_edge;
   int unsigned axi_active_edge;
-  int unsigned point_ready_edge;
   int unsigned bank_read_edge [4];
   int unsigned bank_next_edge [4];
   int unsigned fill_last [2];
@@ -19,7 +17,6 @@ module smr_watch;
   initial begin
     start_write_edge = 0;
     axi_active_edge = 0;
-    point_ready_edge = 0;
     for (int k = 0; k < 4; k++) begin
       bank_read_edge[k] = 0;
       bank_next_edge[k] = 0;
@@ -47,7 +44,6 @@ module smr_watch;
   function automatic int gate_kind(input string path);
     if (path.len() > 12 && path.substr(0, 11) == "u_transform.") return GATE_TRANSFORM;
     if (path.len() > 6 && path.substr(0, 5) == "u_axi.") return GATE_SLAVE;
-    if (path_has(path, "u_deskew.u_unit_gate")) return GATE_DESKEW;
     if (path_has(path, "u_map_bank") && path_has(path, "u_gate_read")) return GATE_BANK_READ;
     if (path_has(path, "u_map_bank") && (path_has(path, "u_gate_near") || path_has(path, "u_gate_pend")))
       return GATE_BANK_NEXT;
@@ -82,12 +78,6 @@ module smr_watch;
         if (smr_tb.axi_resets != 0 && !smr_tb.axi_in_reset && smr_tb.edge_n > smr_tb.ax2_edge + 4 && smr_tb.edge_n > axi_active_edge + 4)
           smr_tb.err($sformatf("%s open with the register port idle", path));
       end
-      // de-skew holds work only from a word that the point stream gave it: once pt_ready has been low
-      // for 64 edges, every taken word has been de-skewed and written, and the unit's gate stays closed
-      GATE_DESKEW: begin
-        if (!core_reset_edge(smr_tb.edge_n) && smr_tb.edge_n > smr_tb.x21_edge + 64 && smr_tb.edge_n > point_ready_edge + 64)
-          smr_tb.err($sformatf("%s open with pt_ready low for %0d edges", path, smr_tb.edge_n - point_ready_edge));
-      end
       GATE_BANK_READ: if (bank >= 0) bank_read_edge[bank] = smr_tb.edge_n;
       GATE_BANK_NEXT: if (bank >= 0) bank_next_edge[bank] = smr_tb.edge_n;
       default: ;
@@ -113,8 +103,6 @@ module smr_watch;
   always @(negedge smr_tb.clk) begin
     if (smr_tb.s_axi_awvalid || smr_tb.s_axi_wvalid || smr_tb.s_axi_arvalid || smr_tb.s_axi_bvalid || smr_tb.s_axi_rvalid)
       axi_active_edge = smr_tb.edge_n + 1;
-    if (smr_tb.pt_ready !== 1'b0)
-      point_ready_edge = smr_tb.edge_n + 1;
     if (smr_tb.s_axi_awvalid && smr_tb.s_axi_wvalid && smr_tb.s_axi_awready === 1'b1 && smr_tb.s_axi_awaddr == 16'h004 && smr_tb.s_axi_wdata[0])
       start_write_edge = smr_tb.edge_n + 1;
 

@@ -80,7 +80,7 @@ Run r32 gave SIGNOFF PASS for `smr_fast` with `--release` on a clean clone
 of commit 38778be. Every own script passed but the view check of the
 Liberty hold at `s_axi_araddr[3]` (open items). The head holds, beside the
 release commit, documents and run records, a watch rule with its bad case
-(`tb/smr_watch.sv`, `make check-watch-bad`) that catches the new survivor of
+(`tb/smr_unit_watch.sv`, `make check-watch-bad`) that catches the new survivor of
 the sign-off's mutants draw, and a trial pair of RTL commits (d0be7ad and its
 revert 89c7f0e) that leaves the RTL as released. CI (`.ci/run`, empty HOME)
 is given in the last line of this section.
