@@ -151,7 +151,7 @@ as a whole; the floorplan, grid and settings are those of release 3.2.
      - a new layout
    * - mutants, default draw
      - 27 of 30 and 20 of 20
-     - 26 of 30 and 20 of 20; the new survivor (``inflight != 0`` held at 1 in the de-skew unit gate's busy term) changes power alone and is caught by the watch
+     - 26 of 30 and 20 of 20; the new survivor (``inflight != 0`` held at 1 in the de-skew unit gate's busy term) changes power alone and is caught by the unit-gate watch (``tb/smr_unit_watch.sv``)
      - new mutation sites in the changed RTL
    * - bench iteration
      - 3,109 cycles
@@ -276,7 +276,7 @@ output switching of the SRAMs as a lower bound. These are new or changed:
   of a memory's target; map bank 0 ends 16.0 ps early, its next net 53.4 ps
   late.
 - The mutants check's default draw leaves a fourth survivor on the 3.3 RTL
-  (the de-skew unit gate held open), which a new rule of the watch catches;
+  (the de-skew unit gate held open), which the unit-gate watch catches;
   the seed-2 draw leaves the six of the 3.1 RTL, each caught by the watches
   or the stream bench on a copy of the release RTL (run r32).
 - The DRC deck judged no marker on 277 (up to 280) of the 562 windows that

@@ -108,9 +108,9 @@ Figures against release 3.2
      - 36.16 um
 
 The new survivor of the mutants draw, ``inflight != 0`` held at 1 in the
-busy term of the de-skew unit gate, changes power alone; commit dc6cea8 gives
-the watch a rule that catches it in every run of ``smr_tb``
-(tb/README.rst, Known survivors).
+busy term of the de-skew unit gate, changes power alone; the unit-gate
+watch, ``tb/smr_unit_watch.sv`` (commit ee50900), catches it in every run of
+``smr_tb`` (tb/README.rst, Known survivors).
 
 Not run here: ``make check-own-bad``, the mutants check's seed-2 draw, and
 DRC draws beyond the default.
