@@ -147,7 +147,7 @@ as a whole; the floorplan, grid and settings are those of release 3.2.
      -
    * - DRC
      - 0 judged markers in 17 draws, 320 of 562 windows
-     - 0 judged markers in the default draw (stock markers 80,040); with 6 further draws (seeds 2 to 7): 0 judged markers, 277 of the 562 windows that hold layout (up to 280)
+     - 0 judged markers in the default draw (stock markers 80,040); with 9 further draws (seeds 2 to 10): 0 judged markers, 300 of the 562 windows that hold layout (up to 304)
      - a new layout
    * - mutants, default draw
      - 27 of 30 and 20 of 20
@@ -166,8 +166,8 @@ run, drawn so as to favour windows with many signal wires; coverage is
 counted over the 562 windows that hold layout, as for release 3.2
 (``flow/drc_windows.py``). The GDS of run r31, which runs r30 and r32 built
 byte for byte, was checked with ``signoff run signoff/smr_fast.toml -j 2
---only drc --seed N`` for N from 2 to 7, each with its own ``--out``, after
-the record run and beside the release run.
+--only drc --seed N`` for N from 2 to 10, each with its own ``--out``, after
+the record run, beside the release run and after it.
 
 .. list-table:: Windows that hold layout drawn after each draw (of 562), 3.3 layout
    :header-rows: 1
@@ -189,13 +189,20 @@ the record run and beside the release run.
      - 267
    * - 7
      - 277
+   * - 8
+     - 284
+   * - 9
+     - 292
+   * - 10
+     - 300
 
 No draw judged a marker; the stock-rule markers, which are not judged, were
-77,640 to 82,076 a draw. Together the 7 draws checked 277 of the 562 windows
-that hold layout; three streams fall on the window of another stream, so the
-union may be up to 280, and 11 streams held a tap alone beside the notch.
-The 285 windows never drawn are 113 wholly in a memory, 16 across the
-notch's edge and 156 in the logic. The draws ran after the record run, on
+76,816 to 82,076 a draw. Together the 10 draws checked 300 of the 562
+windows that hold layout; four streams fall on the window of another stream,
+so the union may be up to 304, and 19 streams held a tap alone beside the
+notch. Coverage levels off: the first four draws reached 243, the last three
+added 23. The 262 windows never drawn are 113 wholly in a memory, 14 across
+the notch's edge and 135 in the logic. The draws ran after the record run, on
 its GDS; since none found a marker, no fix was due. No claim is made for the
 windows never drawn.
 
@@ -279,9 +286,10 @@ output switching of the SRAMs as a lower bound. These are new or changed:
   (the de-skew unit gate held open), which the unit-gate watch catches;
   the seed-2 draw leaves the six of the 3.1 RTL, each caught by the watches
   or the stream bench on a copy of the release RTL (run r32).
-- The DRC deck judged no marker on 277 (up to 280) of the 562 windows that
-  hold layout in 7 draws on the release layout; the other 285 (113 wholly in
-  a memory, 16 across the notch's edge, 156 in the logic) were never drawn.
+- The DRC deck judged no marker on 300 (up to 304) of the 562 windows that
+  hold layout in 10 draws on the release layout; the other 262 (113 wholly
+  in a memory, 14 across the notch's edge, 135 in the logic) were never
+  drawn.
   The draws ran after the record run.
 
 Release 3.2

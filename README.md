@@ -83,7 +83,8 @@ release commit, documents and run records, a watch rule with its bad case
 (`tb/smr_unit_watch.sv`, `make check-watch-bad`) that catches the new survivor of
 the sign-off's mutants draw, and a trial pair of RTL commits (d0be7ad and its
 revert 89c7f0e) that leaves the RTL as released. CI (`.ci/run`, empty HOME)
-is given in the last line of this section.
+passed 12 of 12 steps in 10 minutes on a clean clone of 34e58c2, the head
+but for the DRC figures of the last three draws and this sentence.
 
 The RTL keeps the freeze of commit 19a0819 with three changes since then:
 the two patches of release 2.1, the SRAM clock gates of release 3.1 (each
@@ -114,7 +115,7 @@ beside each, with the cause of each move.
 | SLVT share of cells | at most 25% | 0% (RVT 34,227, LVT 30,331) | r31 own check |
 | flops behind clock gates | at least 90% | 98.83% (10,423 of 10,546) | r31 own check |
 | static IR drop per rail | 3%, and at most 1.5% for this release | VDD 1.46%, VSS 1.43% (3.2: 1.45%, 1.44%) | r31 sign-off |
-| DRC and LVS | clean | 0 judged DRC markers in the default draw and 6 further draws on the same GDS, 277 of the 562 windows that hold layout together (up to 280); LVS matched (wiring traced to the cell pins, since the kit has no device-level deck) | r31 sign-off, DRC draws on its GDS |
+| DRC and LVS | clean | 0 judged DRC markers in the default draw and 9 further draws on the same GDS, 300 of the 562 windows that hold layout together (up to 304); LVS matched (wiring traced to the cell pins, since the kit has no device-level deck) | r31 sign-off, DRC draws on its GDS |
 | drawn shapes outside the L | none | none | r31 own check |
 | scan | 8 chains | 8 chains of 1,318 or 1,319 flops, spare flops included, all flushed | r31 own check |
 | spare cells | about 1% of placed cells, every cell near a group | 693 in 33 groups (1.2%), none used | r31 spare check |
@@ -163,9 +164,9 @@ SRAM power on the stated 6 mW and 2 mW, so those figures are estimates.
   the Design specification (Cell budget).
 - The DRC deck of the sign-off command runs on 135 of the die's 672 windows
   in each run, as the command draws them. On the 3.3 layout the default
-  draw and 6 further draws judged no marker on 277 (up to 280) of the 562
-  windows that hold layout; the 285 never drawn are 113 wholly in a memory,
-  16 across the notch's edge and 156 in the logic, and the draws ran after
+  draw and 9 further draws judged no marker on 300 (up to 304) of the 562
+  windows that hold layout; the 262 never drawn are 113 wholly in a memory,
+  14 across the notch's edge and 135 in the logic, and the draws ran after
   the record run (Release notes, Release 3.3, DRC). No claim is made for the
   windows never drawn.
 - The tree stage stops where a memory's clock misses its target by more than
