@@ -63,7 +63,8 @@ stage shares. Its default is 3: the trial synthesis (run r01) counted 61,979
 cells at 2 and 56,400 at 3, and the placed estimate at 3 lies nearer the
 52,000-cell target. The iteration bound on a half-full map of spread keys
 (Data flow and pipeline, Iteration) is then 4,000 cycles, and the block also
-meets the tighter bound of 3,400 there.
+meets the tighter bound of 3,400 there while the busiest bank makes at most
+about 1,200 spill reissues.
 
 Arithmetic
 ----------
@@ -399,7 +400,7 @@ accumulator. At 3, de-skew uses 3 and the accumulator 9.
 
 A 1,024-point iteration on a half-full map of spread keys ends within 3,400
 cycles at an interval of 2 (4,000 at 3), while the busiest bank makes at most
-about 1,350 spill reissues at an interval of 2 (about 1,900 at 3). Each bank
+about 1,200 spill reissues at an interval of 2 (about 1,900 at 3). Each bank
 spends two read cycles on every point plus one for each spill reissue. When
 every probe of every point reissues, the iteration takes up to about 4,120
 cycles at either interval.
