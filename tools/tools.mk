@@ -36,3 +36,6 @@ SIM_BENCH_RANDOM = $(SIM_BENCH) --two-state=random:$(3) --two-state-module $(2)
 
 # wiring check of the trial top, sourced by flow/trial/trial_top.tcl after detailed routing
 TRIAL_WIRING_CHECK = tools/trial_wiring.tcl
+
+# timing settings of the hand-off views, sourced by flow/6_3_views.tcl before the timing model is written
+VIEW_TIMING_SETUP = tools/view_timing.tcl
