@@ -104,14 +104,14 @@ VIEW_FILES := smr.lef smr_ss.lib smr_tt.lib smr_ff.lib smr_func.sdc smr_shift.sd
 
 $(B)/views.key: $(B)/7_eco.odb $(B)/eco.spef FORCE
 	@$(STAMP) $@ $(B)/7_eco.odb $(B)/eco.def $(B)/eco.spef flow/6_3_views.tcl flow/6_4_view_arrivals.tcl flow/6_5_view_sdc.py \
-		$(BACKEND_COMMON) $(SDC_SHIFT)
+		$(VIEW_TIMING_SETUP) $(BACKEND_COMMON) $(SDC_SHIFT)
 
 # the budgets' clock arrivals come from the sign-off's timer, two sessions at a time
 $(B)/views/smr.lef: $(B)/views.key $(B)/eco.gds
 	@rm -rf $(B)/views
 	@for corner in $(VIEW_CORNERS); do \
 		echo "$(PNR) flow/6_3_views.tcl ($$corner)"; \
-		VIEW_CORNER=$$corner $(PNR) flow/6_3_views.tcl > $(LOGS)/6_3_views_$$corner.log 2>&1 || \
+		VIEW_CORNER=$$corner VIEW_TIMING_SETUP=$(VIEW_TIMING_SETUP) $(PNR) flow/6_3_views.tcl > $(LOGS)/6_3_views_$$corner.log 2>&1 || \
 			{ tail -20 $(LOGS)/6_3_views_$$corner.log; exit 1; }; \
 	done
 	@for mode in func shift; do \

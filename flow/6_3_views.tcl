@@ -74,6 +74,9 @@ puts $file [join $lines \n]
 close $file
 set ::clock_tree_built 1
 read_sdc $work/views.sdc
+# the timer's settings that make the model time the ports as the sign-off times the layout
+if {![info exists ::env(VIEW_TIMING_SETUP)]} { error "no timing settings of the views given (VIEW_TIMING_SETUP)" }
+source $::env(VIEW_TIMING_SETUP)
 
 # timing model, with the area of the L and the leakage of the corner
 dict set liberty_names slow ss
