@@ -4,11 +4,12 @@ Integration notes
 ``smr`` is delivered as a flat hard macro with its GDS, LEF, Liberty views for
 the SS, TT and FF corners, gate-level netlist, SPEF and SDC. One instance sits
 in the localization processor with the lidar front-end in its northeast
-notch. The delivered layout is that of release 3.3, release 3.2 with two
-faults of the register port mended and a new placement of the same
-floorplan, under the abstract of release 3.0, the 1.1 GHz speed grade of
-release 2.1. Release 3.2 moved map bank 0, and release 3.1 gated the SRAM
-clocks (see Release 3.3, 3.2, 3.1 and 3.0 at the top, which give each figure
+notch. The delivered views are those of release 3.4, the layout of release
+3.3 with new Liberty views. Release 3.3 is release 3.2 with two faults of
+the register port mended and a new placement of the same floorplan, under
+the abstract of release 3.0, the 1.1 GHz speed grade of release 2.1. Release
+3.2 moved map bank 0, and release 3.1 gated the SRAM clocks (see Release
+3.4, 3.3, 3.2, 3.1 and 3.0 at the top, which give each figure
 of those releases that the top needs; the sections below them keep the
 figures of the runs they name). Release 2.1 was a metal-only change of
 release 2.0 that added the correspondence gate on spare cells (see Release
@@ -752,6 +753,22 @@ The L in the top's tools
    Its settling before shift and capture is not timed by the macro (see
    Test).
 
+Release 3.4 at the top
+----------------------
+
+Release 3.4 is the layout of release 3.3 with new Liberty views (Release
+notes, Release 3.4). The GDS, LEF, netlists, SPEF (but for its date line),
+scan chains and both SDCs are those of release 3.3; only ``smr_ss.lib``, ``smr_tt.lib`` and
+``smr_ff.lib`` change. The 3.3 views took the router's timing of gate inputs
+that carry one signal, which asked up to 14.8 ps (SS) more hold at
+``s_axi_araddr[3]`` than the layout needs; the 3.4 views time them as the
+sign-off does, and agree with the routed layout within 0.81 ps over the
+sampled port paths at SS, TT and FF (run r34, own view check). A top that
+integrated release 3.3 swaps the three Liberty files and times its port
+paths again; it may find less hold padding needed at the AXI inputs. The
+arrivals, budgets, power and IR figures of Release 3.3 at the top hold for
+release 3.4. Release 3.4 is commit 5a3a992, signed off by run r35.
+
 Release 3.3 at the top
 ----------------------
 
@@ -768,7 +785,9 @@ pins, outline and abstract are those of release 3.2: the LEF is that of
 releases 3.0 to 3.2 byte for byte, so a top that integrated release 3.2 takes
 release 3.3 with new timing views, a new GDS and netlists. It is a new
 placement and routing of the same floorplan, so every mask changes. Release
-3.3 is commit 38778be, signed off by run r32.
+3.3 is commit 38778be. Run r32 gave it SIGNOFF PASS, but its view check
+missed (below), so ``make signoff`` exited 2 and release 3.3 is not signed
+off; release 3.4 replaces its Liberty views (Release 3.4 at the top).
 
 .. list-table:: What release 3.3 changes for the top
    :header-rows: 1
@@ -820,12 +839,10 @@ placement and routing of the same floorplan, so every mask changes. Release
 
 The top must time each port path again with the 3.3 Liberty views and its
 own delays, as for release 3.2, and keep the 20 ps limit on the skew between
-the two clock ports. The Liberty hold of ``s_axi_araddr[3]`` is 14.8 ps (SS),
-10.4 ps (TT) and 7.6 ps (FF) more pessimistic than the layout itself (run
-r31, own view check); other bits of the AXI inputs, which the check does not
-sample, may be off in the same way. A top that meets hold with the views
-meets it on the layout there, with up to that much more hold delay than it
-needs.
+the two clock ports. The 3.3 Liberty hold of ``s_axi_araddr[3]`` is 14.8 ps
+(SS), 10.4 ps (TT) and 7.6 ps (FF) more pessimistic than the layout itself
+(run r31, own view check), and other bits of the AXI inputs may be off in the
+same way; the 3.4 views replace them.
 
 Power of the block in the three windows of the power check, at TT with the
 bench at 0.909 ns, run r31 (mW):

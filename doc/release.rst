@@ -18,6 +18,118 @@ it passes the release bars. A release is made in three steps:
    README, these notes and the integration notes name it and its run, and
    later commits add the run record and documents only.
 
+Release 3.4
+-----------
+
+Release 3.4 of the ``smr`` hard macro is commit 5a3a992, the layout of
+release 3.3 with new Liberty views, at the level ``smr_fast``. The RTL,
+constraints, outline, pins, floorplan, routed DEF and GDS are those of
+release 3.3 byte for byte. Run r35 checked out that commit into an empty
+folder, with an empty build, and ran ``make signoff THREADS=8
+SIGNOFF_ARGS=--release``::
+
+   SIGNOFF PASS smr_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with ``record`` 18 of 18 and ``rebuilt`` 6 of 6, and every own script
+passed (make exit 0, ``runs/r35_release.rst``). Release 3.4 is signed off.
+Run r34 (``--record`` at the same commit, ``runs/r34_signoff.rst``) wrote
+record rows equal to those that the commit holds, so no record commit was
+due. Run r33 found the cause of the view check's miss in release 3.3
+(``runs/r33_views.rst``).
+
+Changes
+~~~~~~~
+
+- Timing views: the router writes the Liberty views with the inputs of a
+  gate that carry one signal timed one by one, as the sign-off's timer
+  times them (tools/README.rst, Notes). By default the router's timer takes
+  them as switching together, which made early delays through AO32 cells
+  with two inputs on one net up to 12.3 ps shorter than the sign-off's, and
+  the 3.3 views put the hold of ``s_axi_araddr[3]`` 14.78 ps (SS) more
+  pessimistic than the layout. The view check's largest difference over its
+  108 comparisons is now 0.81 ps. The layout stages keep the router's
+  default.
+
+Figures
+~~~~~~~
+
+Every figure of the sign-off and of the own scripts equals that of release
+3.3 (runs r31 and r34), but the view check's: setup +31.401 ps, hold
++3.123 ps in both modes, worst scan input in shift +5.111 ps, ``power_mw``
+68.502 mW, IR drop 1.4646% (VDD) and 1.428% (VSS), block 2.220 / 2.832 /
+28.606 mW, mutants 26 of 30 and 20 of 20 in the default draw. The DRC draws
+on the release 3.3 GDS hold for this one, which is the same file (Release
+3.3, DRC).
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+``make views`` builds the 3.4 views in ``build/smr/views``; the LEF, Liberty
+and SDC are committed in ``views/``. The SHA-256 are those of run r34; only
+the three Liberty views and the SPEF's ``*DATE`` line differ from release
+3.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - View
+     - Path
+     - SHA-256
+   * - GDS, with the kit's cells merged (that of release 3.3)
+     - ``build/smr/views/smr.gds``
+     - ``eda42820a4cdf2ea9e0e4baaa881ab70d898b3c4816d2119bd420537e24abf8e``
+   * - LEF abstract of the L (that of releases 3.0 to 3.3)
+     - ``views/smr.lef``
+     - ``a2a2a3d8fedd0427876a47d5379102ebf8722c05d1d5d599c50784c25ed39210``
+   * - Liberty at SS
+     - ``views/smr_ss.lib``
+     - ``1dca8358ecd7d6ae6e6f197236d74ff3913c0f21540f7be1ebf8d78bcee2396c``
+   * - Liberty at TT
+     - ``views/smr_tt.lib``
+     - ``2af4824c004542e92c3ec0a81151c1230a387597115911a4af55598f30a43c24``
+   * - Liberty at FF
+     - ``views/smr_ff.lib``
+     - ``d7d9f92b4c532298f4d13a51611e7ad9fb5b9edc8f3e93b75f323195539b480b``
+   * - netlist (that of release 3.3)
+     - ``build/smr/views/smr.v``
+     - ``235de105581deb71b40dd5cd07989ab19a1e2eb61b524da7b2dc310e60190a08``
+   * - netlist with supply pins (that of release 3.3)
+     - ``build/smr/views/smr_supply.v``
+     - ``30b1a9492285c87d8be1055f1982ff85171714b09069881b69806c1386951f12``
+   * - SPEF (the kit's one RC corner, the sign-off's extraction; release 3.3's
+       but for the date line)
+     - ``build/smr/views/smr.spef``
+     - ``a72e9e5c4be8da4054b0c86f0758e1900716a8be3783c6d0cc72d1a89575ff60``
+   * - SDC, functional mode (that of release 3.3)
+     - ``views/smr_func.sdc``
+     - ``cadb42fae9ddf840d6b3b00c19db9648dd83590ab3fe97deb0e5305ac8b427bc``
+   * - SDC, shift mode (that of release 3.3)
+     - ``views/smr_shift.sdc``
+     - ``a1585586f46dc777b7c0ae1442d4703e5f9810324021e5c5dc930e4fb3a6cd67``
+   * - scan chains (those of release 3.3)
+     - ``build/smr/views/smr_scan.txt``
+     - ``d7b6b37d703c737ffd2086f38629064e07833f9dc7fb71ee3d3ec6e936330979``
+
+Open items
+~~~~~~~~~~
+
+Release 3.4 keeps every open item of release 3.3 but the view check's miss,
+which it mends: SRAM timing and power on typical-only views; no device-level
+LVS deck and no antenna rules in the kit; no ``OVERLAP`` layer in the kit's
+technology LEF; no two-input mux cell for the spares; the 66 spare flops
+unknown in the four-state power check; the mutant survivors that only the
+watches and the stream bench catch; the map bank gates that open on
+registers alone; the static drop at map bank 0; the placed cells over the
+estimate (``signoff/pending``); the output switching of the SRAMs as a lower
+bound; the bands of point buffer 1 and map bank 0 at 93% and 91%; the tree
+stage that stops where no net lies within one step of a memory's target;
+and the 262 windows that hold layout that no DRC draw reached. The view
+check samples one bit of each bus. With the setting of the views the
+router's timer agreed with the sign-off's within 0.07 ps on all 10,976 cell
+inputs compared in run r33, so the bits it does not sample are not expected
+to be further off, but they are not checked.
+
 Release 3.3
 -----------
 
@@ -32,8 +144,10 @@ checked out that commit into an empty folder, with an empty build, and ran
 
 with ``record`` 18 of 18 and ``rebuilt`` 6 of 6 (``runs/r32_release.rst``).
 Every own script passed but the view check, whose miss is an open item
-below, so the target exited 2 on that check alone; the release is made with
-that item open, which the steps above otherwise exclude. Run r31 made the
+below, so the target exited 2 on that check alone, and release 3.3 is not
+signed off: the requirements sign a design off only where the sign-off
+passes and every own script passes in one run. Release 3.4 mends the miss
+with new Liberty views of the same layout. Run r31 made the
 record that it checks (``--record`` at commit 37444fa,
 ``runs/r31_signoff.rst``), and run r30 is the first layout of the fix, with a
 trial that followed the view check (``runs/r30_layout.rst``). Runs r30, r31
@@ -272,9 +386,11 @@ output switching of the SRAMs as a lower bound. These are new or changed:
 - The view check finds the Liberty hold of ``s_axi_araddr[3]`` 14.78 ps
   (SS), 10.43 ps (TT) and 7.62 ps (FF) more pessimistic than the layout
   (tolerance 5 ps); the other 105 sampled port paths agree within 2.08 ps.
-  The view errs on the safe side for the top there. Its cause is not found;
-  with the address select from a register (trial r30b) ``s_axi_awvalid`` was
-  13.7 ps off instead. It stands in ``signoff/pending``.
+  The view errs on the safe side for the top there. With the address
+  select from a register (trial r30b) ``s_axi_awvalid`` was 13.7 ps off
+  instead. The cause, found after the release (run r33), is the router's
+  timing of the inputs of a gate that carry one signal, which the views
+  took over; release 3.4 mends it.
 - Point buffer 1 and map bank 0 keep bands at 93% and 91% of their derated
   M6 capacity at the repaired route; in trial r30b a placement with more of
   map bank 1's slice west of bank 0 put one edge over bank 0 one track over

@@ -203,9 +203,12 @@ the Liberty models in a one-cell wrapper, both with the standalone SDC
 without its port drivers, as the models were written. Its tolerance of 5 ps
 is the hold margin that the ECO round keeps. Each model merges the paths
 behind a port into one arc and interpolates its tables between slew and
-load points, and on the delivered layout the two sides differed by 3.0 ps
-at most, at the setup of ``pt_valid`` at TT, where the Liberty was the more
-pessimistic. In shift, ``scan_en`` is left free in both, because a clock
+load points. The router writes the models with the inputs of a gate that
+carry one signal timed one by one, as the sign-off's timer times them
+(tools/README.rst, Notes); with the router's default the 3.3 models were up
+to 14.78 ps off at the hold of ``s_axi_araddr[3]`` (run r33). On the 3.4
+views the two sides differed by 0.81 ps at most, at the setup of
+``pt_ready`` at SS, where the Liberty was the more pessimistic (run r34). In shift, ``scan_en`` is left free in both, because a clock
 gate whose test enable is held at 1 passes no rising edge in the timer, and
 the chains behind the gates would be left untimed.
 

@@ -401,10 +401,37 @@ macros. The record of each run is beside this table.
      - 28,247, same DEF as r30
    * - r32
      - 38778be
-     - clean checkout, 3.3 layout, views, release sign-off
+     - clean checkout, 3.3 layout, views, release sign-off (view check missed, not signed off)
      - +31.4 (sign-off)
      - 0
      - +3.1 (sign-off)
      - 0
      - 0
      - 28,247, same DEF as r31
+   * - r33
+     - 38778be (layout of r31)
+     - timing sessions on the 3.3 layout: cause of the view check's miss, Liberty views written again in a scratch folder
+     - not run
+     -
+     - +15.05 at ``s_axi_araddr[3]`` (open timer), +7.43 (router)
+     -
+     - not run
+     - 28,247, DEF of r31
+   * - r34
+     - 5a3a992
+     - clean checkout, 3.3 layout, 3.4 views, sign-off with record
+     - +31.4 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - 0
+     - 0
+     - 28,247, same DEF as r31
+   * - r35
+     - 5a3a992
+     - clean checkout, 3.3 layout, 3.4 views, release sign-off
+     - +31.4 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - 0
+     - 0
+     - 28,247, same DEF as r34

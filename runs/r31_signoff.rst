@@ -1,5 +1,5 @@
-r31: release 3.3 built and signed off from a clean checkout, with record
-=========================================================================
+r31: release 3.3 built from a clean checkout, sign-off with record, view check missed
+=====================================================================================
 
 Run r31 cloned the repository at commit 37444fa into an empty folder, linked
 an empty build folder, and ran::
@@ -27,7 +27,7 @@ pessimistic than the routed layout under the same constraints, against its
 tolerance of 5 ps; the other 105 sampled port paths agreed within 2.08 ps,
 and the standalone constraints equalled the committed ones. The target
 therefore exited 2. Run r30 records the trial that followed (r30b), and
-``signoff/pending`` lists the item. ``runs/r31_signoff.txt`` holds the check
+run r33 the cause that was found later. ``runs/r31_signoff.txt`` holds the check
 lines, notes and verdicts of the log.
 
 Figures against release 3.2

@@ -1,5 +1,5 @@
-r32: release 3.3 signed off with the release bars
-=================================================
+r32: release 3.3 with the release bars, not signed off (view check missed)
+==========================================================================
 
 Run r32 cloned the repository at commit 38778be, the record commit of run
 r31, into an empty folder, linked an empty build folder, and ran::
@@ -20,8 +20,10 @@ estimate, which no check fails.
 Every own script passed but the view check, which found, as in run r31,
 the Liberty hold of ``s_axi_araddr[3]`` 14.78 ps (SS), 10.43 ps (TT) and
 7.62 ps (FF) more pessimistic than the layout against its tolerance of 5 ps,
-so the target exited 2 on that check alone. The item is listed in
-``signoff/pending`` after the release commit. ``runs/r32_signoff.txt`` holds
+so the target exited 2 on that check alone, and release 3.3 is not signed
+off. The item was listed in ``signoff/pending`` after the release commit;
+run r33 found its cause, and release 3.4 mends it with new Liberty views of
+the same layout. ``runs/r32_signoff.txt`` holds
 the check lines, notes and verdicts of the log.
 
 The routed DEF and GDS are byte for byte those of runs r30 and r31. Every

@@ -2,7 +2,7 @@
 
 Suitable-SMR is the lidar scan-to-map registration engine of a robotaxi
 localization processor, delivered as the flat ASAP7 hard macro `smr` at
-1.1 GHz (release 3.3; releases 1.0 to 2.1 ran at 1.0 GHz). It de-skews each
+1.1 GHz (release 3.4; releases 1.0 to 2.1 ran at 1.0 GHz). It de-skews each
 lidar sweep into one of two point buffers, and on each iteration transforms
 every point by the current pose, finds the nearest surfel among the eight
 voxels around it in a hashed map of four SRAM banks, and adds the
@@ -10,15 +10,30 @@ point-to-plane normal equations into 27 exact sums that a CPU reads over
 AXI4-Lite. It holds seven SRAM macros in an L-shaped outline whose northeast
 notch takes the lidar front-end.
 
-<img src="runs/r31_layout.png" alt="Routed layout of smr, release 3.3, run r31, with the seven SRAM clock gates marked" width="360"> <img src="runs/r31_vt.png" alt="Standard cells of release 3.3 by threshold voltage, run r31" width="420">
+<img src="runs/r31_layout.png" alt="Routed layout of smr, releases 3.3 and 3.4, run r31, with the seven SRAM clock gates marked" width="360"> <img src="runs/r31_vt.png" alt="Standard cells of releases 3.3 and 3.4 by threshold voltage, run r31" width="420">
 
 ## Release
 
-**Release 3.3 is commit 38778be.** It is release 3.2 with two faults of the
-register port mended in the RTL: a write to an unmapped or unaligned alias of
-a `NEXT_*` word answered SLVERR but wrote the word, and a register-port reset
-that fell after `awready` and `wready` rose committed a write from the lines
-of a master that had already dropped its valids. Now every write needs an
+**Release 3.4 is commit 5a3a992.** It is the layout of release 3.3 with new
+Liberty views, which time the inputs of a gate that carry one signal one by
+one, as the sign-off's timer does; the views of release 3.3 took the
+router's timing of such inputs, and asked up to 14.8 ps more hold at
+`s_axi_araddr[3]` than the layout needs (Release notes, Release 3.4;
+`runs/r33_views.rst`). The RTL, constraints, pins, outline, routed DEF, GDS,
+LEF, netlists and SDCs are those of release 3.3 byte for byte. Run r35,
+`make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout of
+that commit with an empty build, gave `SIGNOFF PASS smr_fast: 30 passed;
+not applicable: frozen, antenna, levels, faults`, with `record` 18 of 18,
+and every own script passed (`runs/r35_release.rst`). Run r34, `--record`
+on a clean checkout of the same commit, wrote the rows that the commit
+already holds (`runs/r34_signoff.rst`).
+
+**Release 3.3 is commit 38778be, and is not signed off.** It is release
+3.2 with two faults of the register port mended in the RTL: a write to an
+unmapped or unaligned alias of a `NEXT_*` word answered SLVERR but wrote
+the word, and a register-port reset that fell after `awready` and `wready`
+rose committed a write from the lines of a master that had already dropped
+its valids. Now every write needs an
 aligned address with bits 15:9 zero, and the slave takes a transfer only at
 an edge where its valids and readies are all 1 (Interface, Register port and
 Resets). The function is otherwise that of release 3.2, and so are `ID`
@@ -29,15 +44,16 @@ Release 3.3). Run r32, `make signoff THREADS=8 SIGNOFF_ARGS=--release` from
 a clean checkout of that commit with an empty build, gave `SIGNOFF PASS
 smr_fast: 30 passed; not applicable: frozen, antenna, levels, faults`, with
 `record` 18 of 18 (`runs/r32_release.rst`). Every own script passed but the
-view check, which finds the Liberty hold of `s_axi_araddr[3]` up to 14.8 ps
+view check, which found the Liberty hold of `s_axi_araddr[3]` up to 14.8 ps
 more pessimistic than the routed layout (tolerance 5 ps), so the target
-exited 2 on that check alone; it is an open item (`signoff/pending`).
+exited 2 on that check alone and release 3.3 is not signed off; release 3.4
+mends it.
 
 Run r31, `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean
 checkout of commit 37444fa with an empty build, made the record that the
-release run checks (`runs/r31_signoff.rst`). Run r30 is the first layout of
-the fix and the trial that followed the view check (`runs/r30_layout.rst`).
-Runs r30, r31 and r32 built the same routed DEF byte for byte.
+3.3 release run checks (`runs/r31_signoff.rst`). Run r30 is the first layout
+of the fix and the trial that followed the view check (`runs/r30_layout.rst`).
+Runs r30, r31, r32, r34 and r35 built the same routed DEF byte for byte.
 
 **Release 3.2 is commit d0c4c7b** (run r29, `runs/r29_release.rst`), release
 3.1 with map bank 0 moved against the notch's south edge so that no global
@@ -75,24 +91,21 @@ named here.
 
 ## Status
 
-**Signed off at 1.1 GHz with the register-port fix; one own check open.**
-Run r32 gave SIGNOFF PASS for `smr_fast` with `--release` on a clean clone
-of commit 38778be. Every own script passed but the view check of the
-Liberty hold at `s_axi_araddr[3]` (open items). The head holds, beside the
-release commit, documents and run records, a watch rule with its bad case
-(`tb/smr_unit_watch.sv`, `make check-watch-bad`) that catches the new survivor of
-the sign-off's mutants draw, and a trial pair of RTL commits (d0be7ad and its
-revert 89c7f0e) that leaves the RTL as released. CI (`.ci/run`, empty HOME)
-passed 12 of 12 steps in 10 minutes on a clean clone of 34e58c2, the head
-but for the DRC figures of the last three draws and this sentence.
+**Signed off at 1.1 GHz: release 3.4.** Run r35 gave SIGNOFF PASS for
+`smr_fast` with `--release` on a clean clone of commit 5a3a992, and every
+own script passed (make exit 0). The head holds, beside the release commit,
+documents, run records and a correction of the tools' notes. CI
+(`.ci/run`, empty HOME) passed 12 of 12 steps in 10 minutes on a clean
+clone of 5a3a992.
 
 The RTL keeps the freeze of commit 19a0819 with three changes since then:
 the two patches of release 2.1, the SRAM clock gates of release 3.1 (each
 macro's gate opens on registers alone, and each wrapper asserts that the
 chip enable implies the gate's enable), and the register-port fix of release
 3.3. The figures below are those of run r31 on the 3.3 layout, which runs
-r30 and r32 built byte for byte; the release notes give the 3.2 figure
-beside each, with the cause of each move.
+r30, r32, r34 and r35 built byte for byte, and run r34 gave every one of
+them again with the 3.4 views; the release notes give the 3.2 figure beside
+each, with the cause of each move.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -129,16 +142,11 @@ SRAM power on the stated 6 mW and 2 mW, so those figures are estimates.
 
 ## Open items
 
-- The view check (`flow/checks/own_views_timing.py`) finds the Liberty hold
-  of `s_axi_araddr[3]` 14.78 ps (SS), 10.43 ps (TT) and 7.62 ps (FF) more
-  pessimistic than the routed layout under the same constraints, against its
-  tolerance of 5 ps; the other 105 sampled port paths agree within 2.08 ps.
-  The view asks more hold of the top than the layout needs there, so it errs
-  on the safe side, but its cause is not found: with the address select taken
-  from a register (trial r30b) the same check found `s_axi_awvalid` 13.7 ps
-  off instead. The check samples one bit of each AXI bus, so other bits may
-  be off as well. It stands in `signoff/pending`, and `make signoff` exits 2
-  on it alone.
+- The view check (`flow/checks/own_views_timing.py`) samples one bit of
+  each bus. With the views' timing setting the router's timer agreed with
+  the sign-off's within 0.07 ps on all 10,976 cell inputs compared in run
+  r33, so the bits it does not sample are not expected to be further off
+  than its 0.81 ps, but they are not checked.
 - The memories that bank 2's slice crosses keep bands near their capacity:
   point buffer 1 at 89% and 93% of its derated M6 capacity after the first
   and the repaired route, map bank 0 at 87% and 91% (`runs/r31_signoff.rst`).
