@@ -365,13 +365,13 @@ export SIM_RTL_RUN SIM_GATE_RUN SIM_ACTIVITY
 
 .PHONY: own-checks own-power own-gating own-slvt own-scan own-xprop own-views-lef own-views-timing own-outline own-band
 .PHONY: check-own-band-bad
-.PHONY: check-own-bad check-own-power-bad check-own-power-gate-bad check-own-gating-bad check-own-slvt-bad check-own-scan-bad check-own-xprop-bad
+.PHONY: check-own-bad check-own-power-bad check-own-power-gate-bad check-own-gating-bad check-own-slvt-bad check-own-scan-bad check-own-xprop-bad check-own-xprop-reset-bad
 .PHONY: check-own-views-lef-bad check-own-views-timing-bad check-own-views-sdc-bad check-own-outline-bad
 
 own-checks: own-gating own-slvt own-scan own-xprop own-power own-views-lef own-views-timing own-outline own-band
 
 # each own check on its bad input
-check-own-bad: check-own-power-bad check-own-power-gate-bad check-own-gating-bad check-own-slvt-bad check-own-scan-bad check-own-xprop-bad \
+check-own-bad: check-own-power-bad check-own-power-gate-bad check-own-gating-bad check-own-slvt-bad check-own-scan-bad check-own-xprop-bad check-own-xprop-reset-bad \
 	check-own-views-lef-bad check-own-views-timing-bad check-own-views-sdc-bad check-own-outline-bad check-spares-bad \
 	check-own-band-bad
 
@@ -447,6 +447,18 @@ check-own-scan-bad:
 
 check-own-xprop-bad:
 	$(call expect_rejection,$(PYTHON) flow/checks/own_xprop.py --rtl $(BAD)/own_xprop_bad/smr.sv --out $(OWN_DIR)/xprop_bad,$(BAD)/own_xprop_bad)
+
+# a copy of the rtl in which the TABLE_VALID set pulse of the register block is left out of the core reset: the
+# flop then keeps the value it had before reset, unknown in four states, and pt_ready and STATUS are unknown after it
+XPROP_RESET_BAD ?= $(OWN_DIR)/xprop_reset_bad
+check-own-xprop-reset-bad:
+	@rm -rf $(XPROP_RESET_BAD) && mkdir -p $(XPROP_RESET_BAD)/rtl
+	@cp $(RTL_FILES) $(XPROP_RESET_BAD)/rtl/
+	@sed "s/^      table_valid_set <= 1'b0;$$/      ;/" $(RTL_DIR)/smr_regs.sv > $(XPROP_RESET_BAD)/rtl/smr_regs.sv
+	@if cmp -s $(RTL_DIR)/smr_regs.sv $(XPROP_RESET_BAD)/rtl/smr_regs.sv; then \
+		echo "the reset of table_valid_set was not found in $(RTL_DIR)/smr_regs.sv"; exit 2; fi
+	@sed 's#^rtl/#$(XPROP_RESET_BAD)/rtl/#' rtl/files.f > $(XPROP_RESET_BAD)/files.f
+	$(call expect_rejection,$(PYTHON) flow/checks/own_xprop.py --rtl $(XPROP_RESET_BAD)/files.f --out $(XPROP_RESET_BAD),the TABLE_VALID set pulse left out of the core reset)
 
 # rtl testbench runs in the simulator
 BENCH_FILES = $(sort $(wildcard sim/*.sv)) $(RTL_FILES) tb/smr_tb.sv

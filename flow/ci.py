@@ -19,6 +19,7 @@ STEPS = [
     ("bench-bad", [MAKE, "--no-print-directory", "check-assert-bad", "check-watch-bad", "check-bench-period-bad",
                    "check-ram-gate-bad", "check-macro-watch-bad", "check-stream-bad"]),
     ("flow", [MAKE, "--no-print-directory", "ci-flow"]),
+    ("xprop", [MAKE, "--no-print-directory", "own-xprop", "check-own-xprop-bad", "check-own-xprop-reset-bad"]),
     ("band-bad", [MAKE, "--no-print-directory", "check-own-band-bad"]),
     ("equiv", [MAKE, "--no-print-directory", "equiv"]),
     ("equiv-bad", [MAKE, "--no-print-directory", "check-equiv-bad"]),
