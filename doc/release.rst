@@ -130,6 +130,14 @@ router's timer agreed with the sign-off's within 0.07 ps on all 10,976 cell
 inputs compared in run r33, so the bits it does not sample are not expected
 to be further off, but they are not checked.
 
+A flop left out of the core reset shows at the ports only from the state
+before the first reset, and the testbench's runs miss it (run r36, on a
+copy of the 3.4 RTL with the reset of the ``TABLE_VALID`` set pulse left
+out). The release's RTL passed the four-state check on RTL and netlist in
+run r35, as part of ``make signoff``; CI runs that check from commit
+684b4af, after the release, and it does not see such a flop whose value
+reaches no control output and none of the registers that it reads.
+
 Release 3.3
 -----------
 

@@ -122,7 +122,9 @@ scripts on the database after the ECO rounds, whatever the command found.
 
 The project's own scripts cover what the command does not measure. Each is
 shown to fail on a bad input: ``make check-own-bad`` runs the power, gating,
-SLVT and four-state checks on their cases under ``tests/cases``, the scan
+SLVT and four-state checks on their cases under ``tests/cases``, the
+four-state check also on a copy of the RTL whose ``TABLE_VALID`` set pulse is
+left out of the core reset (``make check-own-xprop-reset-bad``), the scan
 shift on a netlist with one chain cut by ``tests/break_scan_chain.py``, and
 the view checks on copies of the views that ``tests/break_views.py`` breaks
 (a pin of the LEF moved by one track, the arcs of ``pt_valid`` taken out of
@@ -163,7 +165,9 @@ log checks on theirs, and the trial top on the release 1.0 abstract.
    * - scan shift
      - a pattern flushed through every chain of the final netlist
    * - four-state simulation
-     - no control output unknown after reset, on RTL and netlist
+     - no control output unknown after reset, on RTL and netlist, with the
+       data inputs unknown while their valid is low and the ``ID``,
+       ``STATUS`` and ``IRQ_STATUS`` reads known
    * - LEF abstract
      - outline property and ``OVERLAP`` polygon as the die and notch of the
        settings, every signal pin on the layer and box of the layout,
@@ -221,10 +225,27 @@ and with the watches (``make bench-watch``), the stream bench in both, with thei
 (``make check-assert-bad check-watch-bad check-ram-gate-bad
 check-macro-watch-bad check-stream-bad``) and the period's bad case
 (``make check-bench-period-bad``), the flow through detailed
-placement with the floorplan and log checks, the equivalence of the placed
+placement with the floorplan and log checks, the four-state check on the RTL
+and the placed netlist with its two bad cases (``make own-xprop
+check-own-xprop-bad check-own-xprop-reset-bad``), the equivalence of the placed
 netlist with the RTL, the early sign-off run of ``signoff/smr_fast.toml`` on the placed DEF, and the
 trial top on the committed abstract and on the release 1.0 abstract
 (``make trial-top check-trial-top-bad``).
+
+A flop left out of the core reset shows at the ports only from the state
+before the first reset: a core reset in operation begins after the register
+port has closed, when the command pulses have ended. The testbench drives
+every input to a known value from time 0, and while the core reset is still
+unknown the simulator runs the branch without reset, so such a flop loads a
+known value before the reset arrives and the four-state runs of the bench
+pass. From random starts it shows on a few seeds only: with the
+``TABLE_VALID`` set pulse left out of the reset, the ``idle`` run failed on
+9 of 200 seeds, and not on CI's seeds 1 and 2 (run r36). The four-state
+check leaves the data inputs unknown, so the flop stays unknown through the
+reset, and ``pt_ready`` and the ``STATUS`` read are unknown after it on the
+RTL and on the netlist (run r36); CI runs it for that reason. It does not
+see such a flop whose value reaches no control output and none of the three
+registers that it reads within its 600 cycles.
 
 Trial top
 ---------

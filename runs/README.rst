@@ -435,3 +435,12 @@ macros. The record of each run is beside this table.
      - 0
      - 0
      - 28,247, same DEF as r34
+   * - r36
+     - 684b4af (RTL of 0107689)
+     - placement of the RTL and of a copy with the ``TABLE_VALID`` set pulse out of the core reset; four-state check on both, idle run from 200 random starts on the copy
+     - not read
+     -
+     - not read
+     - not read
+     - not run
+     - not read

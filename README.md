@@ -94,7 +94,9 @@ named here.
 **Signed off at 1.1 GHz: release 3.4.** Run r35 gave SIGNOFF PASS for
 `smr_fast` with `--release` on a clean clone of commit 5a3a992, and every
 own script passed (make exit 0). The head holds, beside the release commit,
-documents, run records and a correction of the tools' notes. CI
+documents, run records, a correction of the tools' notes and, from commit
+684b4af, a CI step that runs the four-state check with its bad cases (run
+r36). CI
 (`.ci/run`, empty HOME) passed 12 of 12 steps in 10 minutes on a clean
 clone of 5a3a992.
 
@@ -202,6 +204,13 @@ SRAM power on the stated 6 mW and 2 mW, so those figures are estimates.
   time, within the 10.6% of idle.
 - A commit of a release before 3.3 fails the `lock` check when rebuilt
   today (see Release).
+- A flop left out of the core reset shows at the ports only from the state
+  before the first reset. The testbench's runs miss it, since the bench
+  drives known inputs from time 0 and such a flop loads a known value
+  before the reset arrives; the bench from random starts caught the one
+  tried on 9 of 200 seeds. CI's four-state check catches it where its value
+  reaches a control output or the `ID`, `STATUS` or `IRQ_STATUS` read, and
+  not otherwise (Verification, Continuous integration; `runs/r36_reset_fault.rst`).
 
 ## Using it
 
@@ -211,7 +220,8 @@ takes their commands from `tools/tools.mk`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, testbench, coverage and mutants, the bench from random starts and with the watch and their bad cases, flow through placement with its checks, equivalence, early sign-off, trial top |
+| `make ci` | the test command: model tests, testbench, coverage and mutants, the bench from random starts and with the watch and their bad cases, flow through placement with its checks, the four-state check on the RTL and the placed netlist with its bad cases, equivalence, early sign-off, trial top |
+| `make own-xprop`, `make check-own-xprop-bad`, `make check-own-xprop-reset-bad` | the four-state simulation of the RTL and of the latest netlist that the build holds (no control output unknown after reset, and none of its three register reads), and the check on two bad cases: `tests/cases/own_xprop_bad` and a copy of the RTL whose `TABLE_VALID` set pulse is left out of the core reset |
 | `make bench-random`, `make bench-watch`, `make check-bench-period-bad` | the bench and the stream bench from random starts and with the watches, at the period of `clk` in `design.json`, and the period script on a design whose `axi_clk` the bench can't make |
 | `make check-ram-gate-bad`, `make check-macro-watch-bad`, `make check-stream-bad` | a map bank macro gate blind to waiting probes and a pose table gate held closed, the macro pin watch and the stream bench, each on a broken copy of the RTL that it must reject |
 | `make place` | synthesis through detailed placement, spare cells and scan chains included |
