@@ -89,3 +89,11 @@ What the four-state check does not see: a flop left out of the reset whose
 unknown value reaches no control output and none of the registers that the
 check's bench reads (``ID``, ``STATUS``, ``IRQ_STATUS``) in its 600 cycles,
 such as a flop that reaches only the sums. Such a fault would pass it.
+
+CI (``.ci/run`` with an empty HOME) on a clean clone of commit cf15aac
+passed 13 of 13 steps (the ``xprop`` step in 2 s, both bad cases rejected).
+On a clean clone of the same commit with the fault applied to
+``rtl/smr_regs.sv`` it passed 12 and failed one, ``xprop``, where the
+four-state check failed on the RTL and on the placed netlist; every other
+step, the sign-off's bench, coverage and mutants groups and the bench from
+random starts among them, passed.

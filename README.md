@@ -98,7 +98,10 @@ documents, run records, a correction of the tools' notes and, from commit
 684b4af, a CI step that runs the four-state check with its bad cases (run
 r36). CI
 (`.ci/run`, empty HOME) passed 12 of 12 steps in 10 minutes on a clean
-clone of 5a3a992.
+clone of 5a3a992, and 13 of 13 (the four-state step included) in about 9
+minutes on a clean clone of cf15aac; on a clone of cf15aac with the reset of
+the `TABLE_VALID` set pulse left out it failed the four-state step alone,
+on the RTL and on the placed netlist (run r36).
 
 The RTL keeps the freeze of commit 19a0819 with three changes since then:
 the two patches of release 2.1, the SRAM clock gates of release 3.1 (each
